@@ -1,0 +1,250 @@
+Design review
+=============
+
+The plan in ``plan.rst`` was reviewed twice by readers who had only the
+requirements and the plan, and who worked concrete cases through it. The
+first review gave the twelve findings in the first table, and the second
+review the six cases in the second table. The plan was fixed before the RTL
+was written. The protocol models in ``model/`` then found the rules in the
+third table, which are part of the plan too.
+
+A model run named below passes when the rule is in, and its fault run, with
+the rule removed, finds the failing case. ``make -C model`` runs the first and
+``make -C model faults`` the second. Bench runs are the testbench runs of
+``tests/cases/bench_runs.txt``. A cover marked *not yet run* has been planned
+but has not produced a result.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - A write-back of line L enters the pipeline just before a snoop of L
+       is looked up. The snoop misses, the agent answers I, and the answer
+       leaves before the write-back's header, so the host reads stale memory.
+     - serious
+     - Every admitted request of the line rebinds an open context, and an
+       unbound answer waits while a request of its line is accepted but not
+       admitted.
+     - models ``messages``, ``fault_hold_unbound``, ``fault_rebind``; bench
+       ``snoops`` not yet run
+   * - 2
+     - Two lines of one empty set accepted on consecutive edges both see
+       both ways free and both take way 0, so the first line loses its entry.
+     - serious
+     - The request in C3 counts as holding its set and way, for the free-way
+       choice and the full-set test.
+     - models ``pipeline``, ``pfault_c3_occupies``; bench ``conflicts`` not
+       yet run
+   * - 3
+     - At 50% reads the workload fills ``rsp_*`` to exactly 100%, so one idle
+       beat fails the line-rate limit.
+     - serious
+     - Two workload phases, 40% reads for the request rate and read-heavy
+       with full ROBs for the line rate. The response path offers a beat in
+       every cycle while a complete line waits. A wider ``rsp_data`` was not
+       taken, because the stated rate is one line in two cycles.
+     - bench ``workload`` (both FIGURE lines) not yet run
+   * - 4
+     - A snoop response queued behind request headers in one FIFO waits for
+       host credits that the host returns only after that snoop completes.
+     - serious
+     - A snoop-response FIFO and port for each link. A bound response
+       leaves once its request's header has left.
+     - models ``messages``, ``fault_shared_egress``; bench ``backpressure``
+       not yet run
+   * - 5
+     - With 32 outstanding requests a 5-bit slot cannot tell a header that
+       has left from one that has not, so a response waits forever or passes
+       a stalled header.
+     - moderate
+     - The OLT row holds the 6-bit sequence number, compared with a 6-bit
+       count of headers that have left.
+     - model ``messages`` (same compare on 2 bits); bench ``snoops`` not yet
+       run
+   * - 6
+     - A reset asserts mid-cycle with a ready output at 1, and the agent
+       completes a transfer on the next edge that the unit then forgets.
+     - serious
+     - Every valid and ready output is its register ANDed with the domain's
+       asynchronously asserted reset.
+     - bench ``reset_core``, ``reset_link``, ``reset_apb``,
+       ``reset_minimum`` not yet run
+   * - 7
+     - A core reset alone clears the core copy of CONTROL, so requests go to
+       disabled links or ``req_ready`` stays low.
+     - serious
+     - The core side asks for CONTROL again after its reset and keeps
+       ``req_ready`` low until it arrives.
+     - bench ``reset_core`` not yet run
+   * - 8
+     - A link pair's reset completes a write-back with LINK_DOWN while its
+       data are still due, and the data then land in the next write-back.
+     - serious
+     - The agent sends the data of every accepted write-back. A core-side
+       queue keeps each one's link, and data for a reset link are taken and
+       dropped.
+     - bench ``reset_link`` not yet run
+   * - 9
+     - A snoop response queued for a link is lost in that link's reset, or
+       the response of a snoop whose origin link was reset leaves on a live
+       link.
+     - serious
+     - A context lives until its response has left. A reset of the bound
+       link sends it on the origin link, and a reset of the origin link drops
+       it.
+     - bench ``reset_link`` not yet run
+   * - 10
+     - With the set taken from bits 12:6 alone, three streams at 2 MB-aligned
+       bases share every set, and the third holds C2 for a whole lifetime.
+     - serious
+     - The set index folds bits 51:13 into bits 12:6. Random traffic is
+       measured and reported, not held to one a cycle. An overflow table was
+       not added, because the table size is fixed.
+     - bench ``workload`` and ``random_lines`` not yet run
+   * - 11
+     - The one-cycle path from the table read to the hold was budgeted at
+       570 ps, but SS figures give about 980 of 1111 ps.
+     - moderate
+     - Budget re-derived at SS, stage registers behind clock gates, LVT and
+       SLVT allowed on the path, nothing else in that cycle.
+     - placed timing of the path at SS not yet run
+   * - 12
+     - ``scan_clk`` entering on the north adds 100 to 125 ps to the core
+       tree in shift, and the trees then differ by about 320 ps.
+     - moderate
+     - ``scan_clk`` enters on the south beside ``core_clk``.
+     - shift insertion of each tree at SS and FF not yet run
+
+The first review also corrected the east ROB column to 134.4 um, so the WB
+column (112 um) is the one placed under the keep-out.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - A link returns a read's response and then snoops the same line, and
+       the snoop reaches the agent before the response, so the agent answers
+       I and then installs the line while the host believes it gone.
+     - serious
+     - A snoop carries the link's count of response notices and is looked up
+       only after the core side has taken that many. A snoop that hits a
+       request whose response is in the ROB waits in its context until the
+       release.
+     - models ``messages``, ``fault_rsp_count``, ``fault_park``; bench
+       ``snoops`` not yet run
+   * - 2
+     - An answer bound to a write-back that the host holds also waits for a
+       later read of the line, which waits behind the write-back in C2, and
+       nothing moves.
+     - serious
+     - The wait for unadmitted requests applies only while the context is
+       unbound.
+     - models ``messages``, ``fault_hold_bound``; bench ``snoops`` not yet
+       run
+   * - 3
+     - After a link reset the link controller still answers headers of
+       before the reset, and their slots are taken again by new requests.
+     - serious
+     - A flush handshake after each pair's reset. The pair opens only after
+       the link controllers acknowledge that they dropped older
+       transactions.
+     - bench ``reset_link`` and ``reset_core`` not yet run; not modelled
+   * - 4
+     - The plan gave the fold of the set index only in words, so the RTL,
+       the testbench and the reference model could each pick other bits, and
+       it did not show where streams at adjacent 2 MB bases fall.
+     - moderate
+     - The fold is given bit by bit, with the third term reversed, so the
+       four streams fall into four different quarters of the sets.
+     - bench ``workload`` not yet run
+   * - 5
+     - With 16 contexts, held answers could take every context while the
+       snoop that would free them waits for one.
+     - serious
+     - 32 contexts, more than the accepted requests whose headers have not
+       left (30 at depth 6). The models amend the bound (third table).
+     - models ``messages``, ``fault_one_context``, ``contexts_limit``
+   * - 6
+     - Snoop ids are unique only on their origin link, so a response
+       redirected to another link cannot be matched by its host.
+     - serious
+     - ``lN_snp_rsp_origin`` carries the origin link with the id.
+     - bench ``snoops`` not yet run
+
+Found by the protocol models
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M1
+     - A snoop parked behind a read answered M is offered after the release.
+       The agent writes the line back and answers, and an answer still bound
+       to the released read leaves before the write-back.
+     - serious
+     - The binding ends when the bound request is released, and the context
+       is unbound again.
+     - models ``messages``, ``fault_unbind``
+   * - M2
+     - A lookup hits a request released on the same edge, and the context is
+       bound and parked on a request that no longer exists.
+     - serious
+     - A hit on a request released in the lookup cycle counts as a miss.
+     - models ``pipeline``, ``pfault_same_cycle``
+   * - M3
+     - The row that C4 wrote on the read edge reads undefined and can match
+       another line, binding a snoop to the wrong request.
+     - serious
+     - The table compare of the way that C4 wrote is masked, for snoops and
+       for requests, and the C4 compare stands in for it.
+     - models ``pipeline``, ``pfault_mask``
+   * - M4
+     - A rebind taken at admission misses a context that opens on the same
+       edge, while the lookup did not see the request in C2.
+     - serious
+     - Rebind on the OLT write at the end of C3, which carries the link and
+       sequence number.
+     - models ``pipeline``, ``pfault_rebind_admit``
+   * - M5
+     - A host answers a read on one link and snoops the line on another. The
+       snoop overtakes the response, the agent answers I, and then installs
+       the line: two owners.
+     - serious
+     - A rule for the host: after answering a request for a line on a
+       link, snoop that line only on that link until the next request for
+       it arrives. No unit-side fix exists that does not deadlock
+       against a host that holds requests.
+     - models ``messages``, ``fault_host_link``
+   * - M6
+     - The 32 contexts can all sit at the agent with snoops of modified
+       lines, whose write-backs wait for ``req_ready``, which waits for a
+       request that the host holds for a 33rd snoop that has no context.
+     - serious
+     - A rule for the host: at most 32 snoops outstanding at the unit, and
+       a request held only for a snoop already sent.
+     - models ``contexts_limit``, ``fault_one_context`` at the small size;
+       the 33-snoop case itself is beyond the models

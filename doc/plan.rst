@@ -1,0 +1,821 @@
+Quillota-PAU design specification
+=================================
+
+Quillota-PAU (block and top module ``pau``) is the port-aggregation unit
+between the coherent agent of a CXL-attached training accelerator and the
+accelerator's four x4 CXL.cache links. The agent sends one stream of
+requests on the south edge. The unit steers each request to a link by an XOR
+fold of its line address, holds a request back while its line is already
+outstanding on any link, numbers the requests of each link, buffers
+write-back and response data in register-file macros, and returns response
+lines and completions to the agent in the sequence order of each link.
+Snoops that arrive from the links are looked up against the outstanding
+lines, so that each snoop response leaves on the link that holds its line's
+request, behind that request.
+
+The block is one flat level in ASAP7 at a 900 MHz core clock, with about
+50,000 placed cells and 20 macros. What the agent and the link controllers
+see at the ports and registers is given in ``interface.rst``, which is the
+reference for the testbench. This document gives how the unit does it, the
+floorplan and clocking, and the derivation of its sizes and margins.
+
+Figures marked *plan* are estimates made before the layout. The runs that
+measure them are recorded in ``runs/``, and where a run has not yet been
+made, this document says so.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 12 50
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Request intake
+     - ``pau_intake``
+     - core
+     - two-entry skid buffer (C0), so that ``req_ready`` is a register
+   * - Steering
+     - ``pau_steer``
+     - core
+     - link hash selected by ``hash_sel``, step past disabled links
+   * - Conflict check
+     - ``pau_conflict``
+     - core
+     - outstanding-line table (OLT, two macros), 256 valid flops, in-flight
+       compare against C3 and C4, free-way choice, hold in C2
+   * - Ordering
+     - ``pau_order``
+     - core
+     - per-link allocation tail and release head, barrier handling
+   * - Link tracker (x4)
+     - ``pau_tracker``
+     - core
+     - 32 entries: agent tag, opcode, OLT set and way, done flag
+   * - Write-back path
+     - ``pau_wb_path``
+     - core
+     - write-back data register, queue of due write-backs with their link,
+       WB buffer write side
+   * - Response path
+     - ``pau_rsp_path``
+     - core
+     - ROB read and beat assembly, round-robin onto ``rsp_*``, completions
+       onto ``cpl_*``
+   * - Link egress (x4)
+     - ``pau_link_egress``
+     - link
+     - read sides of the request and snoop-response header FIFOs, WB buffer
+       read side, ``lN_tx_*``, ``lN_snp_rsp_*``, ``lN_txd_*``
+   * - Link ingress (x4)
+     - ``pau_link_ingress``
+     - link
+     - ROB write side, write sides of the response and snoop header FIFOs
+   * - Link flush (x2)
+     - ``pau_link_flush``
+     - link
+     - flush handshake after a reset of the pair
+   * - Snoop redirect
+     - ``pau_snoop``
+     - core
+     - snoop arbiter, OLT snoop copy (two macros), 4x4 crossbar, 32 snoop
+       contexts
+   * - Registers
+     - ``pau_regs``
+     - pclk and core
+     - APB3 slave (ID, CONTROL, STATUS) and the core copy of CONTROL
+   * - Wrappers
+     - ``pau_ram_128x64``, ``pau_ram_64x64``, ``pau_clock_gate``,
+       ``pau_clock_mux``, ``pau_sync``, ``pau_reset_sync``,
+       ``pau_async_fifo``
+     -
+     - macros, clock gate, scan clock mux, two-flop synchronizer, reset
+       synchronizer, header FIFO
+
+Links 0 and 1 run on ``lnk01_clk`` and links 2 and 3 on ``lnk23_clk``. Each
+link has four header FIFOs (``pau_async_fifo``): request headers and snoop
+responses out, response notices and snoops in. Their depth is the parameter
+``HDR_FIFO_DEPTH``, planned at 4 and legal from 3 to 6.
+
+Request pipeline
+----------------
+
+A request spends one core cycle in each stage unless it is held in C2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - C0
+     - The request is taken into the skid buffer.
+   * - C1
+     - The link and the set index are computed. The OLT read of the set is
+       clocked into both way macros at the edge that ends C1.
+   * - C2
+     - The read data (218 ps after the edge) are compared with the line's tag
+       in both ways, qualified by the valid flops, and the line is compared
+       with the requests in C3 and C4. A free way and a tracker slot of the
+       target link are chosen. The request is admitted at the end of C2, or
+       held.
+   * - C3
+     - The sequence number and slot are taken from the target link, and a
+       barrier waits here. At the edge that ends C3 the valid flop, the OLT
+       row and the snoop copy row are written together.
+   * - C4
+     - The header is written into the target link's request FIFO at the edge
+       that ends C4. One spare stage is allowed for wire, so the header is in
+       the FIFO at most 5 edges after acceptance.
+
+A request is outstanding from the edge that sets its valid flop (the end of
+C3) until its release to the agent, that is the transfer of its last
+response beat or of its completion. The release clears the valid flop.
+
+Conflict check
+--------------
+
+The OLT has 128 sets of two ways, one macro for each way. A row holds the
+tag (line address bits 51:13), the link and the 6-bit sequence number of the
+request that holds the way. The set index folds the upper address bits into
+bits 12:6 (see `Memories`_), so that streams at aligned bases spread over the
+sets.
+
+During C2 the table read shows every request admitted before the one in C4.
+The other two need their own compare:
+
+* The request in C3 has written neither its valid flop nor its row. Its line
+  is compared, and its set and way count as taken, both for the free-way
+  choice and for the full-set test.
+* The request in C4 has set its valid flop, but its row was written on the
+  same edge as the read, so the read data of that way are undefined. Its line
+  is compared, and the table compare of that one way is masked.
+
+A match on a table way, on C3 or on C4 holds the request in C2, watching the
+valid flop of the way that matched. A set whose two ways are taken (by valid
+flops or by C3) holds a request for a third line of the set, watching both
+flops. A held request does not read the table again. When a watched flop
+clears, it takes the lower free way and is admitted, provided its link has a
+free tracker slot and its request FIFO has room. The held request holds every
+request behind it, so the pipeline stays in order.
+
+Stage registers sit behind clock gates, so that the hold drives a few gate
+enables and not every register. The path from the table read through the
+compare to those enables is the tightest in the block (see `Budgets`_), and
+nothing else shares its cycle.
+
+Steering uses core copies of ``hash_sel`` and ``link_enable`` that change
+only between requests. A request for a line that is outstanding on another
+link, because the steering changed, waits for it like any other conflict.
+
+Ordering and barriers
+---------------------
+
+Each link numbers its requests with a 6-bit sequence number (wrap bit and
+5-bit slot). Slots are allocated in C3 at the link's tail and released from
+its head in order, so the agent sees each link's responses and completions in
+request order. Write-backs and dataless requests take a slot too.
+
+A barrier is never sent to a link. It waits in C3, and holds every request
+behind it, until every link has released every request allocated before it.
+It then completes on ``cpl_*``.
+
+Responses and write-backs
+-------------------------
+
+The ROB of a link is a circular queue of 32 lines in two 128x64 macros (a
+128-bit row over both, four rows a line, row ``slot*4 + beat``). The link
+side writes the flits of a response into the rows of its slot and then pushes
+the slot and status into the response header FIFO. The core side pops the
+notice, marks the tracker entry done and counts the notice in the link's
+``rsp_count``. The head slot is released as soon as it is done: a data slot
+as two 256-bit beats on ``rsp_*`` from four ROB reads into the link's line
+register, any other slot as one ``cpl_*`` transfer. The response path offers
+a beat in every cycle while any link has a complete line at its head, and
+takes the links round-robin.
+
+Write-back data follow the write-back requests in order on ``wb_*``, two beats
+a line. A core-side queue keeps the link of every accepted write-back whose
+data are still due. The data go into that link's WB buffer, a circular queue
+of 16 lines in two 64x64 macros, whose Gray-coded write pointer crosses to the
+link side. The link side sends the four flits of the oldest line on
+``lN_txd_*`` once its header has left on ``lN_tx_*``, and returns the read
+pointer.
+
+Snoop redirect
+--------------
+
+A snoop from link ``j`` carries the number of response notices that link ``j``
+had pushed when the snoop arrived. The arbiter looks it up only when the core
+side has popped that many notices of link ``j``, so that a snoop never passes
+a response that arrived on its link before it. A lookup needs a free context
+(32 in all). It reads the OLT snoop copy, which is written on the same edge
+and with the same data as the OLT, compares the line with C3 and C4, and masks
+the way that C4 wrote, as in the conflict check. The result is one of:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Lookup
+     - Context
+   * - Hit, response not yet in the ROB
+     - bound to the request's link and sequence number, snoop offered to the
+       agent on ``snp_*``
+   * - Hit, response in the ROB (done), not released in this cycle
+     - bound and parked, snoop offered after the slot is released
+   * - Hit on a request released in the same cycle
+     - unbound, snoop offered
+   * - Miss
+     - unbound, snoop offered
+
+While a context is open, every OLT write of a request for its line binds it
+again, to that request. The rebinding is taken from the OLT write at the end
+of C3 (``olt_wr_*``), which carries the link and sequence number, for the
+contexts that were open before that edge. A request whose write lands on or
+before the lookup's closing edge is seen by the lookup itself, and every later
+one rebinds. When the bound request is released, the binding ends and the
+context is unbound again (a parked snoop is offered at that point).
+
+The agent's answer on ``snp_rsp_*`` is taken into its context at once. It
+then waits as follows:
+
+* A bound response waits until the bound request's header has left on
+  ``lN_tx_*`` of the bound link, that is until
+  ``(hdr_left_seq - seq) mod 64`` is between 1 and 32, and then leaves on
+  that link's ``lN_snp_rsp_*``.
+* An unbound response waits while a request for its line is accepted but not
+  admitted (skid, C1, C2), because the agent sent that request first. The
+  admission of that request binds the context. With no such request, the
+  response leaves on the origin link.
+
+A request accepted in the same cycle as the answer counts as before it. Each
+link has its own snoop-response FIFO, so a response never waits behind
+request headers, and one held response never delays another. A context is
+freed when its response has been read out of the FIFO on the link side.
+
+The unit relies on three rules that the agent and the link controllers must
+keep:
+
+* The agent answers a snoop of a modified line by sending the write-back
+  first and answering after it, and it answers one snoop while the write-back
+  of another still waits for ``req_ready``.
+* After a link controller has answered a request for a line on link ``k``,
+  the host sends snoops of that line only on link ``k`` until it receives
+  another request for the line. The unit keeps the order of a response and a snoop
+  of one link, and nothing in the unit can order a response still on its way
+  on link ``k`` against a snoop arriving on link ``j``.
+* The host keeps at most 32 snoops outstanding at the unit over all links, and
+  holds a request only for a snoop that it has already sent. Every arriving
+  snoop then finds a context.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 8 12 12 20
+
+   * - Use
+     - Macro
+     - Count
+     - Write clock
+     - Read clock
+     - Rows used
+   * - OLT, one way a macro
+     - ``fakeregfile_128x64``
+     - 2
+     - core
+     - core
+     - 128 sets
+   * - OLT snoop copy
+     - ``fakeregfile_128x64``
+     - 2
+     - core
+     - core
+     - 128 sets
+   * - ROB, two a link
+     - ``fakeregfile_128x64``
+     - 8
+     - link
+     - core
+     - 32 lines x 4 rows
+   * - WB buffer, two a link
+     - ``fakeregfile_64x64``
+     - 8
+     - core
+     - link
+     - 16 lines x 4 rows
+
+The 128x64 macro is 8.36 x 33.6 um and the 64x64 macro 8.36 x 28.0 um, with
+every pin on M4 along one long edge. Each macro sits behind a ``pau_ram_*``
+wrapper with the project's own behavioural model. The platform provides typical
+Liberty only, so every macro timing figure is an estimate and carries a 10%
+derate. The design never relies on reading a row that is written on the same
+edge, nor on held read data after a stall.
+
+.. list-table:: OLT row
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 38:0
+     - tag, line address bits 51:13
+   * - 40:39
+     - link
+   * - 46:41
+     - sequence number (wrap bit and slot)
+   * - 63:47
+     - 0
+
+The set index of line address ``A`` (bits 51:6) is::
+
+   set = A[12:6] ^ A[19:13]
+       ^ {A[21], A[22], A[23], A[24], A[25], A[26], A[27]}
+       ^ A[34:28] ^ A[41:35] ^ A[48:42] ^ {4'b0, A[51:49]} ^ {6'b0, A[20]}
+
+The third term is reversed, so that four streams at adjacent 2 MB bases fall
+into four different quarters of the sets. The tag with the set gives back
+bits 12:6.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and edge
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 1.111 ns
+     - accelerator fabric, south
+     - 27 / 8 ps
+   * - ``lnk01_clk``
+     - 1.000 ns
+     - PHY PLL of links 0 and 1, west
+     - 30 / 8 ps
+   * - ``lnk23_clk``
+     - 1.000 ns
+     - PHY PLL of links 2 and 3, east
+     - 30 / 8 ps
+   * - ``pclk``
+     - 10 ns
+     - APB, north
+     - 30 / 8 ps
+   * - ``scan_clk``
+     - 10 ns
+     - tester, south beside ``core_clk``
+     - 30 / 8 ps
+
+The four functional clocks are asynchronous to each other. Every crossing is
+one of: a header FIFO with Johnson-coded pointers (one bit changes a step for
+every depth from 3 to 6), the WB buffer Gray pointers, the ROB data behind
+the response notice, the pair-open flags, the register handshake and the
+STATUS bits. Each crossing has ``set_max_delay -ignore_clock_latency`` of at
+most 1.0 ns with ``set_false_path -hold``, and there are no clock groups.
+
+Resets
+------
+
+Each domain has an active-low reset port, asserted asynchronously and
+released through ``pau_reset_sync`` (two flops with asynchronous clear).
+The flops behind it reset synchronously, because ASAP7 scan flops have no
+reset pin. Clock gates drive only payload registers, which need no reset,
+while the valid bits that qualify them sit on the ungated clock and reset, so
+a gate that is off during reset does no harm. Every valid and ready output is
+its register ANDed with the domain's reset, so no port completes a transfer on
+the edge after a reset asserts. In ``scan_mode`` every internal reset is held
+released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``core_rst_n``
+     - 16 core cycles and 16 cycles of each link clock (17.8 ns)
+     - Clears the core side, and through the combined resets both link
+       pairs. The registers keep their values, and the core side asks for
+       CONTROL again. ``req_ready`` stays low until CONTROL has arrived and
+       both pairs have finished their flush handshake.
+   * - ``lnk01_rst_n``, ``lnk23_rst_n``
+     - 16 cycles of the link clock and 16 core cycles (17.8 ns)
+     - Clears the pair's link side and the core-side halves of its FIFOs and
+       pointers. The core side releases every request outstanding on those
+       links with LINK_DOWN and frees its OLT entry, accepts and drops the
+       write-back data still due for them, sends a bound snoop response on its
+       origin link instead, and drops the response of a snoop whose origin
+       link was reset. The other pair goes on.
+   * - ``apb_rst_n``
+     - 4 ``pclk`` cycles
+     - Sets CONTROL to every link enabled and ``hash_sel`` 0. Traffic goes
+       on, and the change reaches the core as a steering change.
+
+The minimum lengths cover the two-flop release synchronizer of every domain
+that a reset reaches, the two-stage pointer synchronizers of the header FIFOs
+in both directions, and the shallowest gated pipeline behind them, with
+margin. A reset shorter than its minimum is outside this specification. After
+a pair's reset the pair raises ``lnkXX_flush_req``, and it opens only after
+its link controllers have acknowledged that they dropped every older
+transaction.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both ``scan_mode`` and
+``scan_en`` are 1, and each of the four functional clock roots passes
+``scan_clk`` through its ``pau_clock_mux``. The shift constraints create
+``scan_clk`` alone, and every port is timed against it with 2 ns.
+
+Every flop except the reset synchronizers' (DFFASRHQN, which has no scan
+form) is a scan flop. The flops form 16 chains (``scan_in[15:0]`` to
+``scan_out[15:0]``), each chain of one domain, shared between the domains by
+flop count and cut by location. The pclk flops ride at the end of one core
+chain behind a lockup latch, because pclk and core trees are not balanced
+against each other. The two stages of every synchronizer are stitched next to
+each other, and no chain ends on a first stage. Each ``scan_out`` is the last
+output ANDed with ``scan_mode``, so it is 0 in ``func``. The chains are
+stitched after the first global placement.
+
+Floorplan
+---------
+
+The outline is derived from the first synthesis and frozen at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (plan)
+   * - Standard cells
+     - 8,500 um2
+   * - Macros, 12 x 281 um2 and 8 x 234 um2
+     - 5,244 um2
+   * - Core area less the keep-out at 53%
+     - 25,940 um2
+   * - Keep-out inside the core
+     - 625 um2
+   * - Core at 1.2:1
+     - about 179 x 149 um
+
+The monitor keep-out is 25 x 25 um at the northeast corner, with no cells and
+M1 to M5 blocked. Signals route on M2 to M7. M8 and M9 carry power only.
+
+Each macro faces a channel of about 12 um that holds the registers of both its
+ports. Each side band holds two macro columns with their pins toward the die
+edge: the outer column the four WB macros of its link pair (4 x 28 = 112 um)
+and the inner column the four ROB macros (4 x 33.6 = 134.4 um), the lower link
+of the pair in the south half. The link logic sits between the edge and the
+outer column, and the ROB read side faces the core. The west columns are in
+R0 and the east columns in MY. On the east side the keep-out leaves about
+122 um below it, so the WB column (112 um) is placed under it and the ROB
+column stands west of its x range. Link 3's pins sit below the keep-out.
+
+The four OLT macros stand south of the centre as two facing pairs (snoop copy
+below, table above), way 0 in MY on the west and way 1 in R0 on the east,
+with the C2 compare in the 12 um channel between them, north of the request
+intake. The core pipeline, trackers and response assembly fill the centre. The
+register and test logic sit at the north centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins (plan)
+     - Budget
+   * - South
+     - request, write-back data, response, completion, snoop, snoop
+       response, ``core_clk``, ``core_rst_n``, ``scan_clk``
+     - 674
+     - 400 ps in and out on ``core_clk``
+   * - West
+     - links 0 and 1, ``lnk01_*``
+     - 804
+     - 450 ps on ``lnk01_clk``
+   * - East
+     - links 2 and 3, ``lnk23_*``, below the keep-out
+     - 804
+     - 450 ps on ``lnk23_clk``
+   * - North
+     - APB, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 117
+     - 5 ns on ``pclk``
+
+A link has 400 pins (57 request header, 15 snoop response, 131 data out,
+138 response in, 59 snoop). Side-edge pins are on M4 and south and north pins
+on M5, both at a 0.048 um pitch. At two tracks a pin, the 804 pins of a side
+edge take 77 um, which fits below the keep-out on the east, and the 674 south
+pins take 65 um of the 179 um edge.
+
+Port budgets are taken from the mean clock arrival at the port registers, with
+a minimum of 0. Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs see
+2 fF on the south and north edges and 5 fF on the link edges. Every port has a
+register next to it.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails on every row
+   * - M5, M6
+     - straps at 5.4 um pitch, M5 also across each macro to reach its M4
+       supply pins
+   * - M7
+     - straps at 10.8 um pitch that join M6 to M8
+   * - M8, M9
+     - straps at 20 um pitch, the block's supply pins
+
+Sign-off feeds the grid at points 40 um apart along the M9 straps. Static IR
+drop is judged with 3 mW on each 128x64 macro and 2 mW on each 64x64 macro,
+52 mW in all (83 mA at 0.63 V), plus the cell power from the activity of the
+workload run, which has not yet been made. The limit is 3% of the supply on each rail (19 mV at 0.63 V).
+With about nine VDD straps on M9 and four feed points on each, the macros
+alone draw about 2.3 mA a feed point (plan). The densest spot is each side
+band, where 4 ROB and 4 WB macros draw 20 mW within about 40 um of the edge.
+The M8 and M9 straps pass over the keep-out, so the grid above the monitor
+corner is complete.
+
+Clock trees
+-----------
+
+Each of the four functional roots drives its own tree through its
+``pau_clock_mux``. The core tree is the largest and reaches the centre, the
+OLT channel and the ROB read sides. Each link tree reaches its band's link
+logic, the WB read side and the ROB write side. The macro clock pins are
+balanced with the registers of their channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - Skew within each domain
+     - 80 ps
+     - not yet run
+   * - Insertion delay per domain
+     - 350 ps
+     - not yet run
+
+In ``shift`` one clock drives all four trees, so a path between trees sees
+their full difference, at FF as well as at SS. The chains are of one domain
+each and the pclk end of its chain sits behind a lockup latch, so no chain
+path crosses trees. The remaining paths between trees, at the crossings and
+at the macro pins, are timed in ``shift`` at both corners with that
+difference.
+``scan_clk`` enters on the south beside ``core_clk``, so that it does not
+lengthen the core tree.
+
+Budgets
+-------
+
+OLT read to hold
+~~~~~~~~~~~~~~~~
+
+The path from the table read through the tag compare to the clock-gate
+enables that hold the pipeline is one core cycle (1111 ps). At SS with RVT
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps (plan)
+   * - Macro read, with 10% derate
+     - 240
+   * - Wire to the compare
+     - 15
+   * - 39-bit compare, valid and C3/C4 merge
+     - 430
+   * - Hold fan-out to the gate enables
+     - 160
+   * - Setup of the enable latch
+     - 36
+   * - Setup uncertainty
+     - 27
+   * - Skew
+     - 30
+   * - OCV, 5%
+     - 42
+   * - Total
+     - 980
+
+That leaves 131 ps. LVT and SLVT cells on the compare bring it to about
+270 ps, which gives 291 ps of margin. The placed timing of this path has not
+yet been run.
+
+Acceptance to egress
+~~~~~~~~~~~~~~~~~~~~
+
+A request taken at edge 0 is in C1 after edge 1, in C2 after edge 2, in C3
+after edge 3, and its header is written into the FIFO at edge 4. The spare
+wire stage allows edge 5, which meets the stated limit of 5 core cycles
+without contention.
+
+Header FIFO depth
+~~~~~~~~~~~~~~~~~
+
+A header FIFO frees an entry for its writer only after the read pointer has
+crossed back, so a FIFO of depth ``D`` carries at most ``D / R`` entries a
+cycle, where ``R`` is the round trip of one entry (the write, two
+synchronizer stages to the reader, and two back to the writer), about 5
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Entries a cycle (plan)
+     - Flops in 16 FIFOs
+   * - 3
+     - 0.6
+     - about 2,230
+   * - 4
+     - 0.8
+     - about 2,980
+   * - 6
+     - 1.0 (1.2, limited by the writer)
+     - about 4,460
+
+A link needs 0.25 headers a core cycle in each direction at one request a
+cycle over four links, so depth 3 already carries the rate with a margin of
+2.4. Each step of depth adds 138 bits a link (55 request, 13 snoop response,
+7 notice and 63 snoop) and 12 pointer flops a FIFO (two bits in each of the
+two pointers and in the two synchronizer stages of each), 744 flops over the
+16 FIFOs. Depth 4 is chosen for headroom against link backpressure. Above 6,
+the 32 contexts would no longer exceed the accepted requests whose headers
+have not left (4 pending in skid, C1 and C2, 2 in C3 and C4, and ``4 x D`` in
+the FIFOs, 30 at depth 6).
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - Requests
+     - one a core cycle at the sustained workload (four streams of
+       consecutive lines at adjacent 2 MB bases, 40% reads, 30% write-backs,
+       30% dataless). Consecutive lines never meet in C2, and the folded set
+       index spreads the four streams over four quarters of the sets.
+   * - Response lines
+     - 0.5 a core cycle, one 256-bit beat a cycle. Each ROB gives 128 bits a
+       cycle, so two backlogged links keep ``rsp_*`` full.
+   * - Link load
+     - egress 0.27 data flits and ingress 0.50 flits a link cycle at the
+       workload's 40% reads, against 1.
+   * - ROB
+     - 32 slots a link cover a round trip of 128 core cycles at 0.25
+       requests a link a cycle.
+   * - OLT
+     - 256 lines against at most 128 outstanding (4 links x 32). Random lines
+       find a full set for about 9% of requests at 64 outstanding, so
+       random traffic is measured and reported, not held to one a cycle.
+   * - Size
+     - about 12,300 flops and 39,000 cells before the tree and repair (plan)
+
+The testbench's workload run prints ``FIGURE request_rate`` and
+``FIGURE response_line_rate`` over at least 4,000 cycles after the pipeline
+fills. It has not yet been run.
+
+Protocol models
+---------------
+
+The snoop, ordering and hold rules above were checked with two Murphi models
+in ``model/`` before their RTL was written. ``make -C model`` builds and runs
+them and fails if either fails. ``make -C model faults`` runs each model once
+more for every rule with that rule removed, and fails unless every such run
+finds an error, so each rule is shown to be needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Run
+     - Size
+     - States
+     - Time
+   * - ``messages``
+     - 2 links, 2 lines, 2 contexts, 2 ROB slots a link, header FIFO depth
+       1, one request credit a link, 2 outstanding agent requests and a
+       barrier, 2 accepted unadmitted requests
+     - 3.84 M
+     - 116 s
+   * - ``contexts_limit``
+     - as ``messages`` with 1 context and at most 1 host snoop
+     - 1.06 M
+     - 24 s
+   * - ``pipeline``
+     - 2 sets of 2 ways (lines 0 to 2 in set 0, line 3 in set 1), 3 tracker
+       entries, one snoop in flight, 1 context
+     - 1.72 M
+     - 109 s
+
+The times are those of one ``make -C model`` run with 4 threads on a shared
+15-core machine. Each checks its invariants and that the system can
+drain to an idle state from every reachable state.
+
+The message model has the agent, the unit (the pipeline collapsed into one
+admission step) and a host with independent channels for each link. The agent
+holds each line in I, S or M. A read returns S or M, a dataless request
+upgrades S to M without data, and a write-back leaves M. Data are modelled
+by whether each copy of a line is current, and a write by the owner makes
+every other copy stale. The agent answers a snoop
+with I, after sending the write-back of a modified line. The host answers in
+any order, returns a request credit only when it answers, holds every request
+of a line while its own snoop of that line is open, keeps at most one snoop
+open a line, and takes a snoop response from link ``k`` only after the
+headers that left link ``k`` before it. It checks that a line never has two
+owners, that a valid copy is never stale, that a snoop response reaches the
+host after every write-back that the agent sent before it, that a line has
+one admitted request, and that no message arrives in a state that does not
+expect it.
+
+The pipeline model is cycle accurate for C1 to C4, the valid flops, both
+table copies, the in-flight compare, the holds, releases and one snoop
+lookup, with a read of a row written on the same edge returning either the
+reader's own line or a tag that matches nothing. It checks that no line is
+admitted twice, that every way is held by exactly the request its flop says,
+that table rows match their requests, and that every open context is bound to
+the outstanding request of its line.
+
+What the models found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Rule
+     - Failing case without it (fault run)
+   * - Binding ends at release
+     - Read of L answered M on link 0, then a snoop of L on link 0 is parked
+       behind it. After the release the agent writes back L and answers. A
+       binding kept to the released read lets the answer leave before the
+       write-back, and the host completes the snoop from stale memory
+       (``fault_unbind``).
+   * - Lookup in the release cycle is a miss
+     - The lookup hits a request released on the same edge and opens a
+       context bound and parked on a request that no longer exists
+       (``pfault_same_cycle``).
+   * - Mask the way written on the read edge
+     - A snoop of line B is read on the edge where the row of line A (same
+       set) is written. The undefined data show B, A's flop is set, and the
+       context is bound to A's request (``pfault_mask``).
+   * - Rebind on the OLT write
+     - A request and a snoop of one line, admitted and looked up in the same
+       cycle: a rebind at admission misses the context that opens on that
+       edge, and the lookup did not see C2 (``pfault_rebind_admit``).
+   * - Host snoops on the answering link
+     - Read of L answered S on link 0, snoop of L sent on link 1, looked up
+       before link 0's notice is popped, answered I by the agent, and the
+       release then installs S: two owners (``fault_host_link``).
+   * - Host limit of outstanding snoops
+     - With one context and two host snoops, the context is held by a
+       response waiting for a request of its line that sits behind a barrier,
+       the barrier waits for a request that the host holds for its open
+       snoop, and that snoop waits for the context (``fault_one_context``).
+
+The runs also show each earlier rule to be needed: the wait for
+``rsp_count`` (``fault_rsp_count``) and parking (``fault_park``) end with two
+owners; the hold for unadmitted requests (``fault_hold_unbound``), rebinding
+(``fault_rebind``) and the wait for the header (``fault_header``) end with a
+response ahead of a write-back; holding a bound response for unadmitted
+requests (``fault_hold_bound``) and a snoop response queued behind request
+headers (``fault_shared_egress``) deadlock; and the same-line hold
+(``fault_same_line``), the C3 and C4 compares (``pfault_c3_compare``,
+``pfault_c4_compare``) and counting C3 as taken (``pfault_c3_occupies``) are
+each needed to keep one request a line and one request a way.
+
+The deadlock that the host limit prevents needs 33 open host snoops to
+modified lines in the full unit, which is beyond the model's size, so that
+rule rests on reasoning backed by the small case. The models leave out:
+
+* resets, LINK_DOWN, the flush handshake and register writes,
+* flit timing, the write-back data channel (data travel with the header) and
+  the snoop-response FIFO as a queue,
+* steering, which is replaced by a free choice of link for each request,
+* in the message model, the pipeline timing, and in the pipeline model,
+  barriers, links, per-link release order and more than one snoop in flight,
+* sizes above those in the table, in particular 6-bit sequence numbers (the
+  model uses 2 bits with the same compare) and deeper FIFOs.
+
+Each counterexample is a stimulus order that a directed case of the
+testbench can replay, in the ``snoops`` run for the snoop rules and in the
+``conflicts`` run for the pipeline rules. These cases are not yet part of the
+testbench, and neither run has been made against them.

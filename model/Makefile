@@ -1,0 +1,55 @@
+# Murphi models of the snoop and ordering rules and of the C1 to C4 pipeline
+
+BUILD ?= ../build/model
+THREADS ?= 4
+LIMIT ?= 290
+CHECK = BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT) ./check.sh
+
+MESSAGE_FAULTS = \
+	fault_rsp_count:RSP_COUNT_ORDER=0 \
+	fault_park:PARK_ON_DONE=0 \
+	fault_rebind:REBIND_ON_ADMIT=0 \
+	fault_hold_unbound:HOLD_WHILE_UNBOUND=0 \
+	fault_unbind:UNBIND_ON_RELEASE=0 \
+	fault_header:HOLD_FOR_HEADER=0 \
+	fault_host_link:HOST_SNOOP_LINK=0 \
+	fault_same_line:SAME_LINE_HOLD=0 \
+	fault_hold_bound:HOLD_PEND_BOUND=1 \
+	fault_shared_egress:SHARED_EGRESS=1 \
+	fault_one_context:NCTX=1
+
+PIPELINE_FAULTS = \
+	pfault_c3_occupies:C3_OCCUPIES=0 \
+	pfault_c3_compare:C3_COMPARE=0 \
+	pfault_c4_compare:C4_COMPARE=0 \
+	pfault_mask:MASK_WRITTEN_WAY=0 \
+	pfault_same_cycle:SAME_CYCLE_RELEASE=0 \
+	pfault_rebind_admit:REBIND_ON_WRITE=0
+
+.PHONY: all messages contexts pipeline faults clean
+
+all: messages contexts pipeline
+
+messages:
+	$(CHECK) messages.m messages pass
+
+# One context is enough when the host keeps one snoop outstanding.
+contexts:
+	$(CHECK) messages.m contexts_limit pass NCTX=1 HOST_SNOOPS=1
+
+pipeline:
+	$(CHECK) pipeline.m pipeline pass
+
+# Run each model with one rule removed, and require every run to fail.
+faults:
+	@status=0; \
+	for run in $(MESSAGE_FAULTS); do \
+	  $(CHECK) messages.m $${run%%:*} fail $${run#*:} || status=1; \
+	done; \
+	for run in $(PIPELINE_FAULTS); do \
+	  $(CHECK) pipeline.m $${run%%:*} fail $${run#*:} || status=1; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)
