@@ -1,0 +1,243 @@
+// Link egress: request headers, snoop responses, write-back flits
+
+module pau_link_egress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_rst_n,
+  input  logic         scan_en,
+  input  logic         link_open,
+
+  // Request header FIFO, read side
+  input  logic         request_valid,
+  output logic         request_ready,
+  input  logic [54:0]  request_data,
+
+  // Snoop response FIFO, read side
+  input  logic         snoop_response_valid,
+  output logic         snoop_response_ready,
+  input  logic [12:0]  snoop_response_data,
+
+  // Write-back buffer, read side and pointers
+  output logic         wb_read_enable,
+  output logic [5:0]   wb_read_row,
+  input  logic [127:0] wb_read_data,
+  input  logic [4:0]   wb_write_gray,
+  output logic [4:0]   wb_read_gray,
+
+  // Link request port
+  output logic         tx_valid,
+  input  logic         tx_ready,
+  output logic [51:6]  tx_addr,
+  output logic [3:0]   tx_opcode,
+  output logic [4:0]   tx_slot,
+
+  // Link snoop response port
+  output logic         snp_rsp_valid,
+  input  logic         snp_rsp_ready,
+  output logic [7:0]   snp_rsp_id,
+  output logic [2:0]   snp_rsp_opcode,
+  output logic [1:0]   snp_rsp_origin,
+
+  // Link data port
+  output logic         txd_valid,
+  input  logic         txd_ready,
+  output logic [127:0] txd_data,
+  output logic         txd_last
+);
+
+  logic         tx_valid_reg;
+  logic         tx_valid_out;
+  logic         tx_fire;
+  logic         request_load;
+  logic         tx_write_back;
+  logic         snp_rsp_valid_reg;
+  logic         snp_rsp_valid_out;
+  logic         snp_rsp_fire;
+  logic         snoop_response_load;
+  logic         txd_valid_reg;
+  logic         txd_clk;
+  logic [4:0]   wb_write_gray_synced;
+  logic [4:0]   read_line;
+  logic [4:0]   read_line_next;
+  logic [5:0]   headers_waiting;
+  logic         line_present;
+  logic         line_ready;
+  logic         fetch_valid;
+  logic [1:0]   fetch_beat;
+  logic [1:0]   capture_beat;
+  logic         fetch_matches;
+  logic         capture;
+  logic         capture_last;
+  logic         issue;
+  logic [1:0]   issue_beat;
+
+  // Copy the head of each FIFO into its port register, and pop the entry
+  // only when the port takes it. The core side reads the FIFO level as the
+  // headers and snoop responses that have left the link, so an entry still
+  // waiting in a port register must stay in the FIFO. The data registers
+  // follow the FIFO head while the port is empty.
+  assign tx_fire = tx_valid_reg & tx_ready;
+  assign request_load = link_open & request_valid & ~tx_valid_reg;
+  assign request_ready = tx_fire;
+
+  // Keep a second copy of each header valid register that drives only its
+  // port, because the first one also drives the enables of the data registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_valid_reg <= 1'b0;
+      tx_valid_out <= 1'b0;
+    end else if (request_load) begin
+      tx_valid_reg <= 1'b1;
+      tx_valid_out <= 1'b1;
+    end else if (tx_ready) begin
+      tx_valid_reg <= 1'b0;
+      tx_valid_out <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tx_valid_reg) begin
+      tx_addr <= request_data[54:9];
+      tx_opcode <= request_data[8:5];
+      tx_slot <= request_data[4:0];
+    end
+  end
+
+  assign tx_valid = tx_valid_out & port_rst_n;
+
+  assign snp_rsp_fire = snp_rsp_valid_reg & snp_rsp_ready;
+  assign snoop_response_load = link_open & snoop_response_valid & ~snp_rsp_valid_reg;
+  assign snoop_response_ready = snp_rsp_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snp_rsp_valid_reg <= 1'b0;
+      snp_rsp_valid_out <= 1'b0;
+    end else if (snoop_response_load) begin
+      snp_rsp_valid_reg <= 1'b1;
+      snp_rsp_valid_out <= 1'b1;
+    end else if (snp_rsp_ready) begin
+      snp_rsp_valid_reg <= 1'b0;
+      snp_rsp_valid_out <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!snp_rsp_valid_reg) begin
+      snp_rsp_id <= snoop_response_data[12:5];
+      snp_rsp_opcode <= snoop_response_data[4:2];
+      snp_rsp_origin <= snoop_response_data[1:0];
+    end
+  end
+
+  assign snp_rsp_valid = snp_rsp_valid_out & port_rst_n;
+
+  // Count write-back headers that have left ahead of their data
+  assign tx_write_back = tx_opcode[3] & (tx_opcode != 4'hF);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      headers_waiting <= '0;
+    end else if (tx_fire && tx_write_back && !capture_last) begin
+      headers_waiting <= headers_waiting + 6'd1;
+    end else if (capture_last && !(tx_fire && tx_write_back)) begin
+      headers_waiting <= headers_waiting - 6'd1;
+    end
+  end
+
+  // Cross the write pointer of the buffer
+  pau_sync #(
+    .WIDTH (5)
+  ) u_wb_write_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (wb_write_gray),
+    .q     (wb_write_gray_synced)
+  );
+
+  // Send the oldest line once its header has left and the line is written
+  assign line_present = wb_read_gray != wb_write_gray_synced;
+  assign line_ready = line_present & (headers_waiting != 6'd0);
+
+  // Read each beat one cycle ahead of the data register and assume it will
+  // be taken. A beat that was not taken is read again, because the macro
+  // output is not kept across a stall.
+  assign fetch_matches = fetch_valid & (fetch_beat == capture_beat);
+  assign capture = fetch_matches & (~txd_valid_reg | txd_ready);
+  assign capture_last = capture & (fetch_beat == 2'd3);
+
+  always_comb begin
+    if (fetch_matches) begin
+      issue = line_ready & (fetch_beat != 2'd3);
+      issue_beat = fetch_beat + 2'd1;
+    end else begin
+      issue = line_ready;
+      issue_beat = capture_beat;
+    end
+  end
+
+  assign wb_read_enable = issue;
+  assign wb_read_row = {read_line[3:0], issue_beat};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_beat <= '0;
+    end else begin
+      fetch_valid <= issue;
+      fetch_beat <= issue_beat;
+    end
+  end
+
+  // Advance the beat and free the line after its last beat is taken
+  assign read_line_next = read_line + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_beat <= '0;
+      read_line <= '0;
+      wb_read_gray <= '0;
+    end else if (capture) begin
+      capture_beat <= capture_beat + 2'd1;
+      if (capture_last) begin
+        read_line <= read_line_next;
+        wb_read_gray <= read_line_next ^ {1'b0, read_line_next[4:1]};
+      end
+    end
+  end
+
+  // Drive the data port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txd_valid_reg <= 1'b0;
+    end else if (capture) begin
+      txd_valid_reg <= 1'b1;
+    end else if (txd_ready) begin
+      txd_valid_reg <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txd_last <= 1'b0;
+    end else if (capture) begin
+      txd_last <= capture_last;
+    end
+  end
+
+  // Clock the data register through a gate, because txd_ready arrives
+  // late and would otherwise have to reach 128 load enables
+  pau_clock_gate u_txd_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gclk        (txd_clk)
+  );
+
+  always_ff @(posedge txd_clk) begin
+    txd_data <= wb_read_data;
+  end
+
+  assign txd_valid = txd_valid_reg & port_rst_n;
+
+endmodule
