@@ -1,0 +1,157 @@
+# Block settings by stage
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Paths
+set design pau
+set build_dir [env_or PNR_BUILD build/pnr]
+set netlist [env_or SYNTH_NETLIST build/synth/pau.v]
+set func_sdc [env_or FUNC_SDC flow/pau_func.sdc]
+set shift_sdc [env_or SHIFT_SDC flow/pau_shift.sdc]
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Libraries (slow corner, SS 0.63 V 100 C); registers and clock gates are RVT only
+set vt_list {R L SL}
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+foreach vt $vt_list {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_lefs $lef_dir/$master.lef
+    lappend macro_libs $lib_dir/$master.lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.53
+set aspect_ratio 1.2
+set core_margin 1.08
+set keepout_size 25.0
+set keepout_layers {M1 M2 M3 M4 M5}
+
+# Frozen outline, core width and height in um; empty until the outline is frozen
+
+set frozen_core {}
+
+# Macro columns and channels
+set macro_halo 1.08
+set channel_width 12.0
+set link_units {u_egress_l%d u_ingress_l%d}
+set link_band_density 0.6
+set olt_channel_width 12.0
+set olt_bottom_offset 12.0
+# Table macros by column, the lower one first
+set table_pairs {u_snp_copy_way u_olt_way}
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_edge_clearance 2.0
+
+# Ports by edge, in order along the edge (south and north from west, west and east from south)
+set edge_groups(south) {
+    wb_* req_* core_rst_n core_clk scan_clk snp_rsp_* snp_* cpl_* rsp_*
+}
+set edge_groups(west) {
+    l0_rx_* l0_snp_rsp_* l0_snp_* l0_tx_* l0_txd_* lnk01_* l1_txd_* l1_tx_* l1_snp_rsp_* l1_snp_* l1_rx_*
+}
+set edge_groups(east) {
+    l2_rx_* l2_snp_rsp_* l2_snp_* l2_tx_* l2_txd_* lnk23_* l3_txd_* l3_tx_* l3_snp_rsp_* l3_snp_* l3_rx_*
+}
+set edge_groups(north) {
+    scan_in* scan_mode scan_en pclk apb_* scan_out*
+}
+
+# Power grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 2.4 pitch 10.0 offset 2.0}
+set m9_strap {width 1.6 spacing 2.4 pitch 10.0 offset 2.0}
+set macro_m5_strap {width 0.12 spacing 0.36 pitch 2.16 offset 0.6}
+set supply_pin_layers {M8 M9}
+
+# Clock trees
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew 50
+set setup_margin 0
+set hold_margin 10
+
+# Routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set power_only_layers {M8 M9}
+set route_adjustment 0.25
+set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# Placement
+set hand_cells {*.u_mux *.u_icg *.u_first_stage *.u_second_stage}
+set untimed_clock_ports {scan_clk}
+set place_density 0.62
+set first_place_density 0.62
+set max_placed_utilization 0.70
+
+# Scan
+set scan_chain_count 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_cluster 32
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Timing
+set cell_derate 0.05
+set macro_derate 0.10
+
+# Static drop estimate: SS supply, macro power at full rate, feeds along the top straps
+set supply_voltage 0.63
+set macro_power {fakeregfile_128x64 0.003 fakeregfile_64x64 0.002}
+set feed_pitch 40.0
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Load the libraries in every stage
+proc read_libraries {} {
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+proc read_physical_libraries {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+}
+
+proc read_stage {stage} {
+    read_libraries
+    read_db $::build_dir/$stage.odb
+}

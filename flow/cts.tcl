@@ -1,0 +1,107 @@
+# Clock trees
+
+source flow/config.tcl
+set_thread_count 4
+read_stage place
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+
+# Price the clock wires on the layer the trunks take
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# Take the macro clock pins off their nets, so that the trees balance registers alone
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin {wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend macro_clocks [list $iterm $net]
+            set held_net($net) 1
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $macro_clocks] macro clock pins held off the trees"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# Follow buffers and inverters back from a clock net to the net that fed the tree
+proc tree_source {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [info exists ::held_net($net)]} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+            incr inversions
+        } else {
+            break
+        }
+    }
+    return [list $net $inversions]
+}
+
+# Hang each macro clock pin on the leaf net of the nearest register fed from the same net
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm CLK]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend leaves [list [$iterm getNet] [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2]]
+        }
+    }
+}
+foreach leaf $leaves {
+    set source([lindex $leaf 0]) [tree_source [lindex $leaf 0]]
+}
+foreach entry $macro_clocks {
+    lassign $entry iterm net
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    set best_distance inf
+    foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        if {$source($leaf_net) ne [list $net 0]} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        set best $net
+    }
+    $iterm connect $best
+}
+
+# Time both modes against the trees and repair; shift needs hold cells of its own
+set ::clock_tree_built 1
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+define_scene func_slow -mode func -liberty [concat $slow_libs $macro_libs]
+define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+puts "cts: worst setup slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps over both modes"
+
+write_db $build_dir/cts.odb
