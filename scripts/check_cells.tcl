@@ -1,0 +1,186 @@
+# Cell shares and utilization of a layout
+
+source flow/config.tcl
+set failures 0
+
+proc result {item ok detail} {
+    if {$ok} {
+        puts "cells: $item ok ($detail)"
+    } else {
+        puts "cells: $item FAIL ($detail)"
+        incr ::failures
+    }
+}
+
+proc stop {text} {
+    puts "cells: FAIL $text"
+    exit 1
+}
+
+# Limits of the specification and the plan
+set slvt_limit 0.28
+set hold_limit 0.10
+set start_utilization 0.53
+set start_tolerance 0.01
+
+# Read the layout and find the synthesized netlist
+set layout [env_or CHECK_LAYOUT ""]
+set start_netlist [env_or CHECK_START_NETLIST ""]
+foreach input [list $layout $start_netlist] {
+    if {$input eq "" || ![file readable $input]} {
+        stop "cannot read '$input' (set CHECK_LAYOUT and CHECK_START_NETLIST)"
+    }
+}
+puts "cells: reading $layout"
+if {[file extension $layout] eq ".odb"} {
+    read_db $layout
+} else {
+    read_physical_libraries
+    read_def $layout
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc area_um2 {master} {
+    return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+
+# Sort macros, physical-only cells and the standard cells that count
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set macros 0
+set tap_area 0.0
+set slvt 0
+set lvt 0
+set hold_cells 0
+set hold_area 0.0
+set hold_masters [dict create]
+set unknown_flavour {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [area_um2 $master]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        incr macros
+        continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+        set tap_area [expr {$tap_area + $area}]
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* $name] || [string match DECAP* $name]} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour]} {
+        lappend unknown_flavour $name
+    } elseif {$flavour eq "SL"} {
+        incr slvt
+    } elseif {$flavour eq "L"} {
+        incr lvt
+    }
+
+    # The resizer names every buffer that hold repair inserts hold<number>
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        incr hold_cells
+        set hold_area [expr {$hold_area + $area}]
+        dict incr hold_masters $name
+    }
+}
+if {$cells == 0} {
+    stop "no standard cells in $layout"
+}
+puts [format "cells: %d standard cells, %.1f um2, without taps, fill and decap; %d macros, %.1f um2" \
+    $cells $cell_area $macros $macro_area]
+result known_flavours [expr {[llength $unknown_flavour] == 0}] \
+    "[llength $unknown_flavour] cells of no threshold flavour [lrange [lsort -unique $unknown_flavour] 0 3]"
+
+# SLVT share of cells
+set slvt_share [expr {double($slvt) / $cells}]
+result slvt_share [expr {$slvt_share <= $slvt_limit}] [format "%d of %d cells SLVT, %.1f%%, limit %.0f%% (LVT %.1f%%)" \
+    $slvt $cells [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}] [expr {100.0 * $lvt / $cells}]]
+
+# Hold buffer share of standard-cell area
+set hold_share [expr {$hold_area / $cell_area}]
+set master_text [join [lmap {master count} [dict get $hold_masters] {format "%s %d" $master $count}] ", "]
+if {$master_text eq ""} {
+    set master_text "none inserted"
+}
+result hold_buffer_area [expr {$hold_share < $hold_limit}] [format "%d hold buffers, %.1f um2, %.2f%% of standard-cell area, limit under %.0f%% (%s)" \
+    $hold_cells $hold_area [expr {100 * $hold_share}] [expr {100 * $hold_limit}] $master_text]
+foreach master [dict keys $hold_masters] {
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+        result hold_cell_kinds 0 "hold repair cell of master $master, which is no buffer"
+    }
+}
+
+# Core less the keep-out, from the hard placement blockages inside the core
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set keepout_area 0.0
+set blockages 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    set width [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+    set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+    if {$width > 0 && $height > 0} {
+        set keepout_area [expr {$keepout_area + double($width) * $height / $dbu / $dbu}]
+        incr blockages
+    }
+}
+result keepout_found [expr {$blockages > 0}] [format "%d placement blockages, %.1f um2 inside the core" $blockages $keepout_area]
+set free_area [expr {$core_area - $keepout_area}]
+
+# Starting utilization, from the synthesized netlist's cells on this core
+set start_cell_area 0.0
+set start_macro_area 0.0
+set start_instances 0
+set missing {}
+set file [open $start_netlist]
+while {[gets $file line] >= 0} {
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master_name]} {
+        continue
+    }
+    if {$master_name in {module input output wire assign}} {
+        continue
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        lappend missing $master_name
+        continue
+    }
+    incr start_instances
+    if {[$master isBlock]} {
+        set start_macro_area [expr {$start_macro_area + [area_um2 $master]}]
+    } else {
+        set start_cell_area [expr {$start_cell_area + [area_um2 $master]}]
+    }
+}
+close $file
+if {$start_instances == 0 || [llength $missing] > 0} {
+    stop "$start_netlist: $start_instances instances read, no LEF master for [lrange [lsort -unique $missing] 0 3]"
+}
+set start_share [expr {($start_cell_area + $start_macro_area) / $free_area}]
+result start_utilization [expr {abs($start_share - $start_utilization) <= $start_tolerance}] \
+    [format "synthesized cells %.1f um2 and macros %.1f um2 over %.1f um2 (core %.1f less keep-out %.1f), %.1f%%, plan %.0f%% within %.0f points" \
+        $start_cell_area $start_macro_area $free_area $core_area $keepout_area [expr {100 * $start_share}] \
+        [expr {100 * $start_utilization}] [expr {100 * $start_tolerance}]]
+
+# Utilization of the layout, reported beside the start
+set layout_share [expr {($cell_area + $macro_area) / $free_area}]
+puts [format "cells: layout utilization %.1f%% (cells %.1f um2, macros %.1f um2, taps %.1f um2 not counted), %.1f points over the start, cell area %+.1f%%" \
+    [expr {100 * $layout_share}] $cell_area $macro_area $tap_area [expr {100 * ($layout_share - $start_share)}] \
+    [expr {100 * ($cell_area / $start_cell_area - 1)}]]
+
+if {$failures > 0} {
+    puts "cells: $failures checks failed"
+    exit 1
+}
+puts "cells: every check passed"
+exit 0

@@ -1,0 +1,509 @@
+// Reset X testbench
+
+`timescale 1ns/1ps
+
+module pau_reset_x_tb;
+
+  localparam real CORE_PERIOD_NS = 1.111;
+  localparam real LINK01_PERIOD_NS = 1.0;
+  localparam real LINK23_PERIOD_NS = 1.0;
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int LINK_RESET_CYCLES = 16;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam int SETTLE_CYCLES = 4;
+  localparam int JUDGE_APB_CYCLES = 6;
+  localparam int CONTROL_COUNT = 51;
+
+  // Clocks and resets
+  logic core_clk;
+  logic core_rst_n;
+  logic scan_clk;
+  logic lnk01_clk;
+  logic lnk01_rst_n;
+  logic lnk23_clk;
+  logic lnk23_rst_n;
+  logic pclk;
+  logic apb_rst_n;
+
+  // Inputs held idle
+  logic req_valid;
+  logic [51:6] req_addr;
+  logic [3:0] req_opcode;
+  logic [9:0] req_tag;
+  logic wb_valid;
+  logic [255:0] wb_data;
+  logic rsp_ready;
+  logic cpl_ready;
+  logic snp_ready;
+  logic snp_rsp_valid;
+  logic [4:0] snp_rsp_id;
+  logic [2:0] snp_rsp_opcode;
+  logic l0_tx_ready;
+  logic l0_snp_rsp_ready;
+  logic l0_txd_ready;
+  logic l0_rx_valid;
+  logic [4:0] l0_rx_slot;
+  logic [1:0] l0_rx_status;
+  logic [127:0] l0_rx_data;
+  logic l0_rx_last;
+  logic l0_snp_valid;
+  logic [51:6] l0_snp_addr;
+  logic [2:0] l0_snp_opcode;
+  logic [7:0] l0_snp_id;
+  logic l1_tx_ready;
+  logic l1_snp_rsp_ready;
+  logic l1_txd_ready;
+  logic l1_rx_valid;
+  logic [4:0] l1_rx_slot;
+  logic [1:0] l1_rx_status;
+  logic [127:0] l1_rx_data;
+  logic l1_rx_last;
+  logic l1_snp_valid;
+  logic [51:6] l1_snp_addr;
+  logic [2:0] l1_snp_opcode;
+  logic [7:0] l1_snp_id;
+  logic l2_tx_ready;
+  logic l2_snp_rsp_ready;
+  logic l2_txd_ready;
+  logic l2_rx_valid;
+  logic [4:0] l2_rx_slot;
+  logic [1:0] l2_rx_status;
+  logic [127:0] l2_rx_data;
+  logic l2_rx_last;
+  logic l2_snp_valid;
+  logic [51:6] l2_snp_addr;
+  logic [2:0] l2_snp_opcode;
+  logic [7:0] l2_snp_id;
+  logic l3_tx_ready;
+  logic l3_snp_rsp_ready;
+  logic l3_txd_ready;
+  logic l3_rx_valid;
+  logic [4:0] l3_rx_slot;
+  logic [1:0] l3_rx_status;
+  logic [127:0] l3_rx_data;
+  logic l3_rx_last;
+  logic l3_snp_valid;
+  logic [51:6] l3_snp_addr;
+  logic [2:0] l3_snp_opcode;
+  logic [7:0] l3_snp_id;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic scan_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+
+  // Flush acknowledges
+  logic lnk01_flush_ack;
+  logic lnk23_flush_ack;
+
+  // Outputs
+  wire req_ready;
+  wire wb_ready;
+  wire rsp_valid;
+  wire [9:0] rsp_tag;
+  wire [1:0] rsp_status;
+  wire [255:0] rsp_data;
+  wire rsp_last;
+  wire cpl_valid;
+  wire [9:0] cpl_tag;
+  wire [1:0] cpl_status;
+  wire snp_valid;
+  wire [51:6] snp_addr;
+  wire [2:0] snp_opcode;
+  wire [4:0] snp_id;
+  wire snp_rsp_ready;
+  wire lnk01_flush_req;
+  wire l0_tx_valid;
+  wire [51:6] l0_tx_addr;
+  wire [3:0] l0_tx_opcode;
+  wire [4:0] l0_tx_slot;
+  wire l0_snp_rsp_valid;
+  wire [7:0] l0_snp_rsp_id;
+  wire [2:0] l0_snp_rsp_opcode;
+  wire [1:0] l0_snp_rsp_origin;
+  wire l0_txd_valid;
+  wire [127:0] l0_txd_data;
+  wire l0_txd_last;
+  wire l0_rx_ready;
+  wire l0_snp_ready;
+  wire l1_tx_valid;
+  wire [51:6] l1_tx_addr;
+  wire [3:0] l1_tx_opcode;
+  wire [4:0] l1_tx_slot;
+  wire l1_snp_rsp_valid;
+  wire [7:0] l1_snp_rsp_id;
+  wire [2:0] l1_snp_rsp_opcode;
+  wire [1:0] l1_snp_rsp_origin;
+  wire l1_txd_valid;
+  wire [127:0] l1_txd_data;
+  wire l1_txd_last;
+  wire l1_rx_ready;
+  wire l1_snp_ready;
+  wire lnk23_flush_req;
+  wire l2_tx_valid;
+  wire [51:6] l2_tx_addr;
+  wire [3:0] l2_tx_opcode;
+  wire [4:0] l2_tx_slot;
+  wire l2_snp_rsp_valid;
+  wire [7:0] l2_snp_rsp_id;
+  wire [2:0] l2_snp_rsp_opcode;
+  wire [1:0] l2_snp_rsp_origin;
+  wire l2_txd_valid;
+  wire [127:0] l2_txd_data;
+  wire l2_txd_last;
+  wire l2_rx_ready;
+  wire l2_snp_ready;
+  wire l3_tx_valid;
+  wire [51:6] l3_tx_addr;
+  wire [3:0] l3_tx_opcode;
+  wire [4:0] l3_tx_slot;
+  wire l3_snp_rsp_valid;
+  wire [7:0] l3_snp_rsp_id;
+  wire [2:0] l3_snp_rsp_opcode;
+  wire [1:0] l3_snp_rsp_origin;
+  wire l3_txd_valid;
+  wire [127:0] l3_txd_data;
+  wire l3_txd_last;
+  wire l3_rx_ready;
+  wire l3_snp_ready;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [15:0] scan_out;
+
+  pau dut (.*);
+
+  // Clocks at unrelated phases
+  initial begin
+    core_clk = 1'b0;
+    #0.13;
+    forever #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
+  end
+  initial begin
+    lnk01_clk = 1'b0;
+    #0.31;
+    forever #(LINK01_PERIOD_NS / 2) lnk01_clk = ~lnk01_clk;
+  end
+  initial begin
+    lnk23_clk = 1'b0;
+    #0.47;
+    forever #(LINK23_PERIOD_NS / 2) lnk23_clk = ~lnk23_clk;
+  end
+  initial begin
+    pclk = 1'b0;
+    #2.9;
+    forever #(APB_PERIOD_NS / 2) pclk = ~pclk;
+  end
+
+  // Link controllers acknowledge each flush request
+  always @(posedge lnk01_clk) begin
+    lnk01_flush_ack <= lnk01_flush_req === 1'b1;
+  end
+  always @(posedge lnk23_clk) begin
+    lnk23_flush_ack <= lnk23_flush_req === 1'b1;
+  end
+
+  // Control outputs under judgement
+  wire [CONTROL_COUNT-1:0] control = {
+    req_ready,
+    wb_ready,
+    rsp_valid,
+    rsp_last,
+    cpl_valid,
+    snp_valid,
+    snp_rsp_ready,
+    lnk01_flush_req,
+    l0_tx_valid,
+    l0_snp_rsp_valid,
+    l0_txd_valid,
+    l0_txd_last,
+    l0_rx_ready,
+    l0_snp_ready,
+    l1_tx_valid,
+    l1_snp_rsp_valid,
+    l1_txd_valid,
+    l1_txd_last,
+    l1_rx_ready,
+    l1_snp_ready,
+    lnk23_flush_req,
+    l2_tx_valid,
+    l2_snp_rsp_valid,
+    l2_txd_valid,
+    l2_txd_last,
+    l2_rx_ready,
+    l2_snp_ready,
+    l3_tx_valid,
+    l3_snp_rsp_valid,
+    l3_txd_valid,
+    l3_txd_last,
+    l3_rx_ready,
+    l3_snp_ready,
+    apb_pready,
+    apb_pslverr,
+    scan_out
+  };
+  string control_names [CONTROL_COUNT] = '{
+    "req_ready",
+    "wb_ready",
+    "rsp_valid",
+    "rsp_last",
+    "cpl_valid",
+    "snp_valid",
+    "snp_rsp_ready",
+    "lnk01_flush_req",
+    "l0_tx_valid",
+    "l0_snp_rsp_valid",
+    "l0_txd_valid",
+    "l0_txd_last",
+    "l0_rx_ready",
+    "l0_snp_ready",
+    "l1_tx_valid",
+    "l1_snp_rsp_valid",
+    "l1_txd_valid",
+    "l1_txd_last",
+    "l1_rx_ready",
+    "l1_snp_ready",
+    "lnk23_flush_req",
+    "l2_tx_valid",
+    "l2_snp_rsp_valid",
+    "l2_txd_valid",
+    "l2_txd_last",
+    "l2_rx_ready",
+    "l2_snp_ready",
+    "l3_tx_valid",
+    "l3_snp_rsp_valid",
+    "l3_txd_valid",
+    "l3_txd_last",
+    "l3_rx_ready",
+    "l3_snp_ready",
+    "apb_pready",
+    "apb_pslverr",
+    "scan_out[15]",
+    "scan_out[14]",
+    "scan_out[13]",
+    "scan_out[12]",
+    "scan_out[11]",
+    "scan_out[10]",
+    "scan_out[9]",
+    "scan_out[8]",
+    "scan_out[7]",
+    "scan_out[6]",
+    "scan_out[5]",
+    "scan_out[4]",
+    "scan_out[3]",
+    "scan_out[2]",
+    "scan_out[1]",
+    "scan_out[0]"
+  };
+
+  bit judging;
+  int unknowns;
+  int judged_edges;
+  string phase;
+
+  // Report every control output that is X or Z on a falling edge of any clock
+  task automatic judge();
+    if (!judging) begin
+      return;
+    end
+    judged_edges++;
+    for (int bit_index = 0; bit_index < CONTROL_COUNT; bit_index++) begin
+      if ($isunknown(control[bit_index])) begin
+        unknowns++;
+        if (unknowns <= 20) begin
+          $display("reset-x: %0.2f ns FAIL %s is %b after %s", $realtime, control_names[CONTROL_COUNT - 1 - bit_index],
+                   control[bit_index], phase);
+        end
+      end
+    end
+  endtask
+
+  always @(negedge core_clk) judge();
+  always @(negedge lnk01_clk) judge();
+  always @(negedge lnk23_clk) judge();
+  always @(negedge pclk) judge();
+
+  // Wait for a number of rising edges of one clock
+  task automatic core_edges(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+  task automatic lnk01_edges(int count);
+    repeat (count) @(posedge lnk01_clk);
+  endtask
+  task automatic lnk23_edges(int count);
+    repeat (count) @(posedge lnk23_clk);
+  endtask
+  task automatic apb_edges(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  // Wait until every clock has run the settling cycles, then judge for a while
+  task automatic settle_and_judge(string name);
+    fork
+      core_edges(SETTLE_CYCLES);
+      lnk01_edges(SETTLE_CYCLES);
+      lnk23_edges(SETTLE_CYCLES);
+      apb_edges(SETTLE_CYCLES);
+    join
+    phase = name;
+    judging = 1'b1;
+    $display("reset-x: %0.2f ns judging after %s", $realtime, name);
+    apb_edges(JUDGE_APB_CYCLES);
+    judging = 1'b0;
+    $display("reset-x: %0.2f ns req_ready %b, flush_req %b%b, apb_pready %b, link ready %b%b%b%b", $realtime,
+             req_ready, lnk01_flush_req, lnk23_flush_req, apb_pready, l0_rx_ready, l1_rx_ready, l2_rx_ready, l3_rx_ready);
+  endtask
+
+  // Hold a core or link pair reset for 16 core and 16 link cycles
+  task automatic core_side_reset_length();
+    fork
+      core_edges(CORE_RESET_CYCLES);
+      lnk01_edges(LINK_RESET_CYCLES);
+      lnk23_edges(LINK_RESET_CYCLES);
+    join
+    #0.05;
+  endtask
+
+  initial begin
+    judging = 1'b0;
+    unknowns = 0;
+    judged_edges = 0;
+    phase = "";
+
+    // Hold the test controls off and every input idle
+    scan_clk = 1'b0;
+    req_valid = '0;
+    req_addr = '0;
+    req_opcode = '0;
+    req_tag = '0;
+    wb_valid = '0;
+    wb_data = '0;
+    rsp_ready = 1'b1;
+    cpl_ready = 1'b1;
+    snp_ready = 1'b1;
+    snp_rsp_valid = '0;
+    snp_rsp_id = '0;
+    snp_rsp_opcode = '0;
+    l0_tx_ready = 1'b1;
+    l0_snp_rsp_ready = 1'b1;
+    l0_txd_ready = 1'b1;
+    l0_rx_valid = '0;
+    l0_rx_slot = '0;
+    l0_rx_status = '0;
+    l0_rx_data = '0;
+    l0_rx_last = '0;
+    l0_snp_valid = '0;
+    l0_snp_addr = '0;
+    l0_snp_opcode = '0;
+    l0_snp_id = '0;
+    l1_tx_ready = 1'b1;
+    l1_snp_rsp_ready = 1'b1;
+    l1_txd_ready = 1'b1;
+    l1_rx_valid = '0;
+    l1_rx_slot = '0;
+    l1_rx_status = '0;
+    l1_rx_data = '0;
+    l1_rx_last = '0;
+    l1_snp_valid = '0;
+    l1_snp_addr = '0;
+    l1_snp_opcode = '0;
+    l1_snp_id = '0;
+    l2_tx_ready = 1'b1;
+    l2_snp_rsp_ready = 1'b1;
+    l2_txd_ready = 1'b1;
+    l2_rx_valid = '0;
+    l2_rx_slot = '0;
+    l2_rx_status = '0;
+    l2_rx_data = '0;
+    l2_rx_last = '0;
+    l2_snp_valid = '0;
+    l2_snp_addr = '0;
+    l2_snp_opcode = '0;
+    l2_snp_id = '0;
+    l3_tx_ready = 1'b1;
+    l3_snp_rsp_ready = 1'b1;
+    l3_txd_ready = 1'b1;
+    l3_rx_valid = '0;
+    l3_rx_slot = '0;
+    l3_rx_status = '0;
+    l3_rx_data = '0;
+    l3_rx_last = '0;
+    l3_snp_valid = '0;
+    l3_snp_addr = '0;
+    l3_snp_opcode = '0;
+    l3_snp_id = '0;
+    apb_psel = '0;
+    apb_penable = '0;
+    apb_pwrite = '0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_mode = '0;
+    scan_en = '0;
+    scan_in = '0;
+    lnk01_flush_ack = 1'b0;
+    lnk23_flush_ack = 1'b0;
+
+    // Power up from X with all four resets asserted, each released at its minimum length
+    $display("reset-x: all four resets from power-up");
+    core_rst_n = 1'b0;
+    lnk01_rst_n = 1'b0;
+    lnk23_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    fork
+      begin
+        core_side_reset_length();
+        core_rst_n = 1'b1;
+        lnk01_rst_n = 1'b1;
+        lnk23_rst_n = 1'b1;
+      end
+      begin
+        apb_edges(APB_RESET_CYCLES);
+        #0.05;
+        apb_rst_n = 1'b1;
+      end
+    join
+    settle_and_judge("the power-up resets");
+
+    // Apply each reset alone at its minimum length
+    $display("reset-x: core_rst_n alone");
+    #0.37 core_rst_n = 1'b0;
+    core_side_reset_length();
+    core_rst_n = 1'b1;
+    settle_and_judge("core_rst_n alone");
+
+    $display("reset-x: lnk01_rst_n alone");
+    #0.29 lnk01_rst_n = 1'b0;
+    core_side_reset_length();
+    lnk01_rst_n = 1'b1;
+    settle_and_judge("lnk01_rst_n alone");
+
+    $display("reset-x: lnk23_rst_n alone");
+    #0.41 lnk23_rst_n = 1'b0;
+    core_side_reset_length();
+    lnk23_rst_n = 1'b1;
+    settle_and_judge("lnk23_rst_n alone");
+
+    $display("reset-x: apb_rst_n alone");
+    #0.23 apb_rst_n = 1'b0;
+    apb_edges(APB_RESET_CYCLES);
+    #0.05 apb_rst_n = 1'b1;
+    settle_and_judge("apb_rst_n alone");
+
+    // Give the verdict
+    if (judged_edges == 0) begin
+      $display("RESET X FAIL: nothing was judged");
+      $fatal(1);
+    end
+    if (unknowns != 0) begin
+      $display("RESET X FAIL: %0d unknown control outputs over %0d judged edges", unknowns, judged_edges);
+      $fatal(1);
+    end
+    $display("RESET X PASS: %0d control outputs known on %0d judged edges", CONTROL_COUNT, judged_edges);
+    $finish;
+  end
+
+endmodule
