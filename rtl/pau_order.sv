@@ -41,7 +41,7 @@ module pau_order #(
   output logic [3:0][5:0]      hdr_left_seq,
   output logic [3:0][31:0]     slot_done,
 
-  output logic [3:0][5:0]      head_seq,
+  input  logic [3:0][4:0]      present_slot,
   output logic [3:0][5:0]      tail_seq,
   output logic [3:0]           head_has_data,
   output logic [3:0]           head_done,
@@ -88,9 +88,13 @@ module pau_order #(
     if (!rst_n) begin
       c3_valid <= 1'b0;
       c4_valid <= 1'b0;
+      allocate <= '0;
     end else begin
       c3_valid <= admit_valid;
       c4_valid <= c3_valid;
+      for (int link = 0; link < 4; link++) begin
+        allocate[link] <= admit_valid && (admit_link == 2'(link));
+      end
     end
   end
 
@@ -105,16 +109,16 @@ module pau_order #(
   end
 
   // Allocate the slot of the link's tail
+  // The slot is taken from the tail as the request enters C3, counting the
+  // allocation that C3 makes on that edge, and the link select is kept one
+  // hot. This keeps the link mux off the tracker write enables.
+  always_ff @(posedge clk) begin
+    c3_seq <= tail_q[admit_link] + {5'd0, allocate[admit_link]};
+  end
+
   // A request that met its link in reset is completed with LINK_DOWN and
   // its header is dropped.
-  assign c3_seq = tail_q[c3_link];
   assign c3_drop = c3_down || !link_rst_n[c3_link];
-
-  always_comb begin
-    for (int link = 0; link < 4; link++) begin
-      allocate[link] = c3_valid && (c3_link == 2'(link));
-    end
-  end
 
   // Write the table row and its valid flop
   assign olt_wr_en = c3_valid;
@@ -186,10 +190,11 @@ module pau_order #(
     end
   end
 
-  assign head_seq = head_q;
   assign tail_seq = tail_q;
 
   // Keep each link's requests
+  // The head fields are read at the slot that the response path presents
+  // next, which runs ahead of the released head.
   for (genvar link = 0; link < 4; link++) begin : g_link
     pau_tracker u_tracker (
       .clk            (clk),
@@ -207,7 +212,7 @@ module pau_order #(
       .notice_status  (notice_status[link]),
       .release_valid  (release_valid[link]),
       .release_slot   (release_slot[link]),
-      .head_slot      (head_q[link][4:0]),
+      .head_slot      (present_slot[link]),
       .head_has_data  (head_has_data[link]),
       .head_done      (head_done[link]),
       .head_status    (head_status[link]),

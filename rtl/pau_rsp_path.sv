@@ -29,7 +29,7 @@ module pau_rsp_path (
   output logic [3:0][6:0]      rob_rd_addr,
   input  logic [3:0][127:0]    rob_rd_data,
 
-  input  logic [3:0][5:0]      head_seq,
+  output logic [3:0][4:0]      present_slot,
   input  logic [3:0][5:0]      tail_seq,
   input  logic [3:0]           head_has_data,
   input  logic [3:0]           head_done,
@@ -71,11 +71,18 @@ module pau_rsp_path (
   logic [3:0][1:0]          read_row;
   logic [3:0]               fetch_allocated;
   logic [3:0]               fetch_skip;
+  logic [3:0][5:0]          scan_seq;
+  logic [3:0]               scan_skip;
+  logic [3:0]               mid_line;
   logic [3:0]               read_start;
+  logic [3:0]               last_row_start;
   logic [3:0]               inflight;
   logic [3:0][1:0]          inflight_row;
-  logic [3:0]               presented;
-  logic [3:0]               head_allocated;
+  logic [3:0][5:0]          present_seq;
+  logic [3:0]               present_allocated;
+  logic [3:0]               present_step;
+  logic [3:0]               line_pending;
+  logic [3:0]               completion_pending;
   logic [3:0]               line_ready;
   logic [3:0]               completion_ready;
 
@@ -117,9 +124,9 @@ module pau_rsp_path (
   logic [1:0]               completion_last_grant;
   logic                     barrier_presented;
   logic                     barrier_pick;
-  logic                     completion_pick;
   logic                     barrier_load;
   logic                     completion_load;
+  logic                     completion_behind_line;
 
   // Release registers
   logic [1:0]               release_line_link;
@@ -149,20 +156,27 @@ module pau_rsp_path (
   end
 
   // Find which links can start a line or a completion
+  // Each link presents its slots in sequence order from its own pointer, so
+  // a slot goes out while the one before it is still on the port. A line
+  // starts only once the link's completion before it has been taken, and a
+  // completion loads no earlier than the edge that takes the last beat of
+  // the link's line before it, which keeps releases in order per link.
   always_comb begin
     for (int link = 0; link < 4; link++) begin
-      head_allocated[link] = head_seq[link] != tail_seq[link];
-      line_ready[link] = head_allocated[link]
+      present_allocated[link] = present_seq[link] != tail_seq[link];
+      line_pending[link] = rsp_valid_q && (rsp_link_q == 2'(link));
+      completion_pending[link] = cpl_valid_q && !cpl_barrier_q && (cpl_link_q == 2'(link));
+      line_ready[link] = present_allocated[link]
                       && head_has_data[link]
-                      && !presented[link]
+                      && !completion_pending[link]
                       && row_full[link][0]
                       && row_full[link][1]
                       && row_full[link][2]
                       && (row_full[link][3] || (inflight[link] && (inflight_row[link] == 2'd3)));
-      completion_ready[link] = head_allocated[link]
+      completion_ready[link] = present_allocated[link]
                             && !head_has_data[link]
                             && head_done[link]
-                            && !presented[link];
+                            && !(line_pending[link] && !rsp_last_q);
     end
   end
 
@@ -241,7 +255,7 @@ module pau_rsp_path (
       rsp_tag_q <= head_tag[line_grant];
       rsp_status_q <= head_status[line_grant];
       rsp_link_q <= line_grant;
-      rsp_slot_q <= head_seq[line_grant][4:0];
+      rsp_slot_q <= present_seq[line_grant][4:0];
       rsp_set_q <= head_set[line_grant];
       rsp_way_q <= head_way[line_grant];
     end
@@ -269,9 +283,9 @@ module pau_rsp_path (
   // Choose the completion from registers alone, so that cpl_ready only
   // enables the load
   assign barrier_pick = barrier_valid && !barrier_presented;
-  assign completion_pick = barrier_pick || completion_grant_valid;
+  assign completion_behind_line = line_pending[completion_grant] && !rsp_ready;
   assign barrier_load = cpl_free && barrier_pick;
-  assign completion_load = cpl_free && !barrier_pick && completion_grant_valid;
+  assign completion_load = cpl_free && !barrier_pick && completion_grant_valid && !completion_behind_line;
 
   // Load the completion register
   always_ff @(posedge clk) begin
@@ -299,11 +313,11 @@ module pau_rsp_path (
   end
 
   always_ff @(posedge clk) begin
-    if (cpl_free && completion_pick) begin
+    if (barrier_load || completion_load) begin
       cpl_tag_q <= barrier_pick ? barrier_tag : head_tag[completion_grant];
       cpl_status_q <= barrier_pick ? STATUS_OK : head_status[completion_grant];
       cpl_link_q <= completion_grant;
-      cpl_slot_q <= head_seq[completion_grant][4:0];
+      cpl_slot_q <= present_seq[completion_grant][4:0];
       cpl_set_q <= head_set[completion_grant];
       cpl_way_q <= head_way[completion_grant];
     end
@@ -354,17 +368,32 @@ module pau_rsp_path (
   // Fetch the rows of each link's next data slot
   for (genvar link = 0; link < 4; link++) begin : g_link
 
-    assign fetch_slot[link] = fetch_seq[link][4:0];
+    assign present_slot[link] = present_seq[link][4:0];
+    assign present_step[link] = (first_beat && (line_grant == 2'(link)))
+                             || (completion_load && (completion_grant == 2'(link)));
+
+    // Look past the slots without data while rows 1 to 3 are read
+    // The tracker lookup is free then, since the slot being read was found
+    // done at row 0. Without it, a dataless slot behind a line would take
+    // the cycle in which the next line's row 0 can be read.
+    assign mid_line[link] = read_row[link] != 2'd0;
+    assign fetch_slot[link] = mid_line[link] ? scan_seq[link][4:0] : fetch_seq[link][4:0];
     assign fetch_allocated[link] = fetch_seq[link] != tail_seq[link];
-    assign fetch_skip[link] = fetch_allocated[link] && !fetch_has_data[link];
+    assign fetch_skip[link] = !mid_line[link] && fetch_allocated[link] && !fetch_has_data[link];
+    assign scan_skip[link] = mid_line[link] && (scan_seq[link] != tail_seq[link]) && !fetch_has_data[link];
 
     // Read a row once its register is free or empties on this edge
-    assign read_ready[link] = fetch_allocated[link] && fetch_has_data[link] && fetch_done[link];
+    assign read_ready[link] = mid_line[link] || (fetch_allocated[link] && fetch_has_data[link] && fetch_done[link]);
     assign read_offered[link] = read_ready[link] && row_offered[link][read_row[link]];
     assign read_start[link] = (read_ready[link] && !row_full[link][read_row[link]])
                            || (read_offered[link] && rsp_free);
     assign rob_rd_en[link] = read_start[link];
     assign rob_rd_addr[link] = {fetch_seq[link][4:0], read_row[link]};
+
+    // Decode the last row's read apart, so that the grant of a new line,
+    // which offers rows 0 and 1 only, stays off the pointer update
+    assign last_row_start[link] = (read_row[link] == 2'd3)
+                               && (!row_full[link][3] || (row_offered[link][3] && rsp_free));
 
     always_comb begin
       for (int row = 0; row < 4; row++) begin
@@ -375,29 +404,30 @@ module pau_rsp_path (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fetch_seq[link] <= '0;
+        scan_seq[link] <= '0;
         read_row[link] <= '0;
         inflight[link] <= 1'b0;
         row_full[link] <= '0;
-        presented[link] <= 1'b0;
+        present_seq[link] <= '0;
       end else begin
-        if (fetch_skip[link]) begin
+        if (last_row_start[link]) begin
+          fetch_seq[link] <= scan_seq[link] + {5'd0, scan_skip[link]};
+        end else if (fetch_skip[link]) begin
           fetch_seq[link] <= fetch_seq[link] + 6'd1;
+        end
+        if (!mid_line[link]) begin
+          scan_seq[link] <= fetch_seq[link] + 6'd1;
+        end else if (scan_skip[link]) begin
+          scan_seq[link] <= scan_seq[link] + 6'd1;
         end
         if (read_start[link]) begin
           read_row[link] <= read_row[link] + 2'd1;
-          if (read_row[link] == 2'd3) begin
-            fetch_seq[link] <= fetch_seq[link] + 6'd1;
-          end
         end
         inflight[link] <= read_start[link];
         inflight_row[link] <= read_row[link];
         row_full[link] <= (row_full[link] & ~row_consume[link]) | row_land[link];
-
-        // Hold the head until its release has moved the head pointer
-        if ((first_beat && (line_grant == 2'(link))) || (completion_load && (completion_grant == 2'(link)))) begin
-          presented[link] <= 1'b1;
-        end else if (release_valid[link]) begin
-          presented[link] <= 1'b0;
+        if (present_step[link]) begin
+          present_seq[link] <= present_seq[link] + 6'd1;
         end
       end
     end

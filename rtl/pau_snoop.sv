@@ -63,6 +63,7 @@ module pau_snoop #(
   logic [CONTEXTS-1:0]       context_bound;
   logic [CONTEXTS-1:0][1:0]  context_bound_link;
   logic [CONTEXTS-1:0][5:0]  context_bound_seq;
+  logic [CONTEXTS-1:0]       context_bound_released;
   logic [CONTEXTS-1:0]       context_binding_change;
   logic [CONTEXTS-1:0]       context_origin_lost;
   logic [CONTEXTS-1:0]       allocate;
@@ -131,7 +132,11 @@ module pau_snoop #(
 
   // agent side
   logic                snp_valid_q;
-  logic                dispatch_advance;
+  logic                snp_free;
+  logic                skid_valid;
+  logic [51:6]         skid_line;
+  logic [2:0]          skid_opcode;
+  logic [4:0]          skid_index;
   logic                dispatch_load;
   logic [CONTEXTS-1:0] dispatch_grant;
   logic [51:6]         dispatch_line;
@@ -152,6 +157,7 @@ module pau_snoop #(
   logic                pick_bound;
   logic [1:0]          pick_link;
   logic [5:0]          pick_seq;
+  logic                pick_released;
   logic                t1_valid;
   logic [CONTEXTS-1:0] t1_select;
   logic [4:0]          t1_index;
@@ -163,6 +169,7 @@ module pau_snoop #(
   logic                t1_bound;
   logic [1:0]          t1_link;
   logic [5:0]          t1_seq;
+  logic                t1_released;
   logic                t1_answered;
   logic                t1_origin_lost;
   logic [5:0]          header_distance;
@@ -219,6 +226,7 @@ module pau_snoop #(
       .bound            (context_bound[index]),
       .bound_link       (context_bound_link[index]),
       .bound_seq        (context_bound_seq[index]),
+      .bound_released   (context_bound_released[index]),
       .binding_change   (context_binding_change[index]),
       .origin_lost      (context_origin_lost[index])
     );
@@ -291,6 +299,8 @@ module pau_snoop #(
   end
 
   // Read the table copy
+  // Only the set fold of the steering unit is used here.
+  /* verilator lint_off PINCONNECTEMPTY */
   pau_steer u_set_fold (
     .line_address (l0_line),
     .hash_sel     (2'd0),
@@ -298,6 +308,7 @@ module pau_snoop #(
     .link         (),
     .set          (l0_set)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   pau_ram_128x64 u_snp_copy_way0 (
     .wr_clk  (clk_core),
@@ -423,8 +434,11 @@ module pau_snoop #(
   end
 
   // Send snoops to the agent
-  assign dispatch_advance = !snp_valid_q || snp_ready;
-  assign dispatch_load = dispatch_advance && context_dispatch_ready != '0;
+  // A skid register sits behind the port register, and the arbiter loads it
+  // whenever it is empty. So snp_ready moves only the two valid flops and
+  // the enable of the port register, and never reaches the arbiter or the
+  // contexts.
+  assign dispatch_load = !skid_valid && (context_dispatch_ready != '0);
   assign dispatch_take = dispatch_load ? dispatch_grant : '0;
 
   pau_round_robin #(
@@ -450,19 +464,35 @@ module pau_snoop #(
     end
   end
 
+  // Hold a snoop in the skid register while the port register is full
+  always_ff @(posedge clk_core) begin
+    if (dispatch_load) begin
+      skid_line <= dispatch_line;
+      skid_opcode <= dispatch_opcode;
+      skid_index <= dispatch_index;
+    end
+  end
+
+  // Move the skid entry, else the new one, into the port register
+  assign snp_free = !snp_valid_q || snp_ready;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       snp_valid_q <= 1'b0;
-    end else if (dispatch_advance) begin
-      snp_valid_q <= context_dispatch_ready != '0;
+      skid_valid <= 1'b0;
+    end else if (snp_free) begin
+      snp_valid_q <= skid_valid || dispatch_load;
+      skid_valid <= 1'b0;
+    end else if (dispatch_load) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (dispatch_load) begin
-      snp_addr <= dispatch_line;
-      snp_opcode <= dispatch_opcode;
-      snp_id <= dispatch_index;
+    if (snp_free) begin
+      snp_addr <= skid_valid ? skid_line : dispatch_line;
+      snp_opcode <= skid_valid ? skid_opcode : dispatch_opcode;
+      snp_id <= skid_valid ? skid_index : dispatch_index;
     end
   end
 
@@ -522,6 +552,7 @@ module pau_snoop #(
     pick_bound = 1'b0;
     pick_link = '0;
     pick_seq = '0;
+    pick_released = 1'b0;
     for (int index = 0; index < CONTEXTS; index++) begin
       if (send_grant[index]) begin
         pick_index = pick_index | 5'(index);
@@ -532,6 +563,7 @@ module pau_snoop #(
         pick_bound = pick_bound | context_bound[index];
         pick_link = pick_link | context_bound_link[index];
         pick_seq = pick_seq | context_bound_seq[index];
+        pick_released = pick_released | context_bound_released[index];
       end
     end
   end
@@ -547,6 +579,7 @@ module pau_snoop #(
     t1_bound <= pick_bound;
     t1_link <= pick_link;
     t1_seq <= pick_seq;
+    t1_released <= pick_released;
   end
 
   assign t1_answered = (t1_select & context_answered) != '0;
@@ -570,7 +603,7 @@ module pau_snoop #(
 
   assign send_target = t1_bound ? t1_link : t1_origin;
   assign send_ok = t1_valid && !t1_stale && t1_answered && !t1_origin_lost && link_up[send_target]
-                && (t1_bound ? header_left : !line_busy);
+                && (t1_bound ? (t1_released || header_left) : !line_busy);
   assign send_fire = send_ok && srspq_wr_ready[send_target];
   assign send_take = send_fire ? t1_select : '0;
 

@@ -42,6 +42,7 @@ module pau_snoop_context (
   output logic            bound,
   output logic [1:0]      bound_link,
   output logic [5:0]      bound_seq,
+  output logic            bound_released,
   output logic            binding_change,
   output logic            origin_lost
 );
@@ -62,6 +63,7 @@ module pau_snoop_context (
   logic       open;
   logic       rebind_hit;
   logic       release_hit;
+  logic       answer_first;
   logic       bound_link_down;
   logic       queue_link_down;
 
@@ -74,7 +76,8 @@ module pau_snoop_context (
   // the lookup itself covers every request whose table write landed earlier.
   assign open = state == STATE_PARKED || state == STATE_DISPATCH || state == STATE_AGENT || state == STATE_ANSWERED;
   assign rebind_hit = open && rebind_valid && rebind_line == line;
-  assign release_hit = bound && rel_valid[bound_link] && rel_slot[bound_link] == bound_seq[4:0];
+  assign release_hit = bound && !bound_released && rel_valid[bound_link] && rel_slot[bound_link] == bound_seq[4:0];
+  assign answer_first = state == STATE_ANSWERED || state == STATE_QUEUED || (state == STATE_AGENT && answer_take);
   assign bound_link_down = bound && !link_up[bound_link];
   assign queue_link_down = !link_up[queue_link];
   assign origin_lost = origin_reset_seen || !link_up[origin];
@@ -133,9 +136,11 @@ module pau_snoop_context (
   end
 
   // Track the binding
-  // A release ends the binding, so the response then waits for unadmitted
-  // requests of its line like any unbound one. A rebind onto a link that is
-  // in reset leaves the context unbound.
+  // A release before the answer ends the binding, so the response then waits
+  // for unadmitted requests of its line like any unbound one. A release at or
+  // after the answer keeps it, because the agent answered behind that request,
+  // and marks its header as gone. A rebind onto a link that is in reset leaves
+  // the context unbound.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bound <= 1'b0;
@@ -143,8 +148,18 @@ module pau_snoop_context (
       bound <= lookup_bound;
     end else if (rebind_hit) begin
       bound <= link_up[rebind_link];
-    end else if (release_hit || bound_link_down) begin
+    end else if ((release_hit && !answer_first) || bound_link_down) begin
       bound <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_released <= 1'b0;
+    end else if (lookup_write || rebind_hit) begin
+      bound_released <= 1'b0;
+    end else if (release_hit && answer_first) begin
+      bound_released <= 1'b1;
     end
   end
 
