@@ -1,7 +1,7 @@
 // Quillota-PAU top level
 
 module pau #(
-  parameter int HDR_FIFO_DEPTH = 4
+  parameter int HDR_FIFO_DEPTH = 3
 ) (
   // South: clocks and core reset
   input  logic         core_clk,
@@ -216,6 +216,8 @@ module pau #(
   logic [3:0]          reqq_rd_valid;
   logic [3:0]          reqq_rd_ready;
   logic [3:0][54:0]    reqq_rd_data;
+  logic [3:0]          reqq_rd_next_valid;
+  logic [3:0][54:0]    reqq_rd_next_data;
   logic [3:0]          srspq_wr_valid;
   logic [3:0]          srspq_wr_ready;
   logic [3:0][12:0]    srspq_wr_data;
@@ -223,6 +225,8 @@ module pau #(
   logic [3:0]          srspq_rd_valid;
   logic [3:0]          srspq_rd_ready;
   logic [3:0][12:0]    srspq_rd_data;
+  logic [3:0]          srspq_rd_next_valid;
+  logic [3:0][12:0]    srspq_rd_next_data;
   logic [3:0]          rspq_wr_valid;
   logic [3:0]          rspq_wr_ready;
   logic [3:0][6:0]     rspq_wr_data;
@@ -230,6 +234,8 @@ module pau #(
   logic [3:0]          rspq_rd_valid;
   logic [3:0]          rspq_rd_ready;
   logic [3:0][6:0]     rspq_rd_data;
+  logic [3:0]          rspq_rd_next_valid;
+  logic [3:0][6:0]     rspq_rd_next_data;
   logic [3:0]          snpq_wr_valid;
   logic [3:0]          snpq_wr_ready;
   logic [3:0][62:0]    snpq_wr_data;
@@ -237,6 +243,8 @@ module pau #(
   logic [3:0]          snpq_rd_valid;
   logic [3:0]          snpq_rd_ready;
   logic [3:0][62:0]    snpq_rd_data;
+  logic [3:0]          snpq_rd_next_valid;
+  logic [3:0][62:0]    snpq_rd_next_data;
 
   logic [3:0]          rob_wr_en;
   logic [3:0][6:0]     rob_wr_row;
@@ -270,7 +278,7 @@ module pau #(
   logic [3:0][4:0]     notice_slot;
   logic [3:0][1:0]     notice_status;
   logic [3:0][5:0]     rsp_count;
-  logic [3:0][5:0]     order_head_seq;
+  logic [3:0][4:0]     present_slot;
   logic [3:0][5:0]     order_tail_seq;
   logic [3:0]          order_head_has_data;
   logic [3:0]          order_head_done;
@@ -464,68 +472,76 @@ module pau #(
     .WIDTH (55),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_reqq_l0 (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core01_n),
-    .wr_valid (reqq_wr_valid[0]),
-    .wr_ready (reqq_wr_ready[0]),
-    .wr_data  (reqq_wr_data[0]),
-    .wr_level (reqq_wr_level[0]),
-    .rd_clk   (clk_lnk01),
-    .rd_rst_n (rst_lnk01_n),
-    .rd_valid (reqq_rd_valid[0]),
-    .rd_ready (reqq_rd_ready[0]),
-    .rd_data  (reqq_rd_data[0])
+    .wr_clk        (clk_core),
+    .wr_rst_n      (rst_core01_n),
+    .wr_valid      (reqq_wr_valid[0]),
+    .wr_ready      (reqq_wr_ready[0]),
+    .wr_data       (reqq_wr_data[0]),
+    .wr_level      (reqq_wr_level[0]),
+    .rd_clk        (clk_lnk01),
+    .rd_rst_n      (rst_lnk01_n),
+    .rd_valid      (reqq_rd_valid[0]),
+    .rd_ready      (reqq_rd_ready[0]),
+    .rd_data       (reqq_rd_data[0]),
+    .rd_next_valid (reqq_rd_next_valid[0]),
+    .rd_next_data  (reqq_rd_next_data[0])
   );
 
   pau_async_fifo #(
     .WIDTH (13),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_srspq_l0 (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core01_n),
-    .wr_valid (srspq_wr_valid[0]),
-    .wr_ready (srspq_wr_ready[0]),
-    .wr_data  (srspq_wr_data[0]),
-    .wr_level (srspq_wr_level[0]),
-    .rd_clk   (clk_lnk01),
-    .rd_rst_n (rst_lnk01_n),
-    .rd_valid (srspq_rd_valid[0]),
-    .rd_ready (srspq_rd_ready[0]),
-    .rd_data  (srspq_rd_data[0])
+    .wr_clk        (clk_core),
+    .wr_rst_n      (rst_core01_n),
+    .wr_valid      (srspq_wr_valid[0]),
+    .wr_ready      (srspq_wr_ready[0]),
+    .wr_data       (srspq_wr_data[0]),
+    .wr_level      (srspq_wr_level[0]),
+    .rd_clk        (clk_lnk01),
+    .rd_rst_n      (rst_lnk01_n),
+    .rd_valid      (srspq_rd_valid[0]),
+    .rd_ready      (srspq_rd_ready[0]),
+    .rd_data       (srspq_rd_data[0]),
+    .rd_next_valid (srspq_rd_next_valid[0]),
+    .rd_next_data  (srspq_rd_next_data[0])
   );
 
   pau_async_fifo #(
     .WIDTH (7),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_rspq_l0 (
-    .wr_clk   (clk_lnk01),
-    .wr_rst_n (rst_lnk01_n),
-    .wr_valid (rspq_wr_valid[0]),
-    .wr_ready (rspq_wr_ready[0]),
-    .wr_data  (rspq_wr_data[0]),
-    .wr_level (rspq_wr_level[0]),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core01_n),
-    .rd_valid (rspq_rd_valid[0]),
-    .rd_ready (rspq_rd_ready[0]),
-    .rd_data  (rspq_rd_data[0])
+    .wr_clk        (clk_lnk01),
+    .wr_rst_n      (rst_lnk01_n),
+    .wr_valid      (rspq_wr_valid[0]),
+    .wr_ready      (rspq_wr_ready[0]),
+    .wr_data       (rspq_wr_data[0]),
+    .wr_level      (rspq_wr_level[0]),
+    .rd_clk        (clk_core),
+    .rd_rst_n      (rst_core01_n),
+    .rd_valid      (rspq_rd_valid[0]),
+    .rd_ready      (rspq_rd_ready[0]),
+    .rd_data       (rspq_rd_data[0]),
+    .rd_next_valid (rspq_rd_next_valid[0]),
+    .rd_next_data  (rspq_rd_next_data[0])
   );
 
   pau_async_fifo #(
     .WIDTH (63),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_snpq_l0 (
-    .wr_clk   (clk_lnk01),
-    .wr_rst_n (rst_lnk01_n),
-    .wr_valid (snpq_wr_valid[0]),
-    .wr_ready (snpq_wr_ready[0]),
-    .wr_data  (snpq_wr_data[0]),
-    .wr_level (snpq_wr_level[0]),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core01_n),
-    .rd_valid (snpq_rd_valid[0]),
-    .rd_ready (snpq_rd_ready[0]),
-    .rd_data  (snpq_rd_data[0])
+    .wr_clk        (clk_lnk01),
+    .wr_rst_n      (rst_lnk01_n),
+    .wr_valid      (snpq_wr_valid[0]),
+    .wr_ready      (snpq_wr_ready[0]),
+    .wr_data       (snpq_wr_data[0]),
+    .wr_level      (snpq_wr_level[0]),
+    .rd_clk        (clk_core),
+    .rd_rst_n      (rst_core01_n),
+    .rd_valid      (snpq_rd_valid[0]),
+    .rd_ready      (snpq_rd_ready[0]),
+    .rd_data       (snpq_rd_data[0]),
+    .rd_next_valid (snpq_rd_next_valid[0]),
+    .rd_next_data  (snpq_rd_next_data[0])
   );
 
   // Cross the link 1 headers
@@ -533,68 +549,76 @@ module pau #(
     .WIDTH (55),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_reqq_l1 (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core01_n),
-    .wr_valid (reqq_wr_valid[1]),
-    .wr_ready (reqq_wr_ready[1]),
-    .wr_data  (reqq_wr_data[1]),
-    .wr_level (reqq_wr_level[1]),
-    .rd_clk   (clk_lnk01),
-    .rd_rst_n (rst_lnk01_n),
-    .rd_valid (reqq_rd_valid[1]),
-    .rd_ready (reqq_rd_ready[1]),
-    .rd_data  (reqq_rd_data[1])
+    .wr_clk        (clk_core),
+    .wr_rst_n      (rst_core01_n),
+    .wr_valid      (reqq_wr_valid[1]),
+    .wr_ready      (reqq_wr_ready[1]),
+    .wr_data       (reqq_wr_data[1]),
+    .wr_level      (reqq_wr_level[1]),
+    .rd_clk        (clk_lnk01),
+    .rd_rst_n      (rst_lnk01_n),
+    .rd_valid      (reqq_rd_valid[1]),
+    .rd_ready      (reqq_rd_ready[1]),
+    .rd_data       (reqq_rd_data[1]),
+    .rd_next_valid (reqq_rd_next_valid[1]),
+    .rd_next_data  (reqq_rd_next_data[1])
   );
 
   pau_async_fifo #(
     .WIDTH (13),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_srspq_l1 (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core01_n),
-    .wr_valid (srspq_wr_valid[1]),
-    .wr_ready (srspq_wr_ready[1]),
-    .wr_data  (srspq_wr_data[1]),
-    .wr_level (srspq_wr_level[1]),
-    .rd_clk   (clk_lnk01),
-    .rd_rst_n (rst_lnk01_n),
-    .rd_valid (srspq_rd_valid[1]),
-    .rd_ready (srspq_rd_ready[1]),
-    .rd_data  (srspq_rd_data[1])
+    .wr_clk        (clk_core),
+    .wr_rst_n      (rst_core01_n),
+    .wr_valid      (srspq_wr_valid[1]),
+    .wr_ready      (srspq_wr_ready[1]),
+    .wr_data       (srspq_wr_data[1]),
+    .wr_level      (srspq_wr_level[1]),
+    .rd_clk        (clk_lnk01),
+    .rd_rst_n      (rst_lnk01_n),
+    .rd_valid      (srspq_rd_valid[1]),
+    .rd_ready      (srspq_rd_ready[1]),
+    .rd_data       (srspq_rd_data[1]),
+    .rd_next_valid (srspq_rd_next_valid[1]),
+    .rd_next_data  (srspq_rd_next_data[1])
   );
 
   pau_async_fifo #(
     .WIDTH (7),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_rspq_l1 (
-    .wr_clk   (clk_lnk01),
-    .wr_rst_n (rst_lnk01_n),
-    .wr_valid (rspq_wr_valid[1]),
-    .wr_ready (rspq_wr_ready[1]),
-    .wr_data  (rspq_wr_data[1]),
-    .wr_level (rspq_wr_level[1]),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core01_n),
-    .rd_valid (rspq_rd_valid[1]),
-    .rd_ready (rspq_rd_ready[1]),
-    .rd_data  (rspq_rd_data[1])
+    .wr_clk        (clk_lnk01),
+    .wr_rst_n      (rst_lnk01_n),
+    .wr_valid      (rspq_wr_valid[1]),
+    .wr_ready      (rspq_wr_ready[1]),
+    .wr_data       (rspq_wr_data[1]),
+    .wr_level      (rspq_wr_level[1]),
+    .rd_clk        (clk_core),
+    .rd_rst_n      (rst_core01_n),
+    .rd_valid      (rspq_rd_valid[1]),
+    .rd_ready      (rspq_rd_ready[1]),
+    .rd_data       (rspq_rd_data[1]),
+    .rd_next_valid (rspq_rd_next_valid[1]),
+    .rd_next_data  (rspq_rd_next_data[1])
   );
 
   pau_async_fifo #(
     .WIDTH (63),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_snpq_l1 (
-    .wr_clk   (clk_lnk01),
-    .wr_rst_n (rst_lnk01_n),
-    .wr_valid (snpq_wr_valid[1]),
-    .wr_ready (snpq_wr_ready[1]),
-    .wr_data  (snpq_wr_data[1]),
-    .wr_level (snpq_wr_level[1]),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core01_n),
-    .rd_valid (snpq_rd_valid[1]),
-    .rd_ready (snpq_rd_ready[1]),
-    .rd_data  (snpq_rd_data[1])
+    .wr_clk        (clk_lnk01),
+    .wr_rst_n      (rst_lnk01_n),
+    .wr_valid      (snpq_wr_valid[1]),
+    .wr_ready      (snpq_wr_ready[1]),
+    .wr_data       (snpq_wr_data[1]),
+    .wr_level      (snpq_wr_level[1]),
+    .rd_clk        (clk_core),
+    .rd_rst_n      (rst_core01_n),
+    .rd_valid      (snpq_rd_valid[1]),
+    .rd_ready      (snpq_rd_ready[1]),
+    .rd_data       (snpq_rd_data[1]),
+    .rd_next_valid (snpq_rd_next_valid[1]),
+    .rd_next_data  (snpq_rd_next_data[1])
   );
 
   // Cross the link 2 headers
@@ -602,68 +626,76 @@ module pau #(
     .WIDTH (55),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_reqq_l2 (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core23_n),
-    .wr_valid (reqq_wr_valid[2]),
-    .wr_ready (reqq_wr_ready[2]),
-    .wr_data  (reqq_wr_data[2]),
-    .wr_level (reqq_wr_level[2]),
-    .rd_clk   (clk_lnk23),
-    .rd_rst_n (rst_lnk23_n),
-    .rd_valid (reqq_rd_valid[2]),
-    .rd_ready (reqq_rd_ready[2]),
-    .rd_data  (reqq_rd_data[2])
+    .wr_clk        (clk_core),
+    .wr_rst_n      (rst_core23_n),
+    .wr_valid      (reqq_wr_valid[2]),
+    .wr_ready      (reqq_wr_ready[2]),
+    .wr_data       (reqq_wr_data[2]),
+    .wr_level      (reqq_wr_level[2]),
+    .rd_clk        (clk_lnk23),
+    .rd_rst_n      (rst_lnk23_n),
+    .rd_valid      (reqq_rd_valid[2]),
+    .rd_ready      (reqq_rd_ready[2]),
+    .rd_data       (reqq_rd_data[2]),
+    .rd_next_valid (reqq_rd_next_valid[2]),
+    .rd_next_data  (reqq_rd_next_data[2])
   );
 
   pau_async_fifo #(
     .WIDTH (13),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_srspq_l2 (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core23_n),
-    .wr_valid (srspq_wr_valid[2]),
-    .wr_ready (srspq_wr_ready[2]),
-    .wr_data  (srspq_wr_data[2]),
-    .wr_level (srspq_wr_level[2]),
-    .rd_clk   (clk_lnk23),
-    .rd_rst_n (rst_lnk23_n),
-    .rd_valid (srspq_rd_valid[2]),
-    .rd_ready (srspq_rd_ready[2]),
-    .rd_data  (srspq_rd_data[2])
+    .wr_clk        (clk_core),
+    .wr_rst_n      (rst_core23_n),
+    .wr_valid      (srspq_wr_valid[2]),
+    .wr_ready      (srspq_wr_ready[2]),
+    .wr_data       (srspq_wr_data[2]),
+    .wr_level      (srspq_wr_level[2]),
+    .rd_clk        (clk_lnk23),
+    .rd_rst_n      (rst_lnk23_n),
+    .rd_valid      (srspq_rd_valid[2]),
+    .rd_ready      (srspq_rd_ready[2]),
+    .rd_data       (srspq_rd_data[2]),
+    .rd_next_valid (srspq_rd_next_valid[2]),
+    .rd_next_data  (srspq_rd_next_data[2])
   );
 
   pau_async_fifo #(
     .WIDTH (7),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_rspq_l2 (
-    .wr_clk   (clk_lnk23),
-    .wr_rst_n (rst_lnk23_n),
-    .wr_valid (rspq_wr_valid[2]),
-    .wr_ready (rspq_wr_ready[2]),
-    .wr_data  (rspq_wr_data[2]),
-    .wr_level (rspq_wr_level[2]),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core23_n),
-    .rd_valid (rspq_rd_valid[2]),
-    .rd_ready (rspq_rd_ready[2]),
-    .rd_data  (rspq_rd_data[2])
+    .wr_clk        (clk_lnk23),
+    .wr_rst_n      (rst_lnk23_n),
+    .wr_valid      (rspq_wr_valid[2]),
+    .wr_ready      (rspq_wr_ready[2]),
+    .wr_data       (rspq_wr_data[2]),
+    .wr_level      (rspq_wr_level[2]),
+    .rd_clk        (clk_core),
+    .rd_rst_n      (rst_core23_n),
+    .rd_valid      (rspq_rd_valid[2]),
+    .rd_ready      (rspq_rd_ready[2]),
+    .rd_data       (rspq_rd_data[2]),
+    .rd_next_valid (rspq_rd_next_valid[2]),
+    .rd_next_data  (rspq_rd_next_data[2])
   );
 
   pau_async_fifo #(
     .WIDTH (63),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_snpq_l2 (
-    .wr_clk   (clk_lnk23),
-    .wr_rst_n (rst_lnk23_n),
-    .wr_valid (snpq_wr_valid[2]),
-    .wr_ready (snpq_wr_ready[2]),
-    .wr_data  (snpq_wr_data[2]),
-    .wr_level (snpq_wr_level[2]),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core23_n),
-    .rd_valid (snpq_rd_valid[2]),
-    .rd_ready (snpq_rd_ready[2]),
-    .rd_data  (snpq_rd_data[2])
+    .wr_clk        (clk_lnk23),
+    .wr_rst_n      (rst_lnk23_n),
+    .wr_valid      (snpq_wr_valid[2]),
+    .wr_ready      (snpq_wr_ready[2]),
+    .wr_data       (snpq_wr_data[2]),
+    .wr_level      (snpq_wr_level[2]),
+    .rd_clk        (clk_core),
+    .rd_rst_n      (rst_core23_n),
+    .rd_valid      (snpq_rd_valid[2]),
+    .rd_ready      (snpq_rd_ready[2]),
+    .rd_data       (snpq_rd_data[2]),
+    .rd_next_valid (snpq_rd_next_valid[2]),
+    .rd_next_data  (snpq_rd_next_data[2])
   );
 
   // Cross the link 3 headers
@@ -671,68 +703,76 @@ module pau #(
     .WIDTH (55),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_reqq_l3 (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core23_n),
-    .wr_valid (reqq_wr_valid[3]),
-    .wr_ready (reqq_wr_ready[3]),
-    .wr_data  (reqq_wr_data[3]),
-    .wr_level (reqq_wr_level[3]),
-    .rd_clk   (clk_lnk23),
-    .rd_rst_n (rst_lnk23_n),
-    .rd_valid (reqq_rd_valid[3]),
-    .rd_ready (reqq_rd_ready[3]),
-    .rd_data  (reqq_rd_data[3])
+    .wr_clk        (clk_core),
+    .wr_rst_n      (rst_core23_n),
+    .wr_valid      (reqq_wr_valid[3]),
+    .wr_ready      (reqq_wr_ready[3]),
+    .wr_data       (reqq_wr_data[3]),
+    .wr_level      (reqq_wr_level[3]),
+    .rd_clk        (clk_lnk23),
+    .rd_rst_n      (rst_lnk23_n),
+    .rd_valid      (reqq_rd_valid[3]),
+    .rd_ready      (reqq_rd_ready[3]),
+    .rd_data       (reqq_rd_data[3]),
+    .rd_next_valid (reqq_rd_next_valid[3]),
+    .rd_next_data  (reqq_rd_next_data[3])
   );
 
   pau_async_fifo #(
     .WIDTH (13),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_srspq_l3 (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core23_n),
-    .wr_valid (srspq_wr_valid[3]),
-    .wr_ready (srspq_wr_ready[3]),
-    .wr_data  (srspq_wr_data[3]),
-    .wr_level (srspq_wr_level[3]),
-    .rd_clk   (clk_lnk23),
-    .rd_rst_n (rst_lnk23_n),
-    .rd_valid (srspq_rd_valid[3]),
-    .rd_ready (srspq_rd_ready[3]),
-    .rd_data  (srspq_rd_data[3])
+    .wr_clk        (clk_core),
+    .wr_rst_n      (rst_core23_n),
+    .wr_valid      (srspq_wr_valid[3]),
+    .wr_ready      (srspq_wr_ready[3]),
+    .wr_data       (srspq_wr_data[3]),
+    .wr_level      (srspq_wr_level[3]),
+    .rd_clk        (clk_lnk23),
+    .rd_rst_n      (rst_lnk23_n),
+    .rd_valid      (srspq_rd_valid[3]),
+    .rd_ready      (srspq_rd_ready[3]),
+    .rd_data       (srspq_rd_data[3]),
+    .rd_next_valid (srspq_rd_next_valid[3]),
+    .rd_next_data  (srspq_rd_next_data[3])
   );
 
   pau_async_fifo #(
     .WIDTH (7),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_rspq_l3 (
-    .wr_clk   (clk_lnk23),
-    .wr_rst_n (rst_lnk23_n),
-    .wr_valid (rspq_wr_valid[3]),
-    .wr_ready (rspq_wr_ready[3]),
-    .wr_data  (rspq_wr_data[3]),
-    .wr_level (rspq_wr_level[3]),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core23_n),
-    .rd_valid (rspq_rd_valid[3]),
-    .rd_ready (rspq_rd_ready[3]),
-    .rd_data  (rspq_rd_data[3])
+    .wr_clk        (clk_lnk23),
+    .wr_rst_n      (rst_lnk23_n),
+    .wr_valid      (rspq_wr_valid[3]),
+    .wr_ready      (rspq_wr_ready[3]),
+    .wr_data       (rspq_wr_data[3]),
+    .wr_level      (rspq_wr_level[3]),
+    .rd_clk        (clk_core),
+    .rd_rst_n      (rst_core23_n),
+    .rd_valid      (rspq_rd_valid[3]),
+    .rd_ready      (rspq_rd_ready[3]),
+    .rd_data       (rspq_rd_data[3]),
+    .rd_next_valid (rspq_rd_next_valid[3]),
+    .rd_next_data  (rspq_rd_next_data[3])
   );
 
   pau_async_fifo #(
     .WIDTH (63),
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_snpq_l3 (
-    .wr_clk   (clk_lnk23),
-    .wr_rst_n (rst_lnk23_n),
-    .wr_valid (snpq_wr_valid[3]),
-    .wr_ready (snpq_wr_ready[3]),
-    .wr_data  (snpq_wr_data[3]),
-    .wr_level (snpq_wr_level[3]),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core23_n),
-    .rd_valid (snpq_rd_valid[3]),
-    .rd_ready (snpq_rd_ready[3]),
-    .rd_data  (snpq_rd_data[3])
+    .wr_clk        (clk_lnk23),
+    .wr_rst_n      (rst_lnk23_n),
+    .wr_valid      (snpq_wr_valid[3]),
+    .wr_ready      (snpq_wr_ready[3]),
+    .wr_data       (snpq_wr_data[3]),
+    .wr_level      (snpq_wr_level[3]),
+    .rd_clk        (clk_core),
+    .rd_rst_n      (rst_core23_n),
+    .rd_valid      (snpq_rd_valid[3]),
+    .rd_ready      (snpq_rd_ready[3]),
+    .rd_data       (snpq_rd_data[3]),
+    .rd_next_valid (snpq_rd_next_valid[3]),
+    .rd_next_data  (snpq_rd_next_data[3])
   );
 
   // Store response lines and write-back lines
@@ -914,36 +954,40 @@ module pau #(
 
   // Run link 0
   pau_link_egress u_egress_l0 (
-    .clk                  (clk_lnk01),
-    .rst_n                (rst_lnk01_n),
-    .port_rst_n           (port_rst_lnk01_n),
-    .scan_en              (scan_en),
-    .link_open            (link_open01),
-    .request_valid        (reqq_rd_valid[0]),
-    .request_ready        (reqq_rd_ready[0]),
-    .request_data         (reqq_rd_data[0]),
-    .snoop_response_valid (srspq_rd_valid[0]),
-    .snoop_response_ready (srspq_rd_ready[0]),
-    .snoop_response_data  (srspq_rd_data[0]),
-    .wb_read_enable       (wbb_rd_en[0]),
-    .wb_read_row          (wbb_rd_row[0]),
-    .wb_read_data         (wbb_rd_data[0]),
-    .wb_write_gray        (wbb_wr_gray[0]),
-    .wb_read_gray         (wbb_rd_gray[0]),
-    .tx_valid             (l0_tx_valid),
-    .tx_ready             (l0_tx_ready),
-    .tx_addr              (l0_tx_addr),
-    .tx_opcode            (l0_tx_opcode),
-    .tx_slot              (l0_tx_slot),
-    .snp_rsp_valid        (l0_snp_rsp_valid),
-    .snp_rsp_ready        (l0_snp_rsp_ready),
-    .snp_rsp_id           (l0_snp_rsp_id),
-    .snp_rsp_opcode       (l0_snp_rsp_opcode),
-    .snp_rsp_origin       (l0_snp_rsp_origin),
-    .txd_valid            (l0_txd_valid),
-    .txd_ready            (l0_txd_ready),
-    .txd_data             (l0_txd_data),
-    .txd_last             (l0_txd_last)
+    .clk                       (clk_lnk01),
+    .rst_n                     (rst_lnk01_n),
+    .port_rst_n                (port_rst_lnk01_n),
+    .scan_en                   (scan_en),
+    .link_open                 (link_open01),
+    .request_valid             (reqq_rd_valid[0]),
+    .request_ready             (reqq_rd_ready[0]),
+    .request_data              (reqq_rd_data[0]),
+    .request_next_valid        (reqq_rd_next_valid[0]),
+    .request_next_data         (reqq_rd_next_data[0]),
+    .snoop_response_valid      (srspq_rd_valid[0]),
+    .snoop_response_ready      (srspq_rd_ready[0]),
+    .snoop_response_data       (srspq_rd_data[0]),
+    .snoop_response_next_valid (srspq_rd_next_valid[0]),
+    .snoop_response_next_data  (srspq_rd_next_data[0]),
+    .wb_read_enable            (wbb_rd_en[0]),
+    .wb_read_row               (wbb_rd_row[0]),
+    .wb_read_data              (wbb_rd_data[0]),
+    .wb_write_gray             (wbb_wr_gray[0]),
+    .wb_read_gray              (wbb_rd_gray[0]),
+    .tx_valid                  (l0_tx_valid),
+    .tx_ready                  (l0_tx_ready),
+    .tx_addr                   (l0_tx_addr),
+    .tx_opcode                 (l0_tx_opcode),
+    .tx_slot                   (l0_tx_slot),
+    .snp_rsp_valid             (l0_snp_rsp_valid),
+    .snp_rsp_ready             (l0_snp_rsp_ready),
+    .snp_rsp_id                (l0_snp_rsp_id),
+    .snp_rsp_opcode            (l0_snp_rsp_opcode),
+    .snp_rsp_origin            (l0_snp_rsp_origin),
+    .txd_valid                 (l0_txd_valid),
+    .txd_ready                 (l0_txd_ready),
+    .txd_data                  (l0_txd_data),
+    .txd_last                  (l0_txd_last)
   );
 
   pau_link_ingress #(
@@ -979,36 +1023,40 @@ module pau #(
 
   // Run link 1
   pau_link_egress u_egress_l1 (
-    .clk                  (clk_lnk01),
-    .rst_n                (rst_lnk01_n),
-    .port_rst_n           (port_rst_lnk01_n),
-    .scan_en              (scan_en),
-    .link_open            (link_open01),
-    .request_valid        (reqq_rd_valid[1]),
-    .request_ready        (reqq_rd_ready[1]),
-    .request_data         (reqq_rd_data[1]),
-    .snoop_response_valid (srspq_rd_valid[1]),
-    .snoop_response_ready (srspq_rd_ready[1]),
-    .snoop_response_data  (srspq_rd_data[1]),
-    .wb_read_enable       (wbb_rd_en[1]),
-    .wb_read_row          (wbb_rd_row[1]),
-    .wb_read_data         (wbb_rd_data[1]),
-    .wb_write_gray        (wbb_wr_gray[1]),
-    .wb_read_gray         (wbb_rd_gray[1]),
-    .tx_valid             (l1_tx_valid),
-    .tx_ready             (l1_tx_ready),
-    .tx_addr              (l1_tx_addr),
-    .tx_opcode            (l1_tx_opcode),
-    .tx_slot              (l1_tx_slot),
-    .snp_rsp_valid        (l1_snp_rsp_valid),
-    .snp_rsp_ready        (l1_snp_rsp_ready),
-    .snp_rsp_id           (l1_snp_rsp_id),
-    .snp_rsp_opcode       (l1_snp_rsp_opcode),
-    .snp_rsp_origin       (l1_snp_rsp_origin),
-    .txd_valid            (l1_txd_valid),
-    .txd_ready            (l1_txd_ready),
-    .txd_data             (l1_txd_data),
-    .txd_last             (l1_txd_last)
+    .clk                       (clk_lnk01),
+    .rst_n                     (rst_lnk01_n),
+    .port_rst_n                (port_rst_lnk01_n),
+    .scan_en                   (scan_en),
+    .link_open                 (link_open01),
+    .request_valid             (reqq_rd_valid[1]),
+    .request_ready             (reqq_rd_ready[1]),
+    .request_data              (reqq_rd_data[1]),
+    .request_next_valid        (reqq_rd_next_valid[1]),
+    .request_next_data         (reqq_rd_next_data[1]),
+    .snoop_response_valid      (srspq_rd_valid[1]),
+    .snoop_response_ready      (srspq_rd_ready[1]),
+    .snoop_response_data       (srspq_rd_data[1]),
+    .snoop_response_next_valid (srspq_rd_next_valid[1]),
+    .snoop_response_next_data  (srspq_rd_next_data[1]),
+    .wb_read_enable            (wbb_rd_en[1]),
+    .wb_read_row               (wbb_rd_row[1]),
+    .wb_read_data              (wbb_rd_data[1]),
+    .wb_write_gray             (wbb_wr_gray[1]),
+    .wb_read_gray              (wbb_rd_gray[1]),
+    .tx_valid                  (l1_tx_valid),
+    .tx_ready                  (l1_tx_ready),
+    .tx_addr                   (l1_tx_addr),
+    .tx_opcode                 (l1_tx_opcode),
+    .tx_slot                   (l1_tx_slot),
+    .snp_rsp_valid             (l1_snp_rsp_valid),
+    .snp_rsp_ready             (l1_snp_rsp_ready),
+    .snp_rsp_id                (l1_snp_rsp_id),
+    .snp_rsp_opcode            (l1_snp_rsp_opcode),
+    .snp_rsp_origin            (l1_snp_rsp_origin),
+    .txd_valid                 (l1_txd_valid),
+    .txd_ready                 (l1_txd_ready),
+    .txd_data                  (l1_txd_data),
+    .txd_last                  (l1_txd_last)
   );
 
   pau_link_ingress #(
@@ -1044,36 +1092,40 @@ module pau #(
 
   // Run link 2
   pau_link_egress u_egress_l2 (
-    .clk                  (clk_lnk23),
-    .rst_n                (rst_lnk23_n),
-    .port_rst_n           (port_rst_lnk23_n),
-    .scan_en              (scan_en),
-    .link_open            (link_open23),
-    .request_valid        (reqq_rd_valid[2]),
-    .request_ready        (reqq_rd_ready[2]),
-    .request_data         (reqq_rd_data[2]),
-    .snoop_response_valid (srspq_rd_valid[2]),
-    .snoop_response_ready (srspq_rd_ready[2]),
-    .snoop_response_data  (srspq_rd_data[2]),
-    .wb_read_enable       (wbb_rd_en[2]),
-    .wb_read_row          (wbb_rd_row[2]),
-    .wb_read_data         (wbb_rd_data[2]),
-    .wb_write_gray        (wbb_wr_gray[2]),
-    .wb_read_gray         (wbb_rd_gray[2]),
-    .tx_valid             (l2_tx_valid),
-    .tx_ready             (l2_tx_ready),
-    .tx_addr              (l2_tx_addr),
-    .tx_opcode            (l2_tx_opcode),
-    .tx_slot              (l2_tx_slot),
-    .snp_rsp_valid        (l2_snp_rsp_valid),
-    .snp_rsp_ready        (l2_snp_rsp_ready),
-    .snp_rsp_id           (l2_snp_rsp_id),
-    .snp_rsp_opcode       (l2_snp_rsp_opcode),
-    .snp_rsp_origin       (l2_snp_rsp_origin),
-    .txd_valid            (l2_txd_valid),
-    .txd_ready            (l2_txd_ready),
-    .txd_data             (l2_txd_data),
-    .txd_last             (l2_txd_last)
+    .clk                       (clk_lnk23),
+    .rst_n                     (rst_lnk23_n),
+    .port_rst_n                (port_rst_lnk23_n),
+    .scan_en                   (scan_en),
+    .link_open                 (link_open23),
+    .request_valid             (reqq_rd_valid[2]),
+    .request_ready             (reqq_rd_ready[2]),
+    .request_data              (reqq_rd_data[2]),
+    .request_next_valid        (reqq_rd_next_valid[2]),
+    .request_next_data         (reqq_rd_next_data[2]),
+    .snoop_response_valid      (srspq_rd_valid[2]),
+    .snoop_response_ready      (srspq_rd_ready[2]),
+    .snoop_response_data       (srspq_rd_data[2]),
+    .snoop_response_next_valid (srspq_rd_next_valid[2]),
+    .snoop_response_next_data  (srspq_rd_next_data[2]),
+    .wb_read_enable            (wbb_rd_en[2]),
+    .wb_read_row               (wbb_rd_row[2]),
+    .wb_read_data              (wbb_rd_data[2]),
+    .wb_write_gray             (wbb_wr_gray[2]),
+    .wb_read_gray              (wbb_rd_gray[2]),
+    .tx_valid                  (l2_tx_valid),
+    .tx_ready                  (l2_tx_ready),
+    .tx_addr                   (l2_tx_addr),
+    .tx_opcode                 (l2_tx_opcode),
+    .tx_slot                   (l2_tx_slot),
+    .snp_rsp_valid             (l2_snp_rsp_valid),
+    .snp_rsp_ready             (l2_snp_rsp_ready),
+    .snp_rsp_id                (l2_snp_rsp_id),
+    .snp_rsp_opcode            (l2_snp_rsp_opcode),
+    .snp_rsp_origin            (l2_snp_rsp_origin),
+    .txd_valid                 (l2_txd_valid),
+    .txd_ready                 (l2_txd_ready),
+    .txd_data                  (l2_txd_data),
+    .txd_last                  (l2_txd_last)
   );
 
   pau_link_ingress #(
@@ -1109,36 +1161,40 @@ module pau #(
 
   // Run link 3
   pau_link_egress u_egress_l3 (
-    .clk                  (clk_lnk23),
-    .rst_n                (rst_lnk23_n),
-    .port_rst_n           (port_rst_lnk23_n),
-    .scan_en              (scan_en),
-    .link_open            (link_open23),
-    .request_valid        (reqq_rd_valid[3]),
-    .request_ready        (reqq_rd_ready[3]),
-    .request_data         (reqq_rd_data[3]),
-    .snoop_response_valid (srspq_rd_valid[3]),
-    .snoop_response_ready (srspq_rd_ready[3]),
-    .snoop_response_data  (srspq_rd_data[3]),
-    .wb_read_enable       (wbb_rd_en[3]),
-    .wb_read_row          (wbb_rd_row[3]),
-    .wb_read_data         (wbb_rd_data[3]),
-    .wb_write_gray        (wbb_wr_gray[3]),
-    .wb_read_gray         (wbb_rd_gray[3]),
-    .tx_valid             (l3_tx_valid),
-    .tx_ready             (l3_tx_ready),
-    .tx_addr              (l3_tx_addr),
-    .tx_opcode            (l3_tx_opcode),
-    .tx_slot              (l3_tx_slot),
-    .snp_rsp_valid        (l3_snp_rsp_valid),
-    .snp_rsp_ready        (l3_snp_rsp_ready),
-    .snp_rsp_id           (l3_snp_rsp_id),
-    .snp_rsp_opcode       (l3_snp_rsp_opcode),
-    .snp_rsp_origin       (l3_snp_rsp_origin),
-    .txd_valid            (l3_txd_valid),
-    .txd_ready            (l3_txd_ready),
-    .txd_data             (l3_txd_data),
-    .txd_last             (l3_txd_last)
+    .clk                       (clk_lnk23),
+    .rst_n                     (rst_lnk23_n),
+    .port_rst_n                (port_rst_lnk23_n),
+    .scan_en                   (scan_en),
+    .link_open                 (link_open23),
+    .request_valid             (reqq_rd_valid[3]),
+    .request_ready             (reqq_rd_ready[3]),
+    .request_data              (reqq_rd_data[3]),
+    .request_next_valid        (reqq_rd_next_valid[3]),
+    .request_next_data         (reqq_rd_next_data[3]),
+    .snoop_response_valid      (srspq_rd_valid[3]),
+    .snoop_response_ready      (srspq_rd_ready[3]),
+    .snoop_response_data       (srspq_rd_data[3]),
+    .snoop_response_next_valid (srspq_rd_next_valid[3]),
+    .snoop_response_next_data  (srspq_rd_next_data[3]),
+    .wb_read_enable            (wbb_rd_en[3]),
+    .wb_read_row               (wbb_rd_row[3]),
+    .wb_read_data              (wbb_rd_data[3]),
+    .wb_write_gray             (wbb_wr_gray[3]),
+    .wb_read_gray              (wbb_rd_gray[3]),
+    .tx_valid                  (l3_tx_valid),
+    .tx_ready                  (l3_tx_ready),
+    .tx_addr                   (l3_tx_addr),
+    .tx_opcode                 (l3_tx_opcode),
+    .tx_slot                   (l3_tx_slot),
+    .snp_rsp_valid             (l3_snp_rsp_valid),
+    .snp_rsp_ready             (l3_snp_rsp_ready),
+    .snp_rsp_id                (l3_snp_rsp_id),
+    .snp_rsp_opcode            (l3_snp_rsp_opcode),
+    .snp_rsp_origin            (l3_snp_rsp_origin),
+    .txd_valid                 (l3_txd_valid),
+    .txd_ready                 (l3_txd_ready),
+    .txd_data                  (l3_txd_data),
+    .txd_last                  (l3_txd_last)
   );
 
   pau_link_ingress #(
@@ -1290,7 +1346,7 @@ module pau #(
     .reqq_wr_level  (reqq_wr_level),
     .hdr_left_seq   (hdr_left_seq),
     .slot_done      (slot_done),
-    .head_seq       (order_head_seq),
+    .present_slot   (present_slot),
     .tail_seq       (order_tail_seq),
     .head_has_data  (order_head_has_data),
     .head_done      (order_head_done),
@@ -1352,7 +1408,7 @@ module pau #(
     .rob_rd_en                (rob_rd_en),
     .rob_rd_addr              (rob_rd_row),
     .rob_rd_data              (rob_rd_data),
-    .head_seq                 (order_head_seq),
+    .present_slot             (present_slot),
     .tail_seq                 (order_tail_seq),
     .head_has_data            (order_head_has_data),
     .head_done                (order_head_done),

@@ -15,7 +15,9 @@ module pau_async_fifo #(
   input  logic             rd_rst_n,
   output logic             rd_valid,
   input  logic             rd_ready,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_next_valid,
+  output logic [WIDTH-1:0] rd_next_data
 );
 
   // Johnson pointers have 2*DEPTH states and change one bit a step.
@@ -27,6 +29,8 @@ module pau_async_fifo #(
   logic [DEPTH-1:0] read_pointer_synced;
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] read_pointer_next;
+  logic [DEPTH-1:0] next_select;
   logic [DEPTH-1:0] write_distance;
   logic [WIDTH-1:0] entries [DEPTH];
   logic             write_fire;
@@ -105,12 +109,26 @@ module pau_async_fifo #(
     end
   end
 
+  // Offer the entry after the oldest one, so that a reader can load it on
+  // the edge that pops the oldest
+  assign read_pointer_next = {read_pointer[DEPTH-2:0], ~read_pointer[DEPTH-1]};
+  assign rd_next_valid = rd_valid & (read_pointer_next != write_pointer_synced);
+
+  assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+
+  always_comb begin
+    rd_next_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      rd_next_data = rd_next_data | (entries[index] & {WIDTH{next_select[index]}});
+    end
+  end
+
   // Advance the read pointer
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       read_pointer <= '0;
     end else if (read_fire) begin
-      read_pointer <= {read_pointer[DEPTH-2:0], ~read_pointer[DEPTH-1]};
+      read_pointer <= read_pointer_next;
     end
   end
 

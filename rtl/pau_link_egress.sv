@@ -11,11 +11,15 @@ module pau_link_egress (
   input  logic         request_valid,
   output logic         request_ready,
   input  logic [54:0]  request_data,
+  input  logic         request_next_valid,
+  input  logic [54:0]  request_next_data,
 
   // Snoop response FIFO, read side
   input  logic         snoop_response_valid,
   output logic         snoop_response_ready,
   input  logic [12:0]  snoop_response_data,
+  input  logic         snoop_response_next_valid,
+  input  logic [12:0]  snoop_response_next_data,
 
   // Write-back buffer, read side and pointers
   output logic         wb_read_enable,
@@ -48,12 +52,18 @@ module pau_link_egress (
   logic         tx_valid_reg;
   logic         tx_valid_out;
   logic         tx_fire;
-  logic         request_load;
+  logic         tx_load;
+  logic         tx_data_load;
+  logic         tx_valid_next;
+  logic [54:0]  tx_data_next;
+  logic         tx_clk;
   logic         tx_write_back;
   logic         snp_rsp_valid_reg;
   logic         snp_rsp_valid_out;
   logic         snp_rsp_fire;
-  logic         snoop_response_load;
+  logic         snp_rsp_load;
+  logic         snp_rsp_valid_next;
+  logic [12:0]  snp_rsp_data_next;
   logic         txd_valid_reg;
   logic         txd_clk;
   logic [4:0]   wb_write_gray_synced;
@@ -71,62 +81,87 @@ module pau_link_egress (
   logic         issue;
   logic [1:0]   issue_beat;
 
-  // Copy the head of each FIFO into its port register, and pop the entry
-  // only when the port takes it. The core side reads the FIFO level as the
-  // headers and snoop responses that have left the link, so an entry still
-  // waiting in a port register must stay in the FIFO. The data registers
-  // follow the FIFO head while the port is empty.
+  // Show a copy of the head of each FIFO in its port register, and pop the
+  // entry only when the port takes it. The core side reads the FIFO level as
+  // the headers and snoop responses that have left the link, so an entry
+  // still waiting in a port register must stay in the FIFO. On the edge that
+  // pops the head, the register loads the entry after it.
   assign tx_fire = tx_valid_reg & tx_ready;
-  assign request_load = link_open & request_valid & ~tx_valid_reg;
   assign request_ready = tx_fire;
+  assign tx_load = ~tx_valid_reg | tx_ready;
 
-  // Keep a second copy of each header valid register that drives only its
-  // port, because the first one also drives the enables of the data registers
+  always_comb begin
+    if (tx_valid_reg) begin
+      tx_valid_next = link_open & request_next_valid;
+      tx_data_next = request_next_data;
+    end else begin
+      tx_valid_next = link_open & request_valid;
+      tx_data_next = request_data;
+    end
+  end
+
+  // Keep a second copy of each valid register that drives only its port,
+  // because the first one also selects the data of the next entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_valid_reg <= 1'b0;
       tx_valid_out <= 1'b0;
-    end else if (request_load) begin
-      tx_valid_reg <= 1'b1;
-      tx_valid_out <= 1'b1;
-    end else if (tx_ready) begin
-      tx_valid_reg <= 1'b0;
-      tx_valid_out <= 1'b0;
+    end else if (tx_load) begin
+      tx_valid_reg <= tx_valid_next;
+      tx_valid_out <= tx_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!tx_valid_reg) begin
-      tx_addr <= request_data[54:9];
-      tx_opcode <= request_data[8:5];
-      tx_slot <= request_data[4:0];
-    end
+  // Clock the header register through a gate, because tx_ready arrives late
+  // and would otherwise have to reach 55 load enables. Load only an entry
+  // that the synchronized pointers show written, so that no word of the FIFO
+  // is sampled while the core side writes it.
+  assign tx_data_load = tx_load & tx_valid_next;
+
+  pau_clock_gate u_tx_gate (
+    .clk         (clk),
+    .enable      (tx_data_load),
+    .test_enable (scan_en),
+    .gclk        (tx_clk)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    tx_addr <= tx_data_next[54:9];
+    tx_opcode <= tx_data_next[8:5];
+    tx_slot <= tx_data_next[4:0];
   end
 
   assign tx_valid = tx_valid_out & port_rst_n;
 
   assign snp_rsp_fire = snp_rsp_valid_reg & snp_rsp_ready;
-  assign snoop_response_load = link_open & snoop_response_valid & ~snp_rsp_valid_reg;
   assign snoop_response_ready = snp_rsp_fire;
+  assign snp_rsp_load = ~snp_rsp_valid_reg | snp_rsp_ready;
+
+  always_comb begin
+    if (snp_rsp_valid_reg) begin
+      snp_rsp_valid_next = link_open & snoop_response_next_valid;
+      snp_rsp_data_next = snoop_response_next_data;
+    end else begin
+      snp_rsp_valid_next = link_open & snoop_response_valid;
+      snp_rsp_data_next = snoop_response_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_rsp_valid_reg <= 1'b0;
       snp_rsp_valid_out <= 1'b0;
-    end else if (snoop_response_load) begin
-      snp_rsp_valid_reg <= 1'b1;
-      snp_rsp_valid_out <= 1'b1;
-    end else if (snp_rsp_ready) begin
-      snp_rsp_valid_reg <= 1'b0;
-      snp_rsp_valid_out <= 1'b0;
+    end else if (snp_rsp_load) begin
+      snp_rsp_valid_reg <= snp_rsp_valid_next;
+      snp_rsp_valid_out <= snp_rsp_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!snp_rsp_valid_reg) begin
-      snp_rsp_id <= snoop_response_data[12:5];
-      snp_rsp_opcode <= snoop_response_data[4:2];
-      snp_rsp_origin <= snoop_response_data[1:0];
+    if (snp_rsp_load && snp_rsp_valid_next) begin
+      snp_rsp_id <= snp_rsp_data_next[12:5];
+      snp_rsp_opcode <= snp_rsp_data_next[4:2];
+      snp_rsp_origin <= snp_rsp_data_next[1:0];
     end
   end
 
