@@ -694,6 +694,21 @@ leaves after the header of the oldest of them, on the link of one of them. It
 may leave on the origin link instead only if all of them had been released
 before your answer.
 
+The unit can keep these rules only if the link controllers and the agent
+keep three of their own:
+
+* After a link controller has answered a request for a line on link ``k``,
+  the host sends snoops of that line only on link ``k`` until it receives
+  another request for the line. Nothing in the unit can order a response that
+  is still in flight on one link against a snoop that arrives on another.
+* The four link controllers together keep at most 32 snoops outstanding at the
+  unit (sent, with no response yet), and hold a request of a line only for a
+  snoop that they have already sent. A snoop then always finds a free context,
+  and no context waits for a request that waits for a context.
+* You answer a snoop of a modified line by sending its write-back first and
+  the snoop response after it, and you can answer one snoop while a
+  write-back for another waits for ``req_ready``.
+
 Snoops and responses of one link keep their order. If a link returns the
 last flit of a response before it sends a snoop for the same line, you see
 that request released before the snoop is offered to you. A snoop that finds

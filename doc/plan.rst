@@ -98,7 +98,7 @@ Units
 Links 0 and 1 run on ``lnk01_clk`` and links 2 and 3 on ``lnk23_clk``. Each
 link has four header FIFOs (``pau_async_fifo``): request headers and snoop
 responses out, response notices and snoops in. Their depth is the parameter
-``HDR_FIFO_DEPTH``, planned at 4 and legal from 3 to 6.
+``HDR_FIFO_DEPTH``, set to 3 and legal from 3 to 6.
 
 Request pipeline
 ----------------
@@ -237,8 +237,13 @@ again, to that request. The rebinding is taken from the OLT write at the end
 of C3 (``olt_wr_*``), which carries the link and sequence number, for the
 contexts that were open before that edge. A request whose write lands on or
 before the lookup's closing edge is seen by the lookup itself, and every later
-one rebinds. When the bound request is released, the binding ends and the
-context is unbound again (a parked snoop is offered at that point).
+one rebinds. When the bound request is released before the agent has
+answered, the binding ends and the context is unbound again (a parked snoop
+is offered at that point). A release at or after the answer keeps the
+binding and marks the bound header as gone, so the response then leaves on
+the bound link at once. The models' host never answers a request while its
+own snoop of the line is open, so it cannot tell these two cases apart: the
+refinement rests on the testbench, whose link controllers do answer then.
 
 The agent's answer on ``snp_rsp_*`` is taken into its context at once. It
 then waits as follows:
@@ -655,7 +660,10 @@ cycle over four links, so depth 3 already carries the rate with a margin of
 2.4. Each step of depth adds 138 bits a link (55 request, 13 snoop response,
 7 notice and 63 snoop) and 12 pointer flops a FIFO (two bits in each of the
 two pointers and in the two synchronizer stages of each), 744 flops over the
-16 FIFOs. Depth 4 is chosen for headroom against link backpressure. Above 6,
+16 FIFOs. Depth 3 is chosen because it comes nearest the planned cell
+count: synthesis of one RTL gave 65,732, 67,810, 70,795 and 71,838 cells at
+depths 3 to 6. Every depth from 3 to 6 gives the full workload rate in the
+testbench (request_rate 1.0000, response_line_rate 0.5000). Above 6,
 the 32 contexts would no longer exceed the accepted requests whose headers
 have not left (4 pending in skid, C1 and C2, 2 in C3 and C4, and ``4 x D`` in
 the FIFOs, 30 at depth 6).
@@ -688,7 +696,12 @@ Throughput
        find a full set for about 9% of requests at 64 outstanding, so
        random traffic is measured and reported, not held to one a cycle.
    * - Size
-     - about 12,300 flops and 39,000 cells before the tree and repair (plan)
+     - about 12,300 flops and 39,000 cells before the tree and repair (plan).
+       Synthesis gives about 15,500 flops and 65,000 cells at depth 3. About
+       16,500 of the cells are inverters: every ASAP7 flop with a scan twin
+       has only an inverted output, and registers keep their true value for
+       the equivalence checks. The 32 snoop contexts with their 46-bit line
+       compares take about 16,000 cells. The locked cell ceiling is 100,000.
 
 The testbench's workload run prints ``FIGURE request_rate`` and
 ``FIGURE response_line_rate`` over at least 4,000 cycles after the pipeline
