@@ -784,6 +784,10 @@ core cycles after the write uses the new setting, every request whose header
 had left before the write used the old one, and each request in between uses
 one or the other. Once a request has used the new setting, every later one
 does. This holds when the previous write is at least 50 core cycles older.
+A register reset counts here as a write whose access phase ends two
+``pclk`` cycles after ``apb_pready`` rises, because the register side lets
+the synchronizers of both sides settle for two ``pclk`` edges before it sends
+its reset values.
 
 A request for a line that is still outstanding on another link, because the
 steering changed, waits for it like any request for an outstanding line.
@@ -923,7 +927,8 @@ Reset of the registers
 
 While ``apb_rst_n`` is 0, and for up to 3 ``pclk`` cycles after it rises,
 ``apb_pready`` is 0, so an access that you start then waits. The reset values
-reach the core side within 24 core cycles after ``apb_pready`` rises. Until
+reach the core side within 24 core cycles after the second ``pclk`` edge
+that follows the rise of ``apb_pready``. Until
 then each request uses the old or the new steering, as described under
 `Changing the steering`_.
 

@@ -11,6 +11,8 @@ module pau_tb;
   localparam realtime APB_RESET_MIN_NS = 40.0;
   localparam int PAIR_CLOSE_CYCLES = 6;
   localparam int SNOOP_READY_CYCLES = 8;
+  localparam int CONTROL_SPACING_CYCLES = 50;
+  localparam int CONTROL_RESET_SETTLE_CYCLES = 19;
 
   // Clocks
   realtime core_period = 1.111;
@@ -107,6 +109,7 @@ module pau_tb;
   string test_name = "workload";
   int seed = 1;
   logic [31:0] control_value = CONTROL_RESET;
+  int control_change_cycle = 0;
   pau_random random_source;
   bit finished = 0;
 
@@ -640,14 +643,28 @@ module pau_tb;
     u_agent.orders.push_back(order);
   endtask
 
+  // Write CONTROL at least 50 core cycles after the previous write or register
+  // reset, because only then does the new value reach the core side in 24 cycles
   task automatic write_control(logic [31:0] value);
     logic error;
+    while (u_ref.cycle < control_change_cycle + CONTROL_SPACING_CYCLES) begin
+      @(posedge core_clk);
+    end
     u_apb.write(12'h004, value, error);
     if (error) begin
       u_ref.fail("CONTROL write returned pslverr");
     end
     control_value = value & 32'h0000_0F03;
+    control_change_cycle = u_ref.cycle;
     u_ref.control_change(u_ref.cycle - 2, u_ref.cycle + u_ref.CONTROL_APPLY_CYCLES, control_value);
+  endtask
+
+  // Wait for apb_pready to rise after a register reset and close its steering window
+  // The register side sends its reset values two pclk edges after apb_pready rises.
+  task automatic wait_registers_ready();
+    wait (apb_pready === 1'b1);
+    control_change_cycle = u_ref.cycle;
+    u_ref.control_change_end(u_ref.cycle + u_ref.CONTROL_APPLY_CYCLES + CONTROL_RESET_SETTLE_CYCLES);
   endtask
 
   task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic expected_error, string name);
@@ -732,10 +749,7 @@ module pau_tb;
     #(length);
     step_off_clock_edges();
     apb_rst_n = 1'b1;
-    do begin
-      @(posedge pclk);
-    end while (!apb_pready);
-    u_ref.control_change_end(u_ref.cycle + u_ref.CONTROL_APPLY_CYCLES);
+    wait_registers_ready();
   endtask
 
   // Wait for every pair to be open and the intake to take requests again
@@ -872,10 +886,7 @@ module pau_tb;
       #(APB_RESET_MIN_NS - length);
       step_off_clock_edges();
       apb_rst_n = 1'b1;
-      do begin
-        @(posedge pclk);
-      end while (!apb_pready);
-      u_ref.control_change_end(u_ref.cycle + u_ref.CONTROL_APPLY_CYCLES);
+      wait_registers_ready();
     end
   endtask
 
@@ -898,6 +909,7 @@ module pau_tb;
       begin
         #(register_length);
         apb_rst_n = 1'b1;
+        wait_registers_ready();
       end
     join
     wait_open(3000);
@@ -1405,12 +1417,7 @@ module pau_tb;
     apb_rst_n = 1'b1;
     fork
       expect_read(12'h004, CONTROL_RESET, 1'b0, "CONTROL right after register reset");
-      begin
-        do begin
-          @(posedge pclk);
-        end while (!apb_pready);
-        u_ref.control_change_end(u_ref.cycle + u_ref.CONTROL_APPLY_CYCLES);
-      end
+      wait_registers_ready();
     join
     expect_read(12'h000, ID_VALUE, 1'b0, "ID after register reset");
   endtask
@@ -1443,7 +1450,11 @@ module pau_tb;
       line = line_on_link(46'h0900_0000 + line_t'(step * 16), 1, control_value);
       send_request(line, (step % 2 == 0) ? 4'h1 : 4'h9);
       wait_sent(200);
-      #(real'(step) * 0.61);
+      // Skip a zero delay, because the simulator resumes the process after one
+      // without settling the reset's fan-out until the next clock edge
+      if (step > 0) begin
+        #(real'(step) * 0.61);
+      end
       assert_resets_now(0, 1, 0, 0, LINK_RESET_MIN_NS);
       wait_open(4000);
       settle(3000);
@@ -1457,7 +1468,9 @@ module pau_tb;
       wait_sent(200);
       index = newest_request(line);
       wait_answered(index, 400);
-      #(real'(step) * 0.53);
+      if (step > 0) begin
+        #(real'(step) * 0.53);
+      end
       assert_resets_now(step % 3 == 0, step % 3 != 0, 0, 0, CORE_RESET_MIN_NS);
       wait_open(4000);
       settle(3000);
@@ -1467,7 +1480,9 @@ module pau_tb;
     // a core or register reset in each cycle of a CONTROL crossing
     for (int step = 0; step < 8; step++) begin
       write_control((step % 2 == 0) ? 32'h0000_0C02 : 32'h0000_0301);
-      #(real'(step) * 1.3);
+      if (step > 0) begin
+        #(real'(step) * 1.3);
+      end
       assert_resets_now(step % 2 == 0, 0, 0, step % 2 == 1, CORE_RESET_MIN_NS);
       wait_open(4000);
       for (int count = 0; count < 8; count++) begin
@@ -1487,7 +1502,9 @@ module pau_tb;
       queue_snoop(3, line + 46'h2);
       wait_sent(200);
       wait_cycles(2);
-      #(real'(step) * 0.57);
+      if (step > 0) begin
+        #(real'(step) * 0.57);
+      end
       assert_resets_now(0, step % 2 == 0, step % 2 == 1, 0, LINK_RESET_MIN_NS);
       wait_open(4000);
       settle(3000);
