@@ -4,15 +4,20 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+-include scripts/checks.mk
 
 OPENROAD ?= openroad
 PNR_BUILD := build/pnr
 PNR_LOGS := $(PNR_BUILD)/logs
 FUNC_SDC := flow/pau_func.sdc
 SHIFT_SDC := flow/pau_shift.sdc
-export PNR_BUILD SYNTH_NETLIST FUNC_SDC SHIFT_SDC
+export PNR_BUILD SYNTH_NETLIST FUNC_SDC SHIFT_SDC THREADS
 
-.PHONY: FORCE floorplan pdn scan place cts route report report-cts report-route check-floorplan check-floorplan-case ci-flow model bench clean-pnr
+# Project checks that make signoff runs after the sign-off command
+SIGNOFF_CHECKS := check-floorplan $(if $(wildcard scripts/checks.mk),checks checks-cases)
+
+.PHONY: FORCE floorplan pdn scan place cts route final gds views power-sources picture signoff ci \
+	report report-cts report-route report-final check-floorplan check-floorplan-case ci-flow model bench clean-pnr
 
 # Content stamps
 # A stage's stamp holds a hash of its inputs and the stamp of the stage before it.
@@ -28,7 +33,7 @@ define run_stage
 	@mkdir -p $(PNR_LOGS)
 	@echo "pnr: $(1)"
 	@$(PNR) flow/$(1).tcl > $(PNR_LOGS)/$(1).log 2>&1; status=$$?; \
-	grep -E '^(floorplan|scan|place|cts|route|report):' $(PNR_LOGS)/$(1).log; \
+	grep -E '^(floorplan|scan|place|cts|route|final|report):' $(PNR_LOGS)/$(1).log; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(PNR_LOGS)/$(1).log; echo "pnr: $(1) failed, see $(PNR_LOGS)/$(1).log"; exit 1; fi
 endef
 
@@ -58,10 +63,15 @@ $(PNR_BUILD)/cts.stamp: $(PNR_BUILD)/place.stamp flow/config.tcl flow/cts.tcl $(
 $(PNR_BUILD)/cts.odb: $(PNR_BUILD)/cts.stamp $(PNR_BUILD)/place.odb
 	$(call run_stage,cts)
 
-$(PNR_BUILD)/route.stamp: $(PNR_BUILD)/cts.stamp flow/config.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(PNR_BUILD)/route.stamp: $(PNR_BUILD)/cts.stamp flow/config.tcl flow/route.tcl $(ROUTE_REPAIR_TCL) $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
-$(PNR_BUILD)/route.odb $(PNR_BUILD)/final.def &: $(PNR_BUILD)/route.stamp $(PNR_BUILD)/cts.odb
+$(PNR_BUILD)/route.odb: $(PNR_BUILD)/route.stamp $(PNR_BUILD)/cts.odb
 	$(call run_stage,route)
+
+$(PNR_BUILD)/final.stamp: $(PNR_BUILD)/route.stamp flow/config.tcl flow/final.tcl FORCE
+	$(content_stamp)
+$(PNR_BUILD)/final.odb $(PNR_BUILD)/final.def $(PNR_BUILD)/final.v &: $(PNR_BUILD)/final.stamp $(PNR_BUILD)/route.odb
+	$(call run_stage,final)
 
 floorplan: $(PNR_BUILD)/floorplan.odb
 pdn: $(PNR_BUILD)/pdn.odb
@@ -69,23 +79,87 @@ scan: $(PNR_BUILD)/scan.odb
 place: $(PNR_BUILD)/place.odb
 cts: $(PNR_BUILD)/cts.odb
 route: $(PNR_BUILD)/route.odb
+final: $(PNR_BUILD)/final.odb
+
+# GDS of the final layout
+# The kit's cells are kept as instances with their own layout; the register files have none and stay empty cells.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_FLAVOURS := R L SL
+CELL_LEFS = $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS = $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+$(PNR_BUILD)/final.gds: $(PNR_BUILD)/final.def scripts/merge_gds.py
+	@mkdir -p $(PNR_LOGS)
+	@echo "gds: streaming $< to $@"
+	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --top pau --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' --output $@.new > $(PNR_LOGS)/gds.log 2>&1; \
+	  status=$$?; grep -E '^gds:' $(PNR_LOGS)/gds.log; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(PNR_LOGS)/gds.log; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+gds: $(PNR_BUILD)/final.gds
+
+# Supply feed points along the M9 straps, for the drop analysis of sign-off
+signoff/pau.sources.toml: $(PNR_BUILD)/final.def scripts/power_sources.py
+	@python3 scripts/power_sources.py --def $< --layer M9 --pitch 40 --output $@
+power-sources: signoff/pau.sources.toml
+
+# Layout picture for the README
+picture: $(PNR_BUILD)/final.def
+	@mkdir -p doc/images $(PNR_LOGS)
+	@PICTURE_DEF=$< PICTURE_FILE=doc/images/pau_layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1; \
+	  status=$$?; grep -E '^picture:' $(PNR_LOGS)/picture.log; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(PNR_LOGS)/picture.log; exit 1; fi
+
+# Hand-off views
+# Each timing model is written in a session with only its corner's libraries loaded, because a second corner
+# would lend the model its clock-to-output delays. The functional session of a corner writes the SPEF that shift reads.
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+$(VIEWS)/views.stamp: $(PNR_BUILD)/final.odb $(PNR_BUILD)/final.v $(PNR_BUILD)/final.gds flow/views.tcl flow/config.tcl \
+		$(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS) $(PNR_LOGS)
+	@rm -f $@
+	@for mode in $(VIEW_MODES); do \
+	  echo "views: constraints of $$mode"; \
+	  VIEW_MODE=$$mode VIEW_SDC=1 VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(PNR_LOGS)/views_$${mode}_sdc.log 2>&1 || \
+	    { tail -n 20 $(PNR_LOGS)/views_$${mode}_sdc.log; exit 1; }; \
+	done
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  echo "views: $$mode at $$corner"; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(PNR_LOGS)/views_$${mode}_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^views:' $(PNR_LOGS)/views_$${mode}_$$corner.log; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(PNR_LOGS)/views_$${mode}_$$corner.log; exit 1; fi; \
+	done; done
+	@cp $(PNR_BUILD)/final.gds $(VIEWS)/pau.gds
+	@cp $(PNR_BUILD)/final.v $(VIEWS)/pau.v
+	@ls $(VIEWS)
+	@touch $@
+views: $(VIEWS)/views.stamp
 
 # Timing of a saved stage per mode
 $(PNR_BUILD)/report_%.stamp: $(PNR_BUILD)/%.stamp flow/config.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 $(PNR_BUILD)/reports/%_func.summary: $(PNR_BUILD)/report_%.stamp $(PNR_BUILD)/%.odb
 	@mkdir -p $(PNR_LOGS)
-	@for mode in func shift; do \
-	  echo "pnr: report $* $$mode"; \
-	  REPORT_STAGE=$* REPORT_MODE=$$mode \
-	    $(PNR) flow/report.tcl > $(PNR_LOGS)/report_$*_$$mode.log 2>&1; status=$$?; \
-	  grep -E '^report:' $(PNR_LOGS)/report_$*_$$mode.log; \
-	  if [ $$status -ne 0 ]; then tail -n 20 $(PNR_LOGS)/report_$*_$$mode.log; exit 1; fi; \
-	done
+	@corners=SS; if [ "$*" = final ]; then corners="SS TT FF"; fi; \
+	for corner in $$corners; do for mode in func shift; do \
+	  echo "pnr: report $* $$mode $$corner"; \
+	  REPORT_STAGE=$* REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    $(PNR) flow/report.tcl > $(PNR_LOGS)/report_$*_$${mode}_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^report:' $(PNR_LOGS)/report_$*_$${mode}_$$corner.log; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(PNR_LOGS)/report_$*_$${mode}_$$corner.log; exit 1; fi; \
+	done; done
 .PRECIOUS: $(PNR_BUILD)/report_%.stamp
 report: $(PNR_BUILD)/reports/place_func.summary
 report-cts: $(PNR_BUILD)/reports/cts_func.summary
 report-route: $(PNR_BUILD)/reports/route_func.summary
+report-final: $(PNR_BUILD)/reports/final_func.summary
 
 # Floorplan and scan check, and the layout picture
 check-floorplan: $(PNR_BUILD)/placed.def $(PNR_BUILD)/scan_chains.txt
@@ -108,6 +182,7 @@ check-floorplan-case:
 	  echo "check: the bad floorplan failed as it must"
 
 # Synthesis through global placement, as CI runs it
+CI_FLOW_FLOORPLAN ?= 1
 ci-flow:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory report
@@ -118,9 +193,52 @@ ci-flow:
 	    if [ "$$count" != 0 ]; then echo "ci-flow: $$mode has $$count $$item"; status=1; fi; \
 	  done < $$checks; \
 	done; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-case || status=1; \
+	if [ "$(CI_FLOW_FLOORPLAN)" = 1 ]; then \
+	  $(MAKE) --no-print-directory check-floorplan || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan-case || status=1; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; else echo "ci-flow: pass"; fi; \
+	exit $$status
+
+# Continuous integration
+# Each step runs even when one before it failed, and the last line counts them.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/pau.toml
+CI_STEPS := function flow equivalence early floorplan floorplan-case
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  case $$step in \
+	    function) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_function ;; \
+	    flow) $(MAKE) --no-print-directory ci-flow CI_FLOW_FLOORPLAN=0 ;; \
+	    equivalence) $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_BUILD)/placed.v EQUIV_SCAN=1 ;; \
+	    early) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_BUILD)/placed.def --out build/signoff/ci_early ;; \
+	    floorplan) $(MAKE) --no-print-directory check-floorplan ;; \
+	    floorplan-case) $(MAKE) --no-print-directory check-floorplan-case ;; \
+	  esac; \
+	  if [ $$? -eq 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off from a clean checkout: synthesis, layout to GDS, views, then the sign-off command and the project's checks
+SIGNOFF_OUT := build/signoff/full
+
+signoff:
+	@$(MAKE) --no-print-directory synth
+	@$(MAKE) --no-print-directory final gds views power-sources picture report-final
+	@status=0; \
+	echo "signoff: $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: pass"; fi; \
 	exit $$status
 
 model:

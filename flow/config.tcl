@@ -30,6 +30,8 @@ foreach vt $vt_list {
         $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
 }
+# Fast corner (FF 0.77 V 0 C) for hold; the register files have one typical view for every corner
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set macro_lefs {}
 set macro_libs {}
@@ -108,11 +110,10 @@ set min_clock_layer M4
 set max_clock_layer M7
 set power_only_layers {M8 M9}
 set route_adjustment 0.25
-set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 
 # Placement
 set hand_cells {*.u_mux *.u_icg *.u_first_stage *.u_second_stage}
-set untimed_clock_ports {scan_clk}
 set place_density 0.62
 set first_place_density 0.62
 set max_placed_utilization 0.70
@@ -137,6 +138,9 @@ set macro_power {fakeregfile_128x64 0.003 fakeregfile_64x64 0.002}
 set feed_pitch 40.0
 set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
+# Threads
+set threads [env_or THREADS 4]
+
 # Load the libraries in every stage
 proc read_libraries {} {
     foreach lib [concat $::slow_libs $::macro_libs] {
@@ -154,4 +158,18 @@ proc read_physical_libraries {} {
 proc read_stage {stage} {
     read_libraries
     read_db $::build_dir/$stage.odb
+}
+
+# Time both modes at the slow corner for setup and hold, and at the fast corner for hold
+proc define_timing_scenes {} {
+    foreach lib $::fast_libs {
+        read_liberty $lib
+    }
+    set ::clock_tree_built 1
+    read_sdc -mode func $::func_sdc
+    read_sdc -mode shift $::shift_sdc
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty [concat $::slow_libs $::macro_libs]
+        define_scene ${mode}_fast -mode $mode -liberty [concat $::fast_libs $::macro_libs]
+    }
 }

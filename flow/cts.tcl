@@ -1,7 +1,7 @@
 # Clock trees
 
 source flow/config.tcl
-set_thread_count 4
+set_thread_count $threads
 read_stage place
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -89,19 +89,34 @@ foreach entry $macro_clocks {
         set best $net
     }
     $iterm connect $best
+    set loaded_leaf($best) 1
 }
 
+# Drive each leaf that took macro clock pins with the root buffer.
+# The tree builder sized the leaf for its registers alone, and the macro pins and their wire
+# otherwise slow its edge past the clock slew limit and delay the registers on it.
+set strong_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set strengthened 0
+foreach leaf_net [array names loaded_leaf] {
+    set driver [$leaf_net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] getName] in $clock_buffers} {
+        $driver_inst swapMaster $strong_buffer
+        incr strengthened
+    }
+}
+puts "cts: $strengthened leaf buffers with macro clock pins strengthened"
+
 # Time both modes against the trees and repair; shift needs hold cells of its own
-set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-define_scene func_slow -mode func -liberty [concat $slow_libs $macro_libs]
-define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
+define_timing_scenes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-puts "cts: worst setup slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps over both modes"
+puts "cts: worst setup slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps over both modes and corners"
 
 write_db $build_dir/cts.odb

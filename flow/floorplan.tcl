@@ -1,7 +1,7 @@
 # Floorplan
 
 source flow/config.tcl
-set_thread_count 4
+set_thread_count $threads
 
 # Read the netlist
 read_physical_libraries

@@ -1,7 +1,7 @@
 # Power grid
 
 source flow/config.tcl
-set_thread_count 4
+set_thread_count $threads
 read_stage floorplan
 
 # Connect cell and macro supplies

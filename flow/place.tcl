@@ -1,7 +1,7 @@
 # Placement
 
 source flow/config.tcl
-set_thread_count 4
+set_thread_count $threads
 read_stage scan
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -12,6 +12,28 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_a
 # Place once for the chain order
 global_placement -density $first_place_density
 source flow/scan_stitch.tcl
+
+# Buffer the ports, the reset ports and scan_clk included
+buffer_ports -buffer_cell $port_buffer
+
+# Keep each port's own buffer through later repair, which would otherwise merge it into the logic behind
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "place: $port_buffers port buffers kept"
 
 # Keep the clock muxes, clock gates and reset synchronizers of the RTL as built.
 # Repair would otherwise clone a clock mux and split its tree.
@@ -26,20 +48,34 @@ foreach inst [$block getInsts] {
 }
 puts "place: $kept clock and reset cells kept as built"
 
-# Leave scan_clk unbuffered here, since it is no clock in the functional constraints
-foreach port $untimed_clock_ports {
-    [[$block findBTerm $port] getNet] setDoNotTouch 1
-}
-
-# Buffer the ports
-buffer_ports -buffer_cell $port_buffer
-
 # Place again with the chains, driven by timing
 global_placement -timing_driven -incremental -density $place_density
 
-# Repair slew, load and fanout
+# Repair slew, load and fanout.
+# The test controls are freed first, because case analysis holds their nets constant
+# and repair would leave them slow, while sign-off still limits their slew.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 repair_design
+
+# Keep the buffers and inverters that spread scan_mode as repaired.
+# Case analysis holds scan_mode in both modes, so later repair sees no timing on them and would shrink them again.
+set nets [list [[$block findBTerm scan_mode] getNet]]
+set kept 0
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        incr kept
+        lappend nets [[$inst findITerm Y] getNet]
+    }
+}
+puts "place: $kept buffers and inverters on scan_mode kept"
+
 detailed_placement
 improve_placement
 check_placement

@@ -1,14 +1,23 @@
 # Timing report of a saved stage
 
 source flow/config.tcl
-set_thread_count 4
+set_thread_count $threads
 set stage [env_or REPORT_STAGE place]
 set mode [env_or REPORT_MODE func]
+set corner [env_or REPORT_CORNER SS]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set prefix $report_dir/${stage}_$mode
-read_stage $stage
-if {$stage in {cts route}} {
+if {$corner ne "SS"} {
+    append prefix _$corner
+}
+
+# Read the corner's libraries and the stage
+foreach lib [concat [string map [list _SS_ _${corner}_] $slow_libs] $macro_libs] {
+    read_liberty $lib
+}
+read_db $build_dir/$stage.odb
+if {$stage in {cts route final}} {
     set ::clock_tree_built 1
 }
 
@@ -39,8 +48,10 @@ set_timing_derate -late -cell_delay [expr {1 + $macro_derate}] [get_lib_cells $m
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-if {$stage eq "route"} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+if {$stage in {route final}} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $report_dir/$stage.spef
+    read_spef $report_dir/$stage.spef
 } else {
     estimate_parasitics -placement
 }
@@ -75,7 +86,7 @@ foreach check {max min} {
     foreach name [lsort [array names worst]] {
         set line [format "%-10s %-6s %10.1f %12.1f %9d" $name $label $worst($name) $total($name) $failing($name)]
         puts $summary $line
-        puts "report: $mode $line"
+        puts "report: $mode $corner $line"
     }
 }
 close $summary
@@ -90,7 +101,7 @@ report_wns >> $prefix.tns.rpt
 
 # Estimate the static drop in func once the clock trees carry the clock power,
 # fed at points along the top straps
-if {$mode eq "func" && $stage in {cts route}} {
+if {$mode eq "func" && $corner eq "SS" && $stage in {cts route final}} {
     set summary_drop [open $prefix.drop w]
     dict for {layer resistance} $top_layer_resistance {
         set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
@@ -132,7 +143,7 @@ if {$mode eq "func" && $stage in {cts route}} {
         close $file
         set line [format "%s static drop %.2f%% (%.1f mV)" $net_name [expr {100 * $largest_drop / $supply_voltage}] \
             [expr {1000 * $largest_drop}]]
-        puts "report: $mode $line"
+        puts "report: $mode $corner $line"
         puts $summary_drop $line
     }
     close $summary_drop

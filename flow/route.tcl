@@ -1,13 +1,9 @@
 # Routing
 
 source flow/config.tcl
-set_thread_count 4
+set_thread_count $threads
 read_stage cts
-set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-define_scene func_slow -mode func -liberty [concat $slow_libs $macro_libs]
-define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
+define_timing_scenes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
@@ -23,19 +19,22 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+# Bridge antenna violations on the global routes; the kit has no diode cell
+set antenna_nets [check_antennas]
+puts "route: $antenna_nets nets break the antenna rules after global routing"
+if {$antenna_nets > 0} {
+    repair_antennas -jumper_only
+}
+
 # Route in detail on the signal layers only
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -output_drc $build_dir/reports/route_drc.rpt
 
-# Repair on the extracted wires
-repair_routed_timing -hold_margin $hold_margin -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
-puts "route: worst setup slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps over both modes"
-
-# Fill the rows
-filler_placement $filler_masters
-global_connect
-check_placement
+# Repair on the extracted wires with the router's own step
+if {![info exists ::env(ROUTE_REPAIR_TCL)] || ![file readable $::env(ROUTE_REPAIR_TCL)]} {
+    error "route: ROUTE_REPAIR_TCL names no readable script"
+}
+source $::env(ROUTE_REPAIR_TCL)
+puts "route: worst setup slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps over both modes and corners"
 
 write_db $build_dir/route.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v

@@ -368,7 +368,15 @@ foreach chain $chains {
     set gate [new_inst $scan_out_gate scan_out_gate_$index $x $y]
     [$gate findITerm A] connect $previous_net
     [$gate findITerm B] connect $scan_mode_net
-    [$gate findITerm Y] connect $out_net
+
+    # Drive the port through a buffer of its own, which the port buffering skips
+    # because scan_mode holds the gate's output constant in the functional constraints
+    set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gate_net
+    set buffer [new_inst $port_buffer scan_out_buffer_$index $x $y]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setDoNotTouch 1
     puts "scan: chain $index, $clock, $position cells"
     incr index
 }
@@ -420,7 +428,7 @@ foreach iterm [$scan_enable getITerms] {
 set port_box [lindex [[lindex [$scan_enable_port getBPins] 0] getBoxes] 0]
 set root [new_inst $scan_enable_root_buffer scan_en_root [$port_box xMin] [expr {[$port_box yMin] - 2000}]]
 [$root findITerm A] connect $scan_enable
-set root_net [odb::dbNet_create $block scan_en_root]
+set root_net [odb::dbNet_create $block scan_en_root_net]
 [$root findITerm Y] connect $root_net
 buffer_tree $root_net $loads 0
 puts "scan: scan_en drives [llength $loads] pins through a buffer tree"

@@ -1,7 +1,7 @@
 # Scan flop swap
 
 source flow/config.tcl
-set_thread_count 4
+set_thread_count $threads
 read_stage pdn
 
 set db [ord::get_db]
