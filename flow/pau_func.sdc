@@ -78,11 +78,13 @@ set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Scan ports
-# Give the scan ports the core budget, so that they stay timed while scan_en deselects the scan inputs
-# and scan_mode forces the scan outputs to 0. Chains that start in a link domain are bounded as crossings.
+# Hold scan_in at 0 in functional mode
+# The specification gives scan_in no functional budget. With scan_en held at 0 every scan flop takes its
+# D input, so no functional path starts at scan_in, and the constant only removes the unused SI checks.
+set_case_analysis 0 [get_ports scan_in*]
+
+# Give the scan outputs the core budget, although scan_mode forces them to 0 here
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 400 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
