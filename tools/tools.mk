@@ -7,6 +7,11 @@ PNR ?= laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM ?= poppy
 EQUIV ?= eqcheck
 
+# Layout hooks
+# flow/route.tcl sources this script for the repair after detailed routing, which uses a command of the router's own.
+ROUTE_REPAIR_TCL ?= tools/route_repair.tcl
+export ROUTE_REPAIR_TCL
+
 # Design sources
 # Take the file list from design.json, leaving out the macro models, since the macros come from their Liberty.
 ifeq ($(origin RTL_FILES),undefined)
