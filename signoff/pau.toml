@@ -1,4 +1,4 @@
-include = "signoff/pau.limits.toml"
+include = ["signoff/pau.limits.toml", "signoff/pau.sources.toml"]
 design = "design.json"
 
 [files]
