@@ -42,3 +42,62 @@ reason = "CONTROL keeps only hash_sel (bits 1:0) and link_enable (bits 11:8); th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch holds the last core_clk scan bit for half a cycle so that the pclk flops behind it shift correctly"
+
+# Read-data bits that no register drives
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[4]", "apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "apb_prdata[13]", "apb_prdata[15]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register of the map (ID 0x50415501, CONTROL, STATUS) has these bits, so they always read 0"
+
+# Crossings in shift mode come first
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "lnk01_rst_n", "lnk23_rst_n", "apb_rst_n"]
+reason = "scan_mode holds every reset synchronizer's output released in shift, so the reset inputs reach only the synchronizer flops, whose outputs are forced"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "asynchronous assertion and two-flop synchronous release in each domain it clears"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lnk01_rst_n"]
+to = ["u_reset_sync_core01.u_first_stage", "u_reset_sync_core01.u_second_stage", "u_reset_sync_lnk01.u_first_stage", "u_reset_sync_lnk01.u_second_stage", "u_reset_sync_lnk01_port.u_first_stage", "u_reset_sync_lnk01_port.u_second_stage"]
+reason = "the pair's link side and the core-side halves of its crossings are released through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lnk23_rst_n"]
+to = ["u_reset_sync_core23.u_first_stage", "u_reset_sync_core23.u_second_stage", "u_reset_sync_lnk23.u_first_stage", "u_reset_sync_lnk23.u_second_stage", "u_reset_sync_lnk23_port.u_first_stage", "u_reset_sync_lnk23_port.u_second_stage"]
+reason = "the pair's link side and the core-side halves of its crossings are released through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+to = ["u_reset_sync_apb.u_first_stage", "u_reset_sync_apb.u_second_stage"]
+reason = "the register side is released through a two-flop synchronizer on pclk"
+
+# Pointers, toggles and status bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_l*.wb_read_gray", "u_flush_lnk01.open_state", "u_flush_lnk23.open_state", "u_regs.acknowledge_toggle", "u_regs.request_toggle", "u_regs.resend_request", "u_regs.status_core", "u_reqq_l*.read_pointer", "u_reqq_l*.write_pointer", "u_rspq_l*.read_pointer", "u_rspq_l*.write_pointer", "u_snpq_l*.read_pointer", "u_snpq_l*.write_pointer", "u_srspq_l*.read_pointer", "u_srspq_l*.write_pointer", "u_wb_path.write_gray"]
+reason = "Johnson-coded FIFO pointers and Gray-coded write-back buffer pointers change one bit a step; the CONTROL handshake toggles, the pair-open flags and the status bits are levels; each passes a two-flop synchronizer"
+
+# Data held behind a synchronized pointer or toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.send_enable", "u_regs.send_hash"]
+to = ["u_regs.link_enable", "u_regs.hash_sel"]
+reason = "the CONTROL copy is held stable from before the request toggle until the acknowledge returns, and the core side takes it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reqq_l*.entries", "u_srspq_l*.entries", "u_rspq_l*.entries", "u_snpq_l*.entries"]
+reason = "header FIFO words are written before the write pointer moves and read only where the synchronized write pointer shows them written"
