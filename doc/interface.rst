@@ -38,10 +38,17 @@ edge of that clock.
      - APB
    * - ``scan_clk``
      - 100 MHz
-     - scan shift only
+     - scan shift, and every port in scan mode
 
 The four functional clocks are asynchronous to each other. Hold
 ``scan_mode`` and ``scan_en`` at 0 in functional operation.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0, every clock domain runs on
+``scan_clk`` whatever the levels of the four functional clocks, and the ports
+work as in functional operation with ``scan_clk`` as their clock. Keep every
+reset released while ``scan_mode`` is 1. Change ``scan_mode`` only while
+``scan_clk`` and the functional clocks are at 0, and reset the unit after
+leaving scan mode.
 
 Handshake rules
 ---------------
@@ -918,9 +925,14 @@ After a pair's reset (or a core reset) has been released, the pair raises
 transaction of before the reset (headers not yet answered, data, snoops not
 yet answered), raise ``lnkXX_flush_ack``, and hold it until
 ``lnkXX_flush_req`` falls. The unit lowers ``lnkXX_flush_req`` only after it
-has seen the acknowledge. The pair is open from then until its next reset,
-and only an open pair asserts its valid and ready outputs. After the flush,
-the link controllers answer only headers that arrive after it.
+has seen the acknowledge, unless the pair is reset again. The pair is open
+from then until its next reset, and only an open pair asserts its valid and
+ready outputs. After the flush, the link controllers answer only headers that
+arrive after it.
+
+While the pair's reset or ``core_rst_n`` is asserted, ``lnkXX_flush_req`` is
+0, from the moment of the assertion, also when the reset meets a handshake in
+progress.
 
 Reset of the registers
 ~~~~~~~~~~~~~~~~~~~~~~

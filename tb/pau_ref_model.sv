@@ -576,9 +576,15 @@ module pau_ref_model
 
   function automatic void on_pair_reset(int pair);
     closed_interval_t interval;
-    interval.assert_time = $realtime;
-    interval.open_time = -1.0;
-    pair_closed[pair].push_back(interval);
+    int last;
+
+    // a reset of a pair that has not opened since the last one extends its interval
+    last = pair_closed[pair].size() - 1;
+    if (last < 0 || pair_closed[pair][last].open_time >= 0.0) begin
+      interval.assert_time = $realtime;
+      interval.open_time = -1.0;
+      pair_closed[pair].push_back(interval);
+    end
     pair_epoch[pair]++;
 
     // count what the reset meets: write-back data still due, open snoops of the

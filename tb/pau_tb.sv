@@ -22,7 +22,17 @@ module pau_tb;
   logic lnk01_clk = 1'b0;
   logic lnk23_clk = 1'b0;
   logic pclk = 1'b0;
-  // scan_clk stays low, because scan shift is tested by its own simulation
+
+  // The models run on the clocks above and the unit on the port copies below.
+  // They differ only in scan mode, where the models follow scan_clk while the
+  // functional clock ports are held high.
+  logic core_clk_port = 1'b0;
+  logic lnk01_clk_port = 1'b0;
+  logic lnk23_clk_port = 1'b0;
+  logic pclk_port = 1'b0;
+  bit functional_clocks_stopped = 0;
+
+  // scan_clk toggles only in the scan-mode phase, because scan shift is tested by its own simulation
   logic scan_clk = 1'b0;
 
   // Resets
@@ -114,7 +124,7 @@ module pau_tb;
   bit finished = 0;
 
   pau dut (
-    .core_clk          (core_clk),
+    .core_clk          (core_clk_port),
     .core_rst_n        (core_rst_n),
     .scan_clk          (scan_clk),
     .req_valid         (req_valid),
@@ -144,7 +154,7 @@ module pau_tb;
     .snp_rsp_ready     (snp_rsp_ready),
     .snp_rsp_id        (snp_rsp_id),
     .snp_rsp_opcode    (snp_rsp_opcode),
-    .lnk01_clk         (lnk01_clk),
+    .lnk01_clk         (lnk01_clk_port),
     .lnk01_rst_n       (lnk01_rst_n),
     .lnk01_flush_req   (flush_req[0]),
     .lnk01_flush_ack   (flush_ack[0]),
@@ -198,7 +208,7 @@ module pau_tb;
     .l1_snp_addr       (snp_in_addr[1]),
     .l1_snp_opcode     (snp_in_opcode[1]),
     .l1_snp_id         (snp_in_id[1]),
-    .lnk23_clk         (lnk23_clk),
+    .lnk23_clk         (lnk23_clk_port),
     .lnk23_rst_n       (lnk23_rst_n),
     .lnk23_flush_req   (flush_req[1]),
     .lnk23_flush_ack   (flush_ack[1]),
@@ -252,7 +262,7 @@ module pau_tb;
     .l3_snp_addr       (snp_in_addr[3]),
     .l3_snp_opcode     (snp_in_opcode[3]),
     .l3_snp_id         (snp_in_id[3]),
-    .pclk              (pclk),
+    .pclk              (pclk_port),
     .apb_rst_n         (apb_rst_n),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
@@ -407,6 +417,22 @@ module pau_tb;
         end
       end
     end
+
+    // check that the flush request is low in reset, from the assertion on
+    always @(posedge pair_clk) begin
+      if (!pair_reset_n[pair] && flush_req[pair] !== 1'b0) begin
+        u_ref.fail($sformatf("lnk%s_flush_req is %b while the pair is in reset", (pair == 0) ? "01" : "23",
+                             flush_req[pair]));
+      end
+    end
+
+    always @(negedge pair_reset_n[pair]) begin
+      #(0.01);
+      if (flush_req[pair] !== 1'b0) begin
+        u_ref.fail($sformatf("lnk%s_flush_req is %b just after the pair's reset asserted",
+                             (pair == 0) ? "01" : "23", flush_req[pair]));
+      end
+    end
   end
 
   pau_channel_rules #(.WIDTH(1), .NAME("req"), .UNIT_DRIVES_VALID(0)) u_rule_req (
@@ -510,18 +536,26 @@ module pau_tb;
   realtime last_rise [4] = '{0.0, 0.0, 0.0, 0.0};
   realtime next_rise [4] = '{0.0, 0.0, 0.0, 0.0};
 
-  task automatic run_clock(ref logic clock, input int number, input realtime period, input realtime offset);
+  task automatic run_clock(ref logic clock, ref logic port_clock, input int number, input realtime period,
+                           input realtime offset);
     realtime high;
     realtime low;
     high = real'($rtoi(period * 500.0 + 0.5)) / 1000.0;
     low = period - high;
     #(offset);
     forever begin
+      // park low while the scan-mode phase drives the clocks
+      if (functional_clocks_stopped) begin
+        wait (!functional_clocks_stopped);
+        #(offset);
+      end
       clock = 1'b1;
+      port_clock = 1'b1;
       last_rise[number] = $realtime;
       next_rise[number] = $realtime + period;
       #(high);
       clock = 1'b0;
+      port_clock = 1'b0;
       #(low);
     end
   endtask
@@ -535,10 +569,10 @@ module pau_tb;
     end
     random_source = new(longint'(seed) * 7 + 5);
     fork
-      run_clock(core_clk, 0, core_period, 0.3);
-      run_clock(lnk01_clk, 1, link01_period, 0.05 + 0.01 * real'(random_source.below(90)));
-      run_clock(lnk23_clk, 2, link23_period, 0.07 + 0.01 * real'(random_source.below(90)));
-      run_clock(pclk, 3, 10.0, 1.3);
+      run_clock(core_clk, core_clk_port, 0, core_period, 0.3);
+      run_clock(lnk01_clk, lnk01_clk_port, 1, link01_period, 0.05 + 0.01 * real'(random_source.below(90)));
+      run_clock(lnk23_clk, lnk23_clk_port, 2, link23_period, 0.07 + 0.01 * real'(random_source.below(90)));
+      run_clock(pclk, pclk_port, 3, 10.0, 1.3);
     join_none
   end
 
@@ -858,6 +892,35 @@ module pau_tb;
     end
   endtask
 
+  task automatic wait_snoops_taken(int count, int limit);
+    int waited;
+    waited = 0;
+    while (u_agent.snoop_count < count && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      u_ref.fail($sformatf("the agent took %0d snoops, expected %0d within %0d cycles", u_agent.snoop_count,
+                           count, limit));
+    end
+  endtask
+
+  task automatic wait_flush_request(int pair, int limit);
+    int waited;
+    waited = 0;
+    while (flush_req[pair] !== 1'b1 && waited < limit) begin
+      if (pair == 0) begin
+        @(posedge lnk01_clk);
+      end else begin
+        @(posedge lnk23_clk);
+      end
+      waited++;
+    end
+    if (waited >= limit) begin
+      u_ref.fail($sformatf("lnk%s_flush_req did not rise after the reset", (pair == 0) ? "01" : "23"));
+    end
+  endtask
+
   task automatic assert_resets_now(bit core, bit pair0, bit pair1, bit registers, realtime length);
     step_off_clock_edges();
     if (core) begin
@@ -1081,6 +1144,41 @@ module pau_tb;
     settle(4000);
     progress("directed barriers done");
 
+    // both ways of every set taken, sixteen sets at a time with the answers held
+    set_link_latency(4, 20);
+    for (int batch = 0; batch < 8; batch++) begin
+      int first;
+      int third;
+      line_t base;
+      base = 46'h00A0_0000 + (line_t'(batch) << 16);
+      `PAU_TB_ALL_LINKS(hold_answers, 1)
+      first = u_ref.request_count;
+      for (int set = batch * 16; set < batch * 16 + 16; set++) begin
+        send_request(line_in_set(base, set), kinds[set % 3]);
+        send_request(same_set_line(line_in_set(base, set), 1), kinds[(set + 1) % 3]);
+      end
+      wait_sent(1000);
+      wait_cycles(100);
+      for (int index = first; index < u_ref.request_count; index++) begin
+        if (!u_ref.requests[index].headed) begin
+          u_ref.fail($sformatf("%s was not admitted, with one other line in its set %0d",
+                               u_ref.request_text(index), line_set(u_ref.requests[index].line)));
+        end
+      end
+
+      // a third line of a full set waits for a release
+      send_request(same_set_line(line_in_set(base, batch * 17), 2), 4'h1);
+      wait_sent(200);
+      third = u_ref.request_count - 1;
+      wait_cycles(100);
+      if (u_ref.requests[third].headed) begin
+        u_ref.fail($sformatf("%s was admitted as a third line of its set", u_ref.request_text(third)));
+      end
+      `PAU_TB_ALL_LINKS(hold_answers, 0)
+      settle(4000);
+    end
+    progress("full sets done");
+
     u_agent.source = u_agent.SOURCE_RANDOM;
     u_agent.random_lines = 256;
     u_agent.barrier_percent = 8;
@@ -1191,6 +1289,30 @@ module pau_tb;
       settle(3000);
     end
     progress("snoops after responses done");
+
+    // a request that binds a snoop whose answer waits, with 29 other contexts taken
+    for (int trial = 0; trial < 4; trial++) begin
+      int taken;
+      u_agent.hold_answers = 1;
+      taken = u_agent.snoop_count;
+      for (int count = 0; count < 29; count++) begin
+        queue_snoop(count % 4, 46'h0A00_0000 + line_t'(trial * 1024 + count * 8));
+      end
+      wait_snoops_taken(taken + 29, 2000);
+      line = line_on_link(46'h0A10_0000 + line_t'(trial * 64), 2, control_value);
+      queue_snoop(trial % 2, line);
+      wait_snoops_taken(taken + 30, 500);
+
+      // one more header on the link before each binding request moves its slot on by two
+      send_request(line_on_link(46'h0A20_0000 + line_t'(trial * 64), 2, control_value), 4'h5);
+      send_request(line, 4'h1);
+      wait_sent(500);
+      wait_cycles(150);
+      u_agent.hold_answers = 0;
+      settle(4000);
+      wait_cycles(20);
+    end
+    progress("late bindings with every context taken done");
     drain(20000);
   endtask
 
@@ -1306,6 +1428,82 @@ module pau_tb;
     set_snoops(4, 24);
   endtask
 
+  // Drive the models' clocks together with scan_clk, at its 100 MHz
+  localparam realtime SCAN_PERIOD_NS = 10.0;
+  bit scan_clock_running = 0;
+
+  task automatic run_scan_clock();
+    while (scan_clock_running) begin
+      scan_clk = 1'b1;
+      core_clk = 1'b1;
+      lnk01_clk = 1'b1;
+      lnk23_clk = 1'b1;
+      pclk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+      core_clk = 1'b0;
+      lnk01_clk = 1'b0;
+      lnk23_clk = 1'b0;
+      pclk = 1'b0;
+      #(SCAN_PERIOD_NS / 2.0);
+    end
+  endtask
+
+  // Run traffic in scan mode, where every domain runs on scan_clk and the
+  // functional clock ports are held high, then return to functional mode
+  task automatic scan_mode_traffic();
+    // stop the functional clocks low and enter scan mode
+    functional_clocks_stopped = 1;
+    #(2.0 * SCAN_PERIOD_NS);
+    scan_mode = 1'b1;
+    #(1.0);
+    core_clk_port = 1'b1;
+    lnk01_clk_port = 1'b1;
+    lnk23_clk_port = 1'b1;
+    pclk_port = 1'b1;
+    #(1.0);
+    scan_clock_running = 1;
+    fork
+      run_scan_clock();
+    join_none
+    wait_cycles(10);
+    progress("scan mode entered");
+
+    // registers, requests of every class on every link, and a snoop
+    expect_read(12'h000, ID_VALUE, 1'b0, "ID in scan mode");
+    expect_read(12'h008, 32'h0000_000F, 1'b0, "STATUS in scan mode");
+    for (int link = 0; link < 4; link++) begin
+      send_request(line_on_link(46'h0C00_0000 + line_t'(link * 64), link, control_value), 4'h2);
+      send_request(line_on_link(46'h0C00_1000 + line_t'(link * 64), link, control_value), 4'hA);
+      send_request(line_on_link(46'h0C00_2000 + line_t'(link * 64), link, control_value), 4'h7);
+    end
+    queue_snoop(3, 46'h0C00_3000);
+    wait_sent(500);
+    settle(2000);
+    progress("scan mode traffic done");
+
+    // leave scan mode with every clock low, then reset everything
+    scan_clock_running = 0;
+    #(SCAN_PERIOD_NS);
+    core_clk_port = 1'b0;
+    lnk01_clk_port = 1'b0;
+    lnk23_clk_port = 1'b0;
+    pclk_port = 1'b0;
+    #(1.0);
+    scan_mode = 1'b0;
+    #(1.0);
+    functional_clocks_stopped = 0;
+    wait_cycles(4);
+    assert_resets_now(1, 1, 1, 1, CORE_RESET_MIN_NS);
+    wait_open(4000);
+    for (int count = 0; count < 12; count++) begin
+      send_request(46'h0C10_0000 + line_t'(count * 7), 4'(count % 12));
+    end
+    wait_sent(1000);
+    settle(3000);
+    progress("functional mode after scan mode done");
+  endtask
+
   task automatic test_reset_core();
     reset_traffic();
     for (int trial = 0; trial < 6; trial++) begin
@@ -1348,6 +1546,8 @@ module pau_tb;
     wait_cycles(40);
     progress("core reset after CONTROL done");
     drain(20000);
+    scan_mode_traffic();
+    drain(20000);
   endtask
 
   task automatic test_reset_link();
@@ -1369,6 +1569,24 @@ module pau_tb;
       `PAU_TB_ONE_LINK(pair * 2 + 1, hold_snp_rsp, 0)
       u_agent.hold_wb = 0;
       wait_open(4000);
+    end
+    drain(20000);
+
+    // answers held across a reset of their snoops' pair, with every context taken
+    for (int trial = 0; trial < 2; trial++) begin
+      int taken;
+      u_agent.hold_answers = 1;
+      taken = u_agent.snoop_count;
+      for (int count = 0; count < 32; count++) begin
+        queue_snoop(trial * 2 + count % 2, 46'h0B00_0000 + line_t'(trial * 1024 + count * 8));
+      end
+      wait_snoops_taken(taken + 32, 2000);
+      progress($sformatf("reset of link pair %0d with 32 snoops unanswered", trial));
+      pulse_pair_reset(trial, LINK_RESET_MIN_NS, 0.3);
+      wait_open(4000);
+      wait_cycles(30);
+      u_agent.hold_answers = 0;
+      settle(4000);
     end
     drain(20000);
   endtask
@@ -1510,6 +1728,28 @@ module pau_tb;
       settle(3000);
     end
     progress("resets across snoop and data crossings done");
+
+    // a pair or core reset while the pair asks for its flush
+    for (int step = 0; step < 6; step++) begin
+      int pair;
+      pair = step % 2;
+      assert_resets_now(0, pair == 0, pair == 1, 0, LINK_RESET_MIN_NS);
+      wait_flush_request(pair, 200);
+      repeat (step / 2) begin
+        if (pair == 0) begin
+          @(posedge lnk01_clk);
+        end else begin
+          @(posedge lnk23_clk);
+        end
+      end
+      #(0.3);
+      assert_resets_now(step >= 4, step < 4 && pair == 0, step < 4 && pair == 1, 0, LINK_RESET_MIN_NS);
+      wait_open(4000);
+      send_request(line_on_link(46'h0940_0000 + line_t'(step * 16), pair * 2 + 1, control_value), 4'h1);
+      wait_sent(200);
+      settle(3000);
+    end
+    progress("resets during the flush handshake done");
     drain(20000);
   endtask
 

@@ -129,6 +129,11 @@ package pau_tb_pkg;
     return moved ^ {39'b0, line_set(moved) ^ line_set(line)};
   endfunction
 
+  // The line of a set that differs from a base line only in its low seven bits
+  function automatic line_t line_in_set(line_t base, int set);
+    return base ^ {39'b0, line_set(base) ^ 7'(set)};
+  endfunction
+
   // A line near a start line that a CONTROL value steers to a link
   function automatic line_t line_on_link(line_t start, int link, logic [31:0] control);
     line_t line;
