@@ -11,8 +11,9 @@ third table, which are part of the plan too.
 A model run named below passes when the rule is in, and its fault run, with
 the rule removed, finds the failing case. ``make -C model`` runs the first and
 ``make -C model faults`` the second. Bench runs are the testbench runs of
-``tests/cases/bench_runs.txt``. A cover marked *not yet run* has been planned
-but has not produced a result.
+``tests/cases/bench_runs.txt``. Bench results are those of the twelve runs
+at commit 0805c9c and of the sign-off's bench check in run r04, where all
+runs pass.
 
 First review
 ------------
@@ -35,7 +36,7 @@ First review
        unbound answer waits while a request of its line is accepted but not
        admitted.
      - models ``messages``, ``fault_hold_unbound``, ``fault_rebind``; bench
-       ``snoops`` not yet run
+       ``snoops`` passes
    * - 2
      - Two lines of one empty set accepted on consecutive edges both see
        both ways free and both take way 0, so the first line loses its entry.
@@ -52,7 +53,8 @@ First review
        with full ROBs for the line rate. The response path offers a beat in
        every cycle while a complete line waits. A wider ``rsp_data`` was not
        taken, because the stated rate is one line in two cycles.
-     - bench ``workload`` (both FIGURE lines) not yet run
+     - bench ``workload`` passes: request_rate 1.0000,
+       response_line_rate 0.5000
    * - 4
      - A snoop response queued behind request headers in one FIFO waits for
        host credits that the host returns only after that snoop completes.
@@ -60,7 +62,7 @@ First review
      - A snoop-response FIFO and port for each link. A bound response
        leaves once its request's header has left.
      - models ``messages``, ``fault_shared_egress``; bench ``backpressure``
-       not yet run
+       passes
    * - 5
      - With 32 outstanding requests a 5-bit slot cannot tell a header that
        has left from one that has not, so a response waits forever or passes
@@ -68,8 +70,7 @@ First review
      - moderate
      - The OLT row holds the 6-bit sequence number, compared with a 6-bit
        count of headers that have left.
-     - model ``messages`` (same compare on 2 bits); bench ``snoops`` not yet
-       run
+     - model ``messages`` (same compare on 2 bits); bench ``snoops`` passes
    * - 6
      - A reset asserts mid-cycle with a ready output at 1, and the agent
        completes a transfer on the next edge that the unit then forgets.
@@ -77,14 +78,14 @@ First review
      - Every valid and ready output is its register ANDed with the domain's
        asynchronously asserted reset.
      - bench ``reset_core``, ``reset_link``, ``reset_apb``,
-       ``reset_minimum`` not yet run
+       ``reset_minimum`` passes
    * - 7
      - A core reset alone clears the core copy of CONTROL, so requests go to
        disabled links or ``req_ready`` stays low.
      - serious
      - The core side asks for CONTROL again after its reset and keeps
        ``req_ready`` low until it arrives.
-     - bench ``reset_core`` not yet run
+     - bench ``reset_core`` passes
    * - 8
      - A link pair's reset completes a write-back with LINK_DOWN while its
        data are still due, and the data then land in the next write-back.
@@ -92,7 +93,7 @@ First review
      - The agent sends the data of every accepted write-back. A core-side
        queue keeps each one's link, and data for a reset link are taken and
        dropped.
-     - bench ``reset_link`` not yet run
+     - bench ``reset_link`` passes
    * - 9
      - A snoop response queued for a link is lost in that link's reset, or
        the response of a snoop whose origin link was reset leaves on a live
@@ -101,7 +102,7 @@ First review
      - A context lives until its response has left. A reset of the bound
        link sends it on the origin link, and a reset of the origin link drops
        it.
-     - bench ``reset_link`` not yet run
+     - bench ``reset_link`` passes
    * - 10
      - With the set taken from bits 12:6 alone, three streams at 2 MB-aligned
        bases share every set, and the third holds C2 for a whole lifetime.
@@ -109,20 +110,24 @@ First review
      - The set index folds bits 51:13 into bits 12:6. Random traffic is
        measured and reported, not held to one a cycle. An overflow table was
        not added, because the table size is fixed.
-     - bench ``workload`` and ``random_lines`` not yet run
+     - bench ``workload`` and ``random_lines`` pass (random_request_rate 0.59, reported)
    * - 11
      - The one-cycle path from the table read to the hold was budgeted at
        570 ps, but SS figures give about 980 of 1111 ps.
      - moderate
      - Budget re-derived at SS, stage registers behind clock gates, LVT and
        SLVT allowed on the path, nothing else in that cycle.
-     - placed timing of the path at SS not yet run
+     - run r04: sign-off setup at SS passes on every path, this one
+       included; its own slack was not extracted
    * - 12
      - ``scan_clk`` entering on the north adds 100 to 125 ps to the core
        tree in shift, and the trees then differ by about 320 ps.
      - moderate
      - ``scan_clk`` enters on the south beside ``core_clk``.
-     - shift insertion of each tree at SS and FF not yet run
+     - run r04, ``make check-clocks``: in shift at SS the trees reach
+       304 to 343 ps (core), 327 to 328 (pclk), 342 to 368 (lnk23) and 416
+       to 434 ps (lnk01), at FF 163 to 226 ps; the 129 ps spread at SS
+       misses the 80 ps skew target and is listed in ``signoff/pending``
 
 The first review also corrected the east ROB column to 134.4 um, so the WB
 column (112 um) is the one placed under the keep-out.
@@ -149,7 +154,7 @@ Second review
        request whose response is in the ROB waits in its context until the
        release.
      - models ``messages``, ``fault_rsp_count``, ``fault_park``; bench
-       ``snoops`` not yet run
+       ``snoops`` passes
    * - 2
      - An answer bound to a write-back that the host holds also waits for a
        later read of the line, which waits behind the write-back in C2, and
@@ -157,24 +162,28 @@ Second review
      - serious
      - The wait for unadmitted requests applies only while the context is
        unbound.
-     - models ``messages``, ``fault_hold_bound``; bench ``snoops`` not yet
-       run
+     - models ``messages``, ``fault_hold_bound``; bench ``snoops`` passes
    * - 3
-     - After a link reset the link controller still answers headers of
-       before the reset, and their slots are taken again by new requests.
+     - A core reset alone clears the trackers, while the link controllers
+       keep their transactions. New requests take slots 0 to 7 again, and an
+       old response for slot 3 then completes a new request with another
+       line's data.
      - serious
-     - A flush handshake after each pair's reset. The pair opens only after
-       the link controllers acknowledge that they dropped older
-       transactions.
-     - bench ``reset_link`` and ``reset_core`` not yet run; not modelled
+     - A flush handshake (``lnkXX_flush_req``, ``lnkXX_flush_ack``) after
+       every reset of a pair's link side, core reset included. The pair
+       opens, and ``req_ready`` rises, only after the link controllers
+       acknowledge that they dropped every older transaction.
+     - bench ``reset_core`` and ``reset_link`` pass; not modelled
    * - 4
-     - The plan gave the fold of the set index only in words, so the RTL,
-       the testbench and the reference model could each pick other bits, and
-       it did not show where streams at adjacent 2 MB bases fall.
-     - moderate
-     - The fold is given bit by bit, with the third term reversed, so the
-       four streams fall into four different quarters of the sets.
-     - bench ``workload`` not yet run
+     - Folding the upper address bits in 7-bit groups puts bits 21 and 22 on
+       set bits 1 and 2, so line i of stream s at adjacent 2 MB bases uses
+       set i XOR 2s. Four such streams put four lines into one set, the
+       third waits for a release, and the rate falls to about a quarter.
+     - serious
+     - Bits 21 and 22 are folded onto set bits 6 and 5, so the four streams
+       fall into four different quarters of the sets, and the workload uses
+       adjacent 2 MB bases.
+     - bench ``workload`` passes (request_rate 1.0000)
    * - 5
      - With 16 contexts, held answers could take every context while the
        snoop that would free them waits for one.
@@ -187,7 +196,7 @@ Second review
        redirected to another link cannot be matched by its host.
      - serious
      - ``lN_snp_rsp_origin`` carries the origin link with the id.
-     - bench ``snoops`` not yet run
+     - bench ``snoops`` passes
 
 Found by the protocol models
 ----------------------------
@@ -206,9 +215,14 @@ Found by the protocol models
        The agent writes the line back and answers, and an answer still bound
        to the released read leaves before the write-back.
      - serious
-     - The binding ends when the bound request is released, and the context
-       is unbound again.
-     - models ``messages``, ``fault_unbind``
+     - The binding ends when the bound request is released before the
+       agent's answer, and the context is unbound again. A release at or
+       after the answer keeps the binding, and the answer leaves at once on
+       the bound link.
+     - models ``messages``, ``fault_unbind``; the case of a release after
+       the answer needs a host that answers a request while its own snoop
+       of the line is open, which the models' host never does, so it rests
+       on bench ``snoops``, ``backpressure`` and ``mixed``, which pass
    * - M2
      - A lookup hits a request released on the same edge, and the context is
        bound and parked on a request that no longer exists.
