@@ -117,8 +117,10 @@ First review
      - moderate
      - Budget re-derived at SS, stage registers behind clock gates, LVT and
        SLVT allowed on the path, nothing else in that cycle.
-     - run r04: sign-off setup at SS passes on every path, this one
-       included; its own slack was not extracted
+     - run r04: the worst path from a table read, through the tag compare
+       and the hold, to the intake's read pointer has +106.7 ps of slack at
+       SS with 5% derates (the macro's 239.8 ps clock-to-output without its
+       further 5%), and sign-off setup passes on every path
    * - 12
      - ``scan_clk`` entering on the north adds 100 to 125 ps to the core
        tree in shift, and the trees then differ by about 320 ps.

@@ -1,0 +1,63 @@
+Layout runs
+===========
+
+Each row is one layout run of the full design. Slack is the worst of all
+clocks at SS (setup) and FF (hold) unless the row says otherwise, in ps.
+Overflow is the global router's count of gcell edges over capacity. DRC is
+the router's violation count after detailed routing. Area is the standard-cell
+area without the 20 macros (5,243 um2), fill and taps. A record of each run
+is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area um2
+   * - ``r01_first_placement``
+     - depth 4, commit 03337b8 flow
+     - placement
+     - +57.9 (flow, SS)
+     - 0
+     - +24 (flow, SS)
+     - 104
+     - not routed
+     - 75,107
+     - not recorded
+   * - ``r02_route_trial``
+     - depth 3, flow of 03337b8 with trial trees
+     - routing
+     - +65.6 (flow)
+     - 0
+     - +17.8 (flow)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - ``r03_hold_scenes``
+     - RTL of 0e51289, flow before 5c57e78
+     - GDS, sign-off subset
+     - +21.8 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 205 (placement estimate)
+     - 0
+     - 85,326
+     - 11,967
+   * - ``r04_full_signoff``
+     - RTL of 7b48c1c, flow of 5c57e78
+     - GDS, whole sign-off
+     - +44.4 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 205 (placement estimate)
+     - 0
+     - 82,843
+     - 11,849
