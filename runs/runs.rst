@@ -61,3 +61,13 @@ is in the file named in the first column.
      - 0
      - 82,843
      - 11,849
+   * - ``r05_signoff_record``
+     - layout of r04, configuration of b951e4d
+     - whole sign-off, SIGNOFF PASS
+     - +44.4 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 205 (placement estimate)
+     - 0
+     - 82,843
+     - 11,849
