@@ -58,7 +58,7 @@ $(PNR_BUILD)/place.stamp: $(PNR_BUILD)/scan.stamp flow/config.tcl flow/place.tcl
 $(PNR_BUILD)/place.odb $(PNR_BUILD)/placed.def $(PNR_BUILD)/scan_chains.txt &: $(PNR_BUILD)/place.stamp $(PNR_BUILD)/scan.odb
 	$(call run_stage,place)
 
-$(PNR_BUILD)/cts.stamp: $(PNR_BUILD)/place.stamp flow/config.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(PNR_BUILD)/cts.stamp: $(PNR_BUILD)/place.stamp flow/config.tcl flow/cts.tcl flow/scan_clock.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 $(PNR_BUILD)/cts.odb: $(PNR_BUILD)/cts.stamp $(PNR_BUILD)/place.odb
 	$(call run_stage,cts)
@@ -179,7 +179,12 @@ check-floorplan-case:
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_case.log 2>&1; \
 	  status=$$?; grep -E '^check' $(PNR_LOGS)/check_floorplan_case.log; \
 	  if [ $$status -eq 0 ]; then echo "check: the bad floorplan passed"; exit 1; fi; \
-	  echo "check: the bad floorplan failed as it must"
+	  missing=0; for rule in $$(grep -v '^#' tests/cases/floorplan_bad/expected_failures.txt); do \
+	    if ! grep -q "^check: $$rule FAIL" $(PNR_LOGS)/check_floorplan_case.log; then \
+	      echo "check: rule $$rule did not fail on the bad floorplan"; missing=$$((missing + 1)); fi; \
+	  done; \
+	  if [ $$missing -ne 0 ]; then exit 1; fi; \
+	  echo "check: the bad floorplan failed as it must, on each of its $$(grep -vc '^#' tests/cases/floorplan_bad/expected_failures.txt) broken rules"
 
 # Synthesis through global placement, as CI runs it
 CI_FLOW_FLOORPLAN ?= 1
