@@ -110,6 +110,10 @@ foreach leaf_net [array names loaded_leaf] {
 }
 puts "cts: $strengthened leaf buffers with macro clock pins strengthened"
 
+# Balance the scan_clk feed to the clock muxes against the trees now built under them
+source flow/scan_clock.tcl
+build_scan_clock_feed
+
 # Time both modes against the trees and repair; shift needs hold cells of its own
 define_timing_scenes
 estimate_parasitics -placement
