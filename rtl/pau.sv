@@ -234,6 +234,8 @@ module pau #(
   logic [3:0]          rspq_rd_valid;
   logic [3:0]          rspq_rd_ready;
   logic [3:0][6:0]     rspq_rd_data;
+  // The core reads the response and snoop queues at their head only, so their
+  // next-entry outputs have no reader and synthesis removes the logic behind them.
   logic [3:0]          rspq_rd_next_valid;
   logic [3:0][6:0]     rspq_rd_next_data;
   logic [3:0]          snpq_wr_valid;

@@ -78,8 +78,8 @@ module pau_link_egress (
   logic         fetch_matches;
   logic         capture;
   logic         capture_last;
-  logic         issue;
-  logic [1:0]   issue_beat;
+  logic         fetch_next;
+  logic [1:0]   fetch_next_beat;
 
   // Show a copy of the head of each FIFO in its port register, and pop the
   // entry only when the port takes it. The core side reads the FIFO level as
@@ -203,24 +203,24 @@ module pau_link_egress (
 
   always_comb begin
     if (fetch_matches) begin
-      issue = line_ready & (fetch_beat != 2'd3);
-      issue_beat = fetch_beat + 2'd1;
+      fetch_next = line_ready & (fetch_beat != 2'd3);
+      fetch_next_beat = fetch_beat + 2'd1;
     end else begin
-      issue = line_ready;
-      issue_beat = capture_beat;
+      fetch_next = line_ready;
+      fetch_next_beat = capture_beat;
     end
   end
 
-  assign wb_read_enable = issue;
-  assign wb_read_row = {read_line[3:0], issue_beat};
+  assign wb_read_enable = fetch_next;
+  assign wb_read_row = {read_line[3:0], fetch_next_beat};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_beat <= '0;
     end else begin
-      fetch_valid <= issue;
-      fetch_beat <= issue_beat;
+      fetch_valid <= fetch_next;
+      fetch_beat <= fetch_next_beat;
     end
   end
 
