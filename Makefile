@@ -216,7 +216,7 @@ ci:
 	for step in $(CI_STEPS); do \
 	  echo "ci: step $$step"; \
 	  case $$step in \
-	    function) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function ;; \
+	    function) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function ;; \
 	    flow) $(MAKE) --no-print-directory ci-flow CI_FLOW_FLOORPLAN=0 ;; \
 	    equivalence) $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_BUILD)/placed.v EQUIV_SCAN=1 ;; \
 	    early) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_BUILD)/placed.def --out build/signoff/ci_early ;; \
