@@ -52,6 +52,17 @@ puts [format "final: %d cells, %.1f um2, %d hold buffers, %.1f um2 (%.2f%% of ce
     [expr {100 * [dict get $area hold_buffers] / [dict get $area cells]}] [dict get $counts macros] \
     [dict get $counts taps] [dict get $counts fillers]]
 
+# Refuse a net named as an instance, which a netlist reader takes as a redeclared name
+set clashes {}
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        lappend clashes [$inst getName]
+    }
+}
+if {[llength $clashes] > 0} {
+    error "final: [llength $clashes] instances share their name with a net, such as [lrange $clashes 0 4]"
+}
+
 # Save the layout before any extraction, which would drop the router's patches
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

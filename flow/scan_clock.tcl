@@ -11,7 +11,7 @@
 # cell first, as long as the tree still ends no later than the latest.
 # The functional trees are not touched: the delay buffers sit on the scan_clk side of the muxes.
 
-# Instances and nets this procedure creates carry this prefix
+# Instances and nets this procedure creates carry this prefix, nets with _net after it
 set scan_clock_prefix scan_clk_feed
 set scan_clock_hub_buffer BUFx12f_ASAP7_75t_L
 set scan_clock_leaf_buffer BUFx4_ASAP7_75t_L
@@ -190,7 +190,7 @@ proc build_scan_clock_feed {} {
     set root [odb::dbInst_create $block [$db findMaster $::clock_root_buffer] ${scan_clock_prefix}_root]
     scan_clock_place $root $root_x $root_y
     [$root findITerm A] connect $port_net
-    set trunk [scan_clock_new_net $block ${scan_clock_prefix}_trunk]
+    set trunk [scan_clock_new_net $block ${scan_clock_prefix}_net_trunk]
     [$root findITerm Y] connect $trunk
     set upstream $trunk
 
@@ -228,7 +228,7 @@ proc build_scan_clock_feed {} {
         set inst [odb::dbInst_create $block [$db findMaster $scan_clock_hub_buffer] ${scan_clock_prefix}_hub_$hub_count]
         scan_clock_place $inst [expr {$hub_x - 2000}] $hub_y
         [$inst findITerm A] connect $upstream
-        set hub_net [scan_clock_new_net $block ${scan_clock_prefix}_hub_$hub_count]
+        set hub_net [scan_clock_new_net $block ${scan_clock_prefix}_net_hub_$hub_count]
         [$inst findITerm Y] connect $hub_net
         foreach tree $trees {
             set b1 [dict get $b1_pins $tree]
@@ -236,7 +236,7 @@ proc build_scan_clock_feed {} {
             lassign [$mux getLocation] x y
             set inst [odb::dbInst_create $block [$db findMaster $scan_clock_leaf_buffer] ${scan_clock_prefix}_leaf_$tree]
             scan_clock_place $inst [expr {$x - 1000}] $y
-            set net [scan_clock_new_net $block ${scan_clock_prefix}_$tree]
+            set net [scan_clock_new_net $block ${scan_clock_prefix}_net_$tree]
             set kept [$mux isDoNotTouch]
             $mux setDoNotTouch 0
             $b1 disconnect
@@ -309,7 +309,7 @@ proc build_scan_clock_feed {} {
             set upstream [$tap getNet]
             set delay_inst [odb::dbInst_create $block [$db findMaster $master] ${scan_clock_prefix}_delay_${tree}_$count]
             scan_clock_place $delay_inst [expr {$x - 1000 * ($count + 1)}] $y
-            set net [scan_clock_new_net $block ${scan_clock_prefix}_${tree}_$count]
+            set net [scan_clock_new_net $block ${scan_clock_prefix}_net_${tree}_$count]
             set kept [$tap_inst isDoNotTouch]
             $tap_inst setDoNotTouch 0
             $tap disconnect
