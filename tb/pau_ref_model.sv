@@ -427,6 +427,16 @@ module pau_ref_model
     requests[index].wb_beats++;
   endfunction
 
+  // Tell whether the oldest line still to leave on a link has its header out and both beats in
+  function automatic bit data_line_due(int link);
+    int index;
+    if (write_back_data[link].size() == 0) begin
+      return 0;
+    end
+    index = write_back_data[link][0];
+    return requests[index].wb_beats >= 2;
+  endfunction
+
   function automatic void on_host_answer(int index, logic [1:0] status);
     requests[index].answered = 1;
     requests[index].host_status = status;

@@ -531,6 +531,36 @@ module pau_tb;
     end
   end
 
+  // Check that write-back data are offered without waiting for lN_txd_ready.
+  // A line is due once its header has left and its second beat was taken. It
+  // then passes the data register, the buffer write and a two-flop Gray pointer
+  // synchronizer, about 3 core and 5 link cycles, and the bound is twice that.
+  // The count restarts at every offer, so it also covers the flits after the first.
+  localparam int DATA_OFFER_CYCLES = 16;
+
+  for (genvar link = 0; link < 4; link++) begin : g_data_offer
+    logic link_clk;
+    int waited = 0;
+    int longest = 0;
+    assign link_clk = (link < 2) ? lnk01_clk : lnk23_clk;
+
+    always @(posedge link_clk) begin
+      if (pair_closed[link / 2] || txd_valid[link] || !u_ref.data_line_due(link)) begin
+        waited <= 0;
+      end else begin
+        waited <= waited + 1;
+        if (waited + 1 > longest) begin
+          longest <= waited + 1;
+        end
+        if (waited == DATA_OFFER_CYCLES) begin
+          u_ref.fail($sformatf("l%0d_txd_valid is still 0 %0d link cycles after a write-back line was due (l%0d_txd_ready %b): %s",
+                               link, DATA_OFFER_CYCLES + 1, link, txd_ready[link],
+                               u_ref.request_text(u_ref.write_back_data[link][0])));
+        end
+      end
+    end
+  end
+
   // Clock generators
 
   realtime last_rise [4] = '{0.0, 0.0, 0.0, 0.0};
@@ -839,6 +869,8 @@ module pau_tb;
              u_ref.header_count[1], u_ref.header_count[2], u_ref.header_count[3],
              u_link0.answered_count, u_link1.answered_count, u_link2.answered_count,
              u_link3.answered_count);
+    $display("Write-back data: longest wait for a due line %0d %0d %0d %0d link cycles", g_data_offer[0].longest,
+             g_data_offer[1].longest, g_data_offer[2].longest, g_data_offer[3].longest);
     if (u_ref.error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1775,7 +1807,310 @@ module pau_tb;
     drain(20000);
   endtask
 
+  // Write-back data behind lN_txd_ready held at 0
+  task automatic test_txd_held();
+    logic [3:0] held_links [6];
+    logic [3:0] held;
+    line_t line;
+    int count;
+    held_links[0] = 4'b0001;
+    held_links[1] = 4'b0100;
+    held_links[2] = 4'b1001;
+    held_links[3] = 4'b0110;
+    held_links[4] = 4'b1111;
+    held_links[5] = 4'b1010;
+    set_link_latency(8, 40);
+    for (int trial = 0; trial < 6; trial++) begin
+      held = held_links[trial];
+
+      // hold the data, and in some trials the headers or the agent's beats too
+      for (int link = 0; link < 4; link++) begin
+        `PAU_TB_ONE_LINK(link, hold_txd, held[link])
+        `PAU_TB_ONE_LINK(link, hold_tx, held[link] && trial % 3 == 1)
+      end
+      u_agent.hold_wb = (trial % 3 == 2);
+
+      // write-backs for the held links and other classes for the rest, with
+      // more lines than the write-back buffer holds in the first trial
+      count = (trial == 0) ? 20 : 3 + random_source.below(6);
+      for (int request = 0; request < count; request++) begin
+        for (int link = 0; link < 4; link++) begin
+          line = line_on_link(46'h0E00_0000 + line_t'(trial * 8192 + request * 64 + link * 16), link, control_value);
+          send_request(line, held[link] ? 4'(8 + random_source.below(7)) : ((request % 2 == 0) ? 4'h1 : 4'h6));
+        end
+      end
+      wait_cycles(100);
+      `PAU_TB_ALL_LINKS(hold_tx, 0)
+      u_agent.hold_wb = 0;
+      wait_sent(2000);
+      wait_cycles(300);
+
+      // check that every held link offers its first flit with ready still low
+      for (int link = 0; link < 4; link++) begin
+        if (held[link]) begin
+          if (!u_ref.data_line_due(link)) begin
+            u_ref.fail($sformatf("txd_held trial %0d: link %0d has no write-back line due", trial, link));
+          end else if (txd_valid[link] !== 1'b1 || txd_ready[link] !== 1'b0) begin
+            u_ref.fail($sformatf("l%0d_txd_valid is %b with l%0d_txd_ready %b and %s due", link, txd_valid[link],
+                                 link, txd_ready[link], u_ref.request_text(u_ref.write_back_data[link][0])));
+          end
+        end
+      end
+      progress($sformatf("l*_txd_ready held low on links %b", held));
+
+      `PAU_TB_ALL_LINKS(hold_txd, 0)
+      settle(6000);
+      wait_data_sent(2000);
+    end
+
+    // a ready that is seldom 1, so that each flit waits after the one before
+    `PAU_TB_ALL_LINKS(txd_ready_percent, 5)
+    for (int request = 0; request < 12; request++) begin
+      for (int link = 0; link < 4; link++) begin
+        send_request(line_on_link(46'h0E10_0000 + line_t'(request * 64 + link * 16), link, control_value),
+                     4'(8 + (request + link) % 7));
+      end
+    end
+    wait_sent(2000);
+    settle(20000);
+    wait_data_sent(8000);
+    progress("seldom ready done");
+    drain(20000);
+  endtask
+
+  // Wait until every write-back line whose header has left has sent its data
+  task automatic wait_data_sent(int limit);
+    int waited;
+    waited = 0;
+    while (u_ref.write_back_data[0].size() + u_ref.write_back_data[1].size() + u_ref.write_back_data[2].size()
+           + u_ref.write_back_data[3].size() != 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      u_ref.fail($sformatf("write-back data still due on the links after %0d cycles", limit));
+    end
+  endtask
+
+  // A line of a set that the current CONTROL value steers to a link
+  function automatic line_t set_line_on_link(line_t base, int set, int link);
+    line_t line;
+    for (int step = 0; step < 256; step++) begin
+      line = line_in_set(base + (line_t'(step) << 7), set);
+      if (steer(line, control_value) == link) begin
+        return line;
+      end
+    end
+    u_ref.fail($sformatf("no line of set %0d near %h goes to link %0d", set, base, link));
+    return line_in_set(base, set);
+  endfunction
+
+  task automatic wait_headed(int index, int limit);
+    int waited;
+    waited = 0;
+    while ((index < 0 || !u_ref.requests[index].headed) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      u_ref.fail($sformatf("request %0d did not leave within %0d cycles", index, limit));
+    end
+  endtask
+
+  task automatic wait_released(int index, int limit);
+    int waited;
+    waited = 0;
+    while ((index < 0 || !u_ref.requests[index].released) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      u_ref.fail($sformatf("request %0d was not released within %0d cycles", index, limit));
+    end
+  endtask
+
+  // Two lines of one set back to back, then the first line again while its
+  // response is held. State 0 starts with the set empty, state 1 with way 0
+  // taken by an older line and state 2 with way 1 taken and way 0 free.
+  // With hash_sel 0 the lines of one set go to only two links, a link and its
+  // number XOR 3, because flipping any address bit together with the bit of
+  // 12:6 that restores the set changes the link by 0 or by 3.
+  task automatic test_set_ways();
+    int sets [8];
+    logic [3:0] kinds [3];
+    int set;
+    int state;
+    int gap;
+    int link_first;
+    int link_other;
+    int link_second;
+    line_t base;
+    line_t first;
+    line_t second;
+    line_t older;
+    line_t holder;
+    int first_index;
+    int second_index;
+    int again_index;
+    sets = '{0, 1, 37, 63, 64, 90, 126, 127};
+    kinds[0] = 4'h1;
+    kinds[1] = 4'h5;
+    kinds[2] = 4'h9;
+    set_link_latency(4, 20);
+    for (int trial = 0; trial < 24; trial++) begin
+      set = sets[trial / 3];
+      state = trial % 3;
+      base = 46'h0D00_0000 + (line_t'(trial) << 20);
+      link_first = steer(line_in_set(base, set), control_value) ^ ((trial % 2 == 0) ? 0 : 3);
+      link_other = link_first ^ 3;
+      link_second = ((trial / 3) % 2 == 0) ? link_first : link_other;
+      gap = ((trial / 3) % 4 < 2) ? 10 : 0;
+      first = set_line_on_link(base, set, link_first);
+      second = set_line_on_link(base + (line_t'(1) << 16), set, link_second);
+
+      // take way 0 with an older line, or way 1 with way 0 left free
+      if (state == 1) begin
+        older = set_line_on_link(base + (line_t'(2) << 16), set, link_first);
+        `PAU_TB_ONE_LINK(link_first, hold_answers, 1)
+        send_request(older, 4'h5);
+        wait_sent(200);
+        wait_headed(newest_request(older), 200);
+      end else if (state == 2) begin
+        older = set_line_on_link(base + (line_t'(2) << 16), set, link_first);
+        holder = set_line_on_link(base + (line_t'(3) << 16), set, link_other);
+        `PAU_TB_ONE_LINK(link_other, hold_answers, 1)
+        send_request(older, 4'h1);
+        send_request(holder, 4'h9);
+        wait_sent(200);
+        wait_released(newest_request(older), 500);
+        wait_headed(newest_request(holder), 200);
+      end
+
+      // send both lines back to back, then the first again
+      `PAU_TB_ONE_LINK(link_first, hold_answers, 1)
+      send_request(first, kinds[trial % 3]);
+      send_request(second, kinds[(trial + 1) % 3]);
+      if (gap > 0) begin
+        wait_sent(200);
+        wait_cycles(gap);
+      end
+      send_request(first, kinds[(trial + 2) % 3]);
+      wait_sent(200);
+      again_index = newest_request(first);
+      first_index = u_ref.requests[again_index].previous_same_line;
+      second_index = newest_request(second);
+      if (u_ref.requests[second_index].accept_cycle != u_ref.requests[first_index].accept_cycle + 1) begin
+        u_ref.fail($sformatf("set_ways trial %0d: %s and %s were not accepted back to back", trial,
+                             u_ref.request_text(first_index), u_ref.request_text(second_index)));
+      end
+      wait_cycles(100);
+
+      // check the admissions while the first line is held
+      if (u_ref.requests[first_index].released) begin
+        u_ref.fail($sformatf("set_ways trial %0d: %s was released while link %0d held the answer (it went to link %0d)",
+                             trial, u_ref.request_text(first_index), link_first, u_ref.requests[first_index].link));
+      end
+      if (!u_ref.requests[first_index].headed) begin
+        u_ref.fail($sformatf("%s was not admitted into set %0d with one way free", u_ref.request_text(first_index),
+                             set));
+      end
+      if (state == 0 && !u_ref.requests[second_index].headed) begin
+        u_ref.fail($sformatf("%s was not admitted as the second line of set %0d", u_ref.request_text(second_index),
+                             set));
+      end
+      if (state != 0 && u_ref.requests[second_index].headed) begin
+        u_ref.fail($sformatf("%s was admitted as a third line of set %0d", u_ref.request_text(second_index), set));
+      end
+      if (u_ref.requests[again_index].headed) begin
+        u_ref.fail($sformatf("%s left while %s of the same line was outstanding", u_ref.request_text(again_index),
+                             u_ref.request_text(first_index)));
+      end
+
+      // free the way of the holder first, so that the second line goes in while the first is still held
+      if (state == 2) begin
+        `PAU_TB_ONE_LINK(link_other, hold_answers, 0)
+        wait_headed(second_index, 300);
+        wait_cycles(60);
+        if (u_ref.requests[again_index].headed && !u_ref.requests[first_index].released) begin
+          u_ref.fail($sformatf("%s left while %s of the same line was outstanding",
+                               u_ref.request_text(again_index), u_ref.request_text(first_index)));
+        end
+      end
+      `PAU_TB_ALL_LINKS(hold_answers, 0)
+      settle(3000);
+      progress($sformatf("set %0d, state %0d, gap %0d done", set, state, gap));
+    end
+    same_set_stream();
+    drain(20000);
+  endtask
+
+  // A stream of pairs of lines, each pair in a set of its own. The second line
+  // of a pair meets the first in C3, which takes one way and leaves the other
+  // free, so no request of the stream may be held and each must be accepted in
+  // the cycle after the one before. The pairs alternate between the links 0
+  // and 3 and the links 1 and 2, so that each link gets one header in four cycles.
+  task automatic same_set_stream();
+    int sets [$];
+    int spare [$];
+    int first_index;
+    int link;
+    int set;
+    line_t base;
+    line_t line;
+
+    // order the sets so that the link pairs alternate
+    for (int step = 0; step < 128; step++) begin
+      set = (step * 37 + 5) % 128;
+      link = steer(line_in_set(46'h0F00_0000, set), control_value);
+      if ((link == 0 || link == 3) == (sets.size() % 2 == 0)) begin
+        sets.push_back(set);
+      end else begin
+        spare.push_back(set);
+      end
+      while (spare.size() > 0) begin
+        link = steer(line_in_set(46'h0F00_0000, spare[0]), control_value);
+        if ((link == 0 || link == 3) != (sets.size() % 2 == 0)) begin
+          break;
+        end
+        sets.push_back(spare.pop_front());
+      end
+    end
+    if (sets.size() < 64) begin
+      u_ref.fail($sformatf("same-set stream: only %0d sets alternate between the link pairs", sets.size()));
+      return;
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      first_index = u_ref.request_count;
+      for (int pair = 0; pair < 64; pair++) begin
+        set = sets[pair];
+        base = 46'h0F00_0000 + (line_t'(round * 64 + pair) << 17);
+        link = steer(line_in_set(base, set), control_value);
+        line = set_line_on_link(base, set, link);
+        send_request(line, 4'(4 + pair % 4));
+        line = set_line_on_link(base + (line_t'(1) << 16), set, link ^ 3);
+        send_request(line, (pair % 2 == 0) ? 4'h0 : 4'h6);
+      end
+      wait_sent(1000);
+
+      // check that the stream went in at one request a cycle
+      for (int index = first_index + 1; index < first_index + 128; index++) begin
+        if (u_ref.requests[index].accept_cycle != u_ref.requests[index - 1].accept_cycle + 1) begin
+          u_ref.fail($sformatf("%s was accepted %0d cycles after %s, in a stream that no rule holds",
+                               u_ref.request_text(index),
+                               u_ref.requests[index].accept_cycle - u_ref.requests[index - 1].accept_cycle,
+                               u_ref.request_text(index - 1)));
+          break;
+        end
+      end
+      settle(4000);
+      progress($sformatf("same-set stream %0d done", round));
+    end
+  endtask
+
   // Run the chosen test
+  // The sign-off bench allows twelve runs, so the same-set and held-data tests
+  // follow the conflict and back-pressure tests in their runs.
   initial begin
     #(0.01);
     case (test_name)
@@ -1785,15 +2120,23 @@ module pau_tb;
     case (test_name)
       "workload": test_workload();
       "random_lines": test_random_lines();
-      "conflicts": test_conflicts();
+      "conflicts": begin
+        test_conflicts();
+        test_set_ways();
+      end
       "snoops": test_snoops();
       "steering": test_steering();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_txd_held();
+      end
       "reset_core": test_reset_core();
       "reset_link": test_reset_link();
       "reset_apb": test_reset_apb();
       "reset_minimum": test_reset_minimum();
       "mixed": test_mixed();
+      "txd_held": test_txd_held();
+      "set_ways": test_set_ways();
       default: u_ref.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
