@@ -126,10 +126,13 @@ First review
        tree in shift, and the trees then differ by about 320 ps.
      - moderate
      - ``scan_clk`` enters on the south beside ``core_clk``.
-     - run r04, ``make check-clocks``: in shift at SS the trees reach
+     - run r04, ``make check-clocks``: in shift at SS the trees reached
        304 to 343 ps (core), 327 to 328 (pclk), 342 to 368 (lnk23) and 416
-       to 434 ps (lnk01), at FF 163 to 226 ps; the 129 ps spread at SS
-       misses the 80 ps skew target and is listed in ``signoff/pending``
+       to 434 ps (lnk01), a 129 ps spread against the 80 ps target; the
+       clock tree stage now balances the ``scan_clk`` feed to the muxes
+       (``flow/scan_clock.tcl``), and on run r06 the shift skew is 39.8 ps
+       and the insertion 332.1 ps at SS (35.1 and 33.1 ps of skew at TT and
+       FF), which meets both targets
 
 The first review also corrected the east ROB column to 134.4 um, so the WB
 column (112 um) is the one placed under the keep-out.

@@ -570,10 +570,14 @@ balanced with the registers of their channel.
      - Measured
    * - Skew within each domain
      - 80 ps
-     - not yet run
+     - 27.3 ps (core_clk, func), 39.8 ps (scan_clk, shift)
    * - Insertion delay per domain
      - 350 ps
-     - not yet run
+     - 310.7 ps (lnk23_clk, func), 332.1 ps (scan_clk, shift)
+
+The figures are the worst over SS, TT and FF from ``make check-clocks`` on
+run r06, which measures every register and register-file clock pin on the
+extracted layout without derates.
 
 In ``shift`` one clock drives all four trees, so a path between trees sees
 their full difference, at FF as well as at SS. The chains are of one domain
@@ -583,6 +587,16 @@ at the macro pins, are timed in ``shift`` at both corners with that
 difference.
 ``scan_clk`` enters on the south beside ``core_clk``, so that it does not
 lengthen the core tree.
+
+The four trees differ in depth below their muxes (on run r04 about 85 ps
+for pclk and 175 to 240 ps for the others at SS), so ``scan_clk`` cannot
+reach the muxes on one shared net. The clock tree stage builds its feed after the trees: a
+root buffer at the port, hub buffers beside the muxes and a leaf buffer in
+front of each mux. It then times the shift arrivals at every clock sink,
+feeds the tree that ends last straight from the root until that tree is one
+so fed, and puts delay cells in front of each other tree until it ends no
+later than the latest one. On r06 this gave one delay cell in front of the
+core mux and two in front of the pclk mux.
 
 Budgets
 -------
@@ -619,8 +633,10 @@ cells:
      - 980
 
 That leaves 131 ps. LVT and SLVT cells on the compare bring it to about
-270 ps, which gives 291 ps of margin. The placed timing of this path has not
-yet been run.
+270 ps, which gives 291 ps of margin. On the routed layout of run r04 the
+path had +106.7 ps of slack at SS with 5% derates. It has not been reported
+again on later layouts, where the sign-off's worst setup path lies
+elsewhere.
 
 Acceptance to egress
 ~~~~~~~~~~~~~~~~~~~~

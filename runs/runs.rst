@@ -71,3 +71,13 @@ is in the file named in the first column.
      - 0
      - 82,843
      - 11,849
+   * - ``r06_clean_checkout``
+     - RTL of ad91d96, flow of ea54652 (balanced scan_clk feed)
+     - GDS, ``make signoff`` from a clean clone; SIGNOFF FAIL on a name clash
+     - +20.4 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 168 (placement estimate)
+     - 0
+     - 81,325
+     - 11,725
