@@ -1,15 +1,4 @@
-# Scan clock feed to the four clock muxes
-#
-# In shift mode scan_clk enters each clock mux at B1 and then runs down that mux's functional tree.
-# The trees differ in depth (the pclk tree is a third as deep as the link trees), so one shared
-# net to the four muxes leaves the domains' registers apart by more than the skew target.
-# This procedure replaces whatever buffers placement left between the scan_clk port and the muxes
-# with a root buffer at the port, a chain of hub buffers that visits the muxes nearest first, and
-# one leaf buffer beside each mux. It then times shift arrivals at every clock sink. The tree that
-# ends last is fed straight from the root, without hub or leaf, until the tree that ends last is one
-# so fed. Delay cells then go ahead of each other tree's leaf, or its mux where it has none, slowest
-# cell first, as long as the tree still ends no later than the latest.
-# The functional trees are not touched: the delay buffers sit on the scan_clk side of the muxes.
+# Scan clock feed to the clock muxes
 
 # Instances and nets this procedure creates carry this prefix, nets with _net after it
 set scan_clock_prefix scan_clk_feed
@@ -160,6 +149,12 @@ proc scan_clock_measure {sinks} {
     return $result
 }
 
+# Rebuild the feed from the scan_clk port to the B1 pins of the four clock muxes.
+# The trees below the muxes differ in depth (pclk's is about a third of the others), so one shared
+# net leaves the domains apart by more than the skew target in shift. The feed gets a root buffer at
+# the port, hubs that visit the muxes nearest first and a leaf beside each mux. The tree that ends
+# last is then fed from the root, until the tree that ends last is one so fed, and delay cells go
+# ahead of every other tree, slowest first, while it still ends no later than the latest.
 proc build_scan_clock_feed {} {
     global scan_clock_prefix scan_clock_hub_buffer scan_clock_leaf_buffer scan_clock_delay_buffers \
         scan_clock_max_delays scan_clock_tolerance scan_clock_hub_reach
