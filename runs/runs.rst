@@ -81,3 +81,13 @@ is in the file named in the first column.
      - 0
      - 81,325
      - 11,725
+   * - ``r07_clean_signoff``
+     - RTL of ad91d96, flow of 7b997c9, bench of 9fa069e
+     - GDS, ``make signoff`` from a clean clone; SIGNOFF PASS
+     - +20.4 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 168 (placement estimate)
+     - 0
+     - 81,325
+     - 11,725
