@@ -47,7 +47,6 @@ Sign-off
 
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   ERROR rtl          0 of 1 items passed, 23 s
   ERROR structure    0 of 1 items passed, 23 s
   ERROR crossings    0 of 1 items passed, 23 s
