@@ -128,6 +128,16 @@ proc scan_clock_spread {pins} {
     return [list $earliest $latest]
 }
 
+# Move a pin to another net, also on a cell that is kept from repair
+proc scan_clock_reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
 proc scan_clock_new_net {block name} {
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
@@ -232,11 +242,7 @@ proc build_scan_clock_feed {} {
             set inst [odb::dbInst_create $block [$db findMaster $scan_clock_leaf_buffer] ${scan_clock_prefix}_leaf_$tree]
             scan_clock_place $inst [expr {$x - 1000}] $y
             set net [scan_clock_new_net $block ${scan_clock_prefix}_net_$tree]
-            set kept [$mux isDoNotTouch]
-            $mux setDoNotTouch 0
-            $b1 disconnect
-            $b1 connect $net
-            $mux setDoNotTouch $kept
+            scan_clock_reconnect $b1 $net
             [$inst findITerm Y] connect $net
             [$inst findITerm A] connect $hub_net
             dict set leaf $tree $inst
@@ -266,14 +272,9 @@ proc build_scan_clock_feed {} {
             break
         }
         set b1 [dict get $b1_pins $latest_tree]
-        set mux [$b1 getInst]
         set inst [dict get $leaf $latest_tree]
         set net [$b1 getNet]
-        set kept [$mux isDoNotTouch]
-        $mux setDoNotTouch 0
-        $b1 disconnect
-        $b1 connect $trunk
-        $mux setDoNotTouch $kept
+        scan_clock_reconnect $b1 $trunk
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         dict unset leaf $latest_tree
@@ -305,13 +306,9 @@ proc build_scan_clock_feed {} {
             set delay_inst [odb::dbInst_create $block [$db findMaster $master] ${scan_clock_prefix}_delay_${tree}_$count]
             scan_clock_place $delay_inst [expr {$x - 1000 * ($count + 1)}] $y
             set net [scan_clock_new_net $block ${scan_clock_prefix}_net_${tree}_$count]
-            set kept [$tap_inst isDoNotTouch]
-            $tap_inst setDoNotTouch 0
-            $tap disconnect
+            scan_clock_reconnect $tap $net
             [$delay_inst findITerm A] connect $upstream
             [$delay_inst findITerm Y] connect $net
-            $tap connect $net
-            $tap_inst setDoNotTouch $kept
             set trial [scan_clock_measure $sinks]
             if {[lindex [dict get $trial $tree] 1] <= $limit} {
                 dict set delays $tree $count
@@ -320,16 +317,12 @@ proc build_scan_clock_feed {} {
                 continue
             }
             # Too slow: take it out and try the next faster cell
-            $tap_inst setDoNotTouch 0
-            $tap disconnect
-            $tap connect $upstream
-            $tap_inst setDoNotTouch $kept
+            scan_clock_reconnect $tap $upstream
             odb::dbInst_destroy $delay_inst
             odb::dbNet_destroy $net
             set masters [lrange $masters 1 end]
         }
     }
-    set spread [scan_clock_measure $sinks]
     set earliest inf
     set latest -inf
     dict for {tree range} $spread {
