@@ -104,3 +104,10 @@ min = 1.0
 [[goal]]
 figure = "bench_response_line_rate"
 min = 0.5
+
+# Outline frozen at RTL freeze: 53% starting utilization of the core less the keep-out, 1.2:1
+# (die 184.842 x 154.44 um); the window is narrower than one site column or one row
+[[goal]]
+figure = "die_area_um2"
+min = 28544
+max = 28550
