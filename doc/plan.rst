@@ -470,6 +470,14 @@ The outline is derived from the first synthesis and frozen at RTL freeze:
    * - Core at 1.2:1
      - about 179 x 149 um
 
+The outline was frozen at the RTL freeze (commit ad91d96) from the synthesis
+of that RTL: 9,185.7 um2 of standard cells and 5,243.4 um2 of macros at 53%
+of the core less the keep-out and 1.2:1 give a core of 182.682 x 152.28 um
+(3,383 sites by 564 rows) and a die of 184.842 x 154.44 um (28,547 um2). The
+flow now takes the core from ``frozen_core`` in ``flow/config.tcl``, so the
+die no longer follows the netlist's area, and the floorplan check fails where
+the die differs from the frozen outline by half a site or half a row.
+
 The monitor keep-out is 25 x 25 um at the northeast corner, with no cells and
 M1 to M5 blocked. Signals route on M2 to M7. M8 and M9 carry power only.
 

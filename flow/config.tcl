@@ -49,9 +49,9 @@ set core_margin 1.08
 set keepout_size 25.0
 set keepout_layers {M1 M2 M3 M4 M5}
 
-# Frozen outline, core width and height in um; empty until the outline is frozen
-
-set frozen_core {}
+# Frozen outline, core width and height in um
+# Set at RTL freeze from 53% of the core less the keep-out at 1.2:1; the die no longer follows the netlist.
+set frozen_core {182.682 152.28}
 
 # Macro columns and channels
 set macro_halo 1.08

@@ -45,8 +45,8 @@ if {[llength $frozen_core] == 2} {
     set core_height [expr {sqrt(($core_less_keepout + $keepout_in_core) / $aspect_ratio)}]
     set core_width [expr {$core_height * $aspect_ratio}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]

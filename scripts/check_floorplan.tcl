@@ -70,10 +70,15 @@ if {[dict exists $figures utilization] && [dict exists $figures die_um]} {
 } else {
     result outline_record 0 "no utilization or die_um in $figures_file"
 }
+# Check the die against the frozen outline, to within half a site and half a row
 if {[llength $frozen_core] == 2} {
     lassign $frozen_core width height
-    result outline_frozen [expr {abs($width - [um [$core dx]]) < 0.06 && abs($height - [um [$core dy]]) < 0.3}] \
-        "frozen core $width x $height um"
+    set frozen_die_width [expr {$width + 2 * $core_margin}]
+    set frozen_die_height [expr {$height + 2 * $core_margin}]
+    result outline_frozen [expr {abs($frozen_die_width - $die_width) < 0.027 && abs($frozen_die_height - $die_height) < 0.135}] \
+        [format "die %.3f x %.3f um, frozen %.3f x %.3f um" $die_width $die_height $frozen_die_width $frozen_die_height]
+} else {
+    result outline_frozen 0 "no frozen core in flow/config.tcl"
 }
 
 # Sum the placed area
