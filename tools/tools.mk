@@ -12,6 +12,12 @@ EQUIV ?= eqcheck
 ROUTE_REPAIR_TCL ?= tools/route_repair.tcl
 export ROUTE_REPAIR_TCL
 
+# ECO repair options of the router's own
+# The hold repair pads only the ends that miss the margin, and the setup repair moves no cell that it leaves unchanged.
+ECO_SETUP_OPTIONS ?= -skip_cell_moves
+ECO_HOLD_OPTIONS ?= -hold_missed_only
+export ECO_SETUP_OPTIONS ECO_HOLD_OPTIONS
+
 # Design sources
 # Take the file list from design.json, leaving out the macro models, since the macros come from their Liberty.
 ifeq ($(origin RTL_FILES),undefined)
