@@ -16,7 +16,7 @@ export PNR_BUILD SYNTH_NETLIST FUNC_SDC SHIFT_SDC THREADS
 # Project checks that make signoff runs after the sign-off command
 SIGNOFF_CHECKS := check-floorplan $(if $(wildcard scripts/checks.mk),checks checks-cases)
 
-.PHONY: FORCE floorplan pdn scan place cts route final gds views power-sources picture signoff ci \
+.PHONY: FORCE floorplan pdn scan place cts route eco final gds views power-sources picture signoff ci \
 	report report-cts report-route report-final check-floorplan check-floorplan-case ci-flow model bench clean-pnr
 
 # Content stamps
@@ -68,9 +68,23 @@ $(PNR_BUILD)/route.stamp: $(PNR_BUILD)/cts.stamp flow/config.tcl flow/route.tcl 
 $(PNR_BUILD)/route.odb: $(PNR_BUILD)/route.stamp $(PNR_BUILD)/cts.odb
 	$(call run_stage,route)
 
-$(PNR_BUILD)/final.stamp: $(PNR_BUILD)/route.stamp flow/config.tcl flow/final.tcl FORCE
+# Margins and options given on the command line or in the environment take part in the ECO stamp
+$(PNR_BUILD)/eco.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "setup margin '$(ECO_SETUP_MARGIN)' hold margin '$(ECO_HOLD_MARGIN)'" \
+	  "setup options '$(ECO_SETUP_OPTIONS)' hold options '$(ECO_HOLD_OPTIONS)'" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_BUILD)/eco.stamp: $(PNR_BUILD)/route.stamp $(PNR_BUILD)/eco.settings flow/config.tcl flow/eco.tcl \
+		$(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
-$(PNR_BUILD)/final.odb $(PNR_BUILD)/final.def $(PNR_BUILD)/final.v &: $(PNR_BUILD)/final.stamp $(PNR_BUILD)/route.odb
+$(PNR_BUILD)/eco.odb: $(PNR_BUILD)/eco.stamp $(PNR_BUILD)/route.odb
+	$(call run_stage,eco)
+	@grep -E '^eco:' $(PNR_LOGS)/eco.log
+
+$(PNR_BUILD)/final.stamp: $(PNR_BUILD)/eco.stamp flow/config.tcl flow/final.tcl FORCE
+	$(content_stamp)
+$(PNR_BUILD)/final.odb $(PNR_BUILD)/final.def $(PNR_BUILD)/final.v &: $(PNR_BUILD)/final.stamp $(PNR_BUILD)/eco.odb
 	$(call run_stage,final)
 
 floorplan: $(PNR_BUILD)/floorplan.odb
@@ -79,6 +93,7 @@ scan: $(PNR_BUILD)/scan.odb
 place: $(PNR_BUILD)/place.odb
 cts: $(PNR_BUILD)/cts.odb
 route: $(PNR_BUILD)/route.odb
+eco: $(PNR_BUILD)/eco.odb
 final: $(PNR_BUILD)/final.odb
 
 # GDS of the final layout

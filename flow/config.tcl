@@ -112,6 +112,18 @@ set power_only_layers {M8 M9}
 set route_adjustment 0.25
 set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 
+# ECO after routing, margins in ps on the sign-off extraction
+# Setup keeps no margin, because on the r07 layout the ECO read setup 7 ps below the sign-off.
+set eco_setup_margin [env_or ECO_SETUP_MARGIN 0]
+# Hold keeps 5 ps, because on the r07 layout the ECO read hold up to 1.3 ps above the sign-off.
+set eco_hold_margin [env_or ECO_HOLD_MARGIN 5]
+# Cut resistances of the sign-off extraction in kilohms, V1 to V8 as in the platform's setRC.tcl and V9 as V8
+set eco_cut_resistance {V1 17.2e-3 V2 17.2e-3 V3 17.2e-3 V4 11.8e-3 V5 11.8e-3 V6 8.2e-3 V7 8.2e-3 V8 6.3e-3 V9 6.3e-3}
+# Options of the router's own for the setup and hold repair, given by the tool settings
+set eco_setup_options [env_or ECO_SETUP_OPTIONS {}]
+set eco_hold_options [env_or ECO_HOLD_OPTIONS {}]
+set eco_route_attempts 3
+
 # Placement
 set hand_cells {*.u_mux *.u_icg *.u_first_stage *.u_second_stage}
 set place_density 0.62

@@ -2,7 +2,7 @@
 
 source flow/config.tcl
 set_thread_count $threads
-read_stage route
+read_stage eco
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
