@@ -51,7 +51,55 @@ puts [format "views: %s %s worst setup slack %.1f ps, hold %.1f ps" $mode $corne
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Write the abstract once
+# The writer blocks each occupied layer over the whole outline. The keep-out corner holds no cell and no
+# wire on M1 to M5, so those layers and the implant layers are cut back to leave the corner open for the monitor.
 if {$mode eq "func" && $corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/pau.lef
-    puts "views: wrote $views_dir/pau.lef"
+    set lef $views_dir/pau.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {double([$die dx]) / $dbu}]
+    set height [expr {double([$die dy]) / $dbu}]
+    set corner_x [expr {$width - $keepout_size}]
+    set corner_y [expr {$height - $keepout_size}]
+    set file [open $lef]
+    set lines [split [read $file] \n]
+    close $file
+    set layer ""
+    set cut 0
+    set in_obstructions 0
+    set output {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstructions 1
+        } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+            set in_obstructions 0
+        }
+        if {!$in_obstructions} {
+            lappend output $line
+            continue
+        }
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            lappend output $line
+            continue
+        }
+        set open_layer [expr {$layer in $keepout_layers || [string match *VT? $layer]}]
+        if {$open_layer && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            if {$x0 != 0 || $y0 != 0 || abs($x1 - $width) > 1e-3 || abs($y1 - $height) > 1e-3} {
+                error "views: $layer obstruction $x0 $y0 $x1 $y1 is not the whole outline"
+            }
+            lappend output [format "%sRECT  0 0 %.3f %.3f ;" $indent $width $corner_y]
+            lappend output [format "%sRECT  0 %.3f %.3f %.3f ;" $indent $corner_y $corner_x $height]
+            incr cut
+            continue
+        }
+        lappend output $line
+    }
+    if {$cut != [llength $keepout_layers] + 6} {
+        error "views: cut $cut layers back at the keep-out, expected [expr {[llength $keepout_layers] + 6}]"
+    }
+    set file [open $lef w]
+    puts -nonewline $file [join $output \n]
+    close $file
+    puts "views: wrote $lef, keep-out open on $cut layers"
 }
