@@ -12,10 +12,16 @@ EQUIV ?= eqcheck
 ROUTE_REPAIR_TCL ?= tools/route_repair.tcl
 export ROUTE_REPAIR_TCL
 
+# Hold repair options of the router's own
+# Ends that already meet the hold margin get no further padding. Without this the repair kept a median of
+# about 30 ps beyond the margin at the buffered ends of r07, most of its 7,219 hold buffers.
+HOLD_REPAIR_OPTIONS ?= -hold_missed_only
+export HOLD_REPAIR_OPTIONS
+
 # ECO repair options of the router's own
 # The hold repair pads only the ends that miss the margin, and the setup repair moves no cell that it leaves unchanged.
 ECO_SETUP_OPTIONS ?= -skip_cell_moves
-ECO_HOLD_OPTIONS ?= -hold_missed_only
+ECO_HOLD_OPTIONS ?= $(HOLD_REPAIR_OPTIONS)
 export ECO_SETUP_OPTIONS ECO_HOLD_OPTIONS
 
 # Design sources
