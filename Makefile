@@ -58,12 +58,18 @@ $(PNR_BUILD)/place.stamp: $(PNR_BUILD)/scan.stamp flow/config.tcl flow/place.tcl
 $(PNR_BUILD)/place.odb $(PNR_BUILD)/placed.def $(PNR_BUILD)/scan_chains.txt &: $(PNR_BUILD)/place.stamp $(PNR_BUILD)/scan.odb
 	$(call run_stage,place)
 
-$(PNR_BUILD)/cts.stamp: $(PNR_BUILD)/place.stamp flow/config.tcl flow/cts.tcl flow/scan_clock.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+# Repair options given by the tool settings take part in the stamps of the stages that repair hold
+$(PNR_BUILD)/hold.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "hold repair options '$(HOLD_REPAIR_OPTIONS)'" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_BUILD)/cts.stamp: $(PNR_BUILD)/place.stamp $(PNR_BUILD)/hold.settings flow/config.tcl flow/cts.tcl flow/scan_clock.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 $(PNR_BUILD)/cts.odb: $(PNR_BUILD)/cts.stamp $(PNR_BUILD)/place.odb
 	$(call run_stage,cts)
 
-$(PNR_BUILD)/route.stamp: $(PNR_BUILD)/cts.stamp flow/config.tcl flow/route.tcl $(ROUTE_REPAIR_TCL) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(PNR_BUILD)/route.stamp: $(PNR_BUILD)/cts.stamp $(PNR_BUILD)/hold.settings flow/config.tcl flow/route.tcl $(ROUTE_REPAIR_TCL) $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 $(PNR_BUILD)/route.odb: $(PNR_BUILD)/route.stamp $(PNR_BUILD)/cts.odb
 	$(call run_stage,route)
