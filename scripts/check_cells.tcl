@@ -56,6 +56,8 @@ set lvt 0
 set hold_cells 0
 set hold_area 0.0
 set hold_masters [dict create]
+set composition [dict create]
+set composition_area [dict create]
 set unknown_flavour {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -83,8 +85,29 @@ foreach inst [$block getInsts] {
         incr lvt
     }
 
+    # Sort the cell into its part of the composition
+    set inst_name [$inst getName]
+    if {[regexp {^hold[0-9]+$} $inst_name]} {
+        set part hold_buffers
+    } elseif {[regexp {^(clkbuf|clkinv|clkload|scan_clk_feed)} $inst_name] || [string match *.u_mux $inst_name]
+              || [string match *.u_icg $inst_name]} {
+        set part clock_tree
+    } elseif {[regexp {^(input|output)[0-9]+$} $inst_name]} {
+        set part port_buffers
+    } elseif {[$master isSequential] || [regexp {^(DFF|SDF|DLL|DHL|ICG)} $name]} {
+        set part registers
+    } elseif {[string match INV* $name]} {
+        set part inverters
+    } elseif {[string match BUF* $name]} {
+        set part other_buffers
+    } else {
+        set part logic
+    }
+    dict incr composition $part
+    dict set composition_area $part [expr {[dict exists $composition_area $part] ? [dict get $composition_area $part] + $area : $area}]
+
     # The resizer names every buffer that hold repair inserts hold<number>
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^hold[0-9]+$} $inst_name]} {
         incr hold_cells
         set hold_area [expr {$hold_area + $area}]
         dict incr hold_masters $name
@@ -95,6 +118,11 @@ if {$cells == 0} {
 }
 puts [format "cells: %d standard cells, %.1f um2, without taps, fill and decap; %d macros, %.1f um2" \
     $cells $cell_area $macros $macro_area]
+foreach part {registers inverters logic other_buffers hold_buffers clock_tree port_buffers} {
+    set count [expr {[dict exists $composition $part] ? [dict get $composition $part] : 0}]
+    set part_area [expr {[dict exists $composition_area $part] ? [dict get $composition_area $part] : 0.0}]
+    puts [format "cells: composition %-14s %6d cells %8.1f um2 %5.1f%%" $part $count $part_area [expr {100.0 * $count / $cells}]]
+}
 result known_flavours [expr {[llength $unknown_flavour] == 0}] \
     "[llength $unknown_flavour] cells of no threshold flavour [lrange [lsort -unique $unknown_flavour] 0 3]"
 
