@@ -658,6 +658,19 @@ order of the link's write-back headers, and the first flit of a line never
 leaves before its header. Headers of other requests may leave between them.
 A link controller may answer a write-back before its data have arrived.
 
+A line is due once its header has left on ``lN_tx_*``, its second beat has
+been transferred on ``wb_*``, and every earlier line of the link has left.
+While a line is due, ``lN_txd_valid`` is 0 at no more than 10 consecutive
+rising edges of the link clock, before the first flit and between flits alike.
+The bound follows from the path of the second beat at the nominal clocks. In
+the 5 core cycles after its transfer, the unit stages the beat, finishes the
+line's four row writes into the write-back buffer (one row a cycle) and
+registers the Gray-coded write pointer. These 5.56 ns contain at most 6 rising
+edges of the link clock. The pointer then passes a two-flop synchronizer, and
+the buffer read and the data register take one link cycle each, which adds 4
+edges. When the header leaves after the line is already in the buffer, or a
+flit waits only for the one before it, the wait is shorter.
+
 Snoops
 ~~~~~~
 
@@ -674,6 +687,24 @@ has left on a link, and ``snp_id`` is never offered again while open. Answer
 every snoop that you take, once, with its ``snp_id`` in ``snp_rsp_id``. The
 unit takes your answer at once, and ``snp_rsp_ready`` is 1 whenever the core
 side is out of reset (from 8 core cycles after ``core_rst_n`` rises).
+
+The order in which you are offered snoops that are ready at the same time is
+free, but the wait of each is bounded. A snoop is ready once the unit has
+looked it up, or, if it found its line's response already in the unit, once
+that request has been released (see the end of this section). The unit chooses
+among the ready contexts in turn, and while a snoop is ready no other context
+is chosen twice ahead of it. That allows at most 31 other snoops. Two more,
+chosen before it was ready, can still wait in the ``snp_*`` output register and
+the skid register behind it. You therefore take at most 33 other snoops between
+the cycle in which a snoop becomes ready and its own transfer.
+
+You can check this at the ports. Take a snoop whose line had no outstanding
+request, and whose link pair was not reset, from its transfer on ``lN_snp_*``
+until it was offered to you. The unit takes and looks up the snoops of one link
+in order, so that snoop is ready at the latest when a snoop that arrived after
+it on the same link is offered. From that offer until its own, the snoops
+offered to you all have different ``snp_id`` values, and there are at most 31
+of them.
 
 The response leaves as ``lN_snp_rsp_*`` with the snoop's own id, its origin
 link and your opcode, on one link chosen as follows:

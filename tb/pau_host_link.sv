@@ -67,6 +67,7 @@ module pau_host_link
   int  snoop_percent = 0;
   int  snoop_recent_window = 64;
   int  snoop_hold_cycles = 0;
+  int  snoop_open_limit = 0;
   bit  hold_tx = 0;
   bit  hold_txd = 0;
   bit  hold_snp_rsp = 0;
@@ -176,6 +177,9 @@ module pau_host_link
   function automatic bit pick_snoop();
     line_t line;
     int id;
+    if (snoop_open_limit > 0 && pau_tb.u_ref.snoop_lines_open() >= snoop_open_limit) begin
+      return 0;
+    end
     if (snoop_queue.size() > 0) begin
       line = snoop_queue[0];
       if (!pau_tb.u_ref.snoop_line_free(line)) begin

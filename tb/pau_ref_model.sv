@@ -64,6 +64,11 @@ module pau_ref_model
     int         out_link;
     realtime    out_time;
     bit         resent;
+    bit         may_wait_release;
+    bit         overtaken;
+    int         overtaker;
+    bit [31:0]  passed_contexts;
+    int         passed_count;
   } snoop_t;
 
   typedef struct {
@@ -115,6 +120,8 @@ module pau_ref_model
   int reset_snoop_open_count = 0;
   int reset_snoop_waiting_count = 0;
   int snoop_held_count = 0;
+  int snoop_overtaken_count = 0;
+  int snoop_most_passed = 0;
   int header_count [4];
 
   // Count core cycles
@@ -293,6 +300,11 @@ module pau_ref_model
       end
       line_newest[line] = index;
       pending_header.push_back(index);
+
+      // a snoop of this line may now find its response in the unit and wait for the release
+      if (line_snoop.exists(line) && line_snoop[line] >= 0) begin
+        snoops[line_snoop[line]].may_wait_release = 1;
+      end
     end
     return index;
   endfunction
@@ -735,6 +747,7 @@ module pau_ref_model
 
   function automatic void on_host_snoop(int link, logic [7:0] id, line_t line, logic [2:0] opcode);
     int index;
+    int request;
     index = snoop_count;
     if (index >= MAX_SNOOPS) begin
       fail("snoop table full");
@@ -750,6 +763,20 @@ module pau_ref_model
     snoops[index].context_index = -1;
     snoops[index].origin_reset_time = -1.0;
     line_snoop[line] = index;
+
+    // note a request of the line still outstanding, whose response the snoop may have to wait for
+    request = line_newest.exists(line) ? line_newest[line] : -1;
+    for (int step = 0; step < 64 && request >= 0; step++) begin
+      if (!requests[request].released && !requests[request].void_request) begin
+        snoops[index].may_wait_release = 1;
+      end
+      request = requests[request].previous_same_line;
+    end
+  endfunction
+
+  // Count the lines that have a snoop reserved or open
+  function automatic int snoop_lines_open();
+    return line_snoop.num();
   endfunction
 
   function automatic string snoop_text(int index);
@@ -816,6 +843,57 @@ module pau_ref_model
     snoops[index].context_index = int'(context_index);
     snoops[index].offer_cycle = cycle;
     context_snoop[context_index] = index;
+    check_snoop_turn(index);
+  endfunction
+
+  // Check the wait of snoops that a later snoop of their own link has overtaken
+  // A snoop that cannot be waiting for a release is ready by the time a later
+  // snoop of its link is offered. From that offer on, no snp_id may be offered
+  // twice before it.
+  function automatic void check_snoop_turn(int index);
+    int context_index;
+    int passed_twice;
+    int passed_twice_count;
+    context_index = snoops[index].context_index;
+    passed_twice = -1;
+    passed_twice_count = 0;
+    for (int other = snoop_count - 1; other >= 0 && other >= snoop_count - 1024; other--) begin
+      if (snoops[other].overtaken && !snoops[other].offered && !snoops[other].void_snoop
+          && snoops[other].origin_reset_time < 0.0) begin
+        if (snoops[other].passed_contexts[context_index]) begin
+          passed_twice = other;
+          passed_twice_count++;
+        end
+        snoops[other].passed_contexts[context_index] = 1'b1;
+        snoops[other].passed_count++;
+        if (snoops[other].passed_count > snoop_most_passed) begin
+          snoop_most_passed = snoops[other].passed_count;
+        end
+      end
+    end
+    if (passed_twice >= 0) begin
+      fail($sformatf("snp_id %0d offered again while %0d overtaken snoops wait, among them %s, which %s overtook %0d offers ago",
+                     context_index, passed_twice_count, snoop_text(passed_twice),
+                     snoop_text(snoops[passed_twice].overtaker), snoops[passed_twice].passed_count - 1));
+    end
+
+    // start the count for the older snoops of the same link
+    for (int other = snoop_count - 1; other >= 0 && other >= snoop_count - 1024; other--) begin
+      if (snoops[other].origin == snoops[index].origin && snoops[other].arrival_time < snoops[index].arrival_time
+          && !snoops[other].offered && !snoops[other].done && !snoops[other].void_snoop
+          && snoops[other].origin_reset_time < 0.0 && !snoops[other].may_wait_release
+          && !snoops[other].overtaken) begin
+        snoops[other].overtaken = 1;
+        snoops[other].overtaker = index;
+        snoops[other].passed_contexts = '0;
+        snoops[other].passed_contexts[context_index] = 1'b1;
+        snoops[other].passed_count = 1;
+        snoop_overtaken_count++;
+        if (snoop_most_passed < 1) begin
+          snoop_most_passed = 1;
+        end
+      end
+    end
   endfunction
 
   function automatic void on_snoop_answer(logic [4:0] context_index, logic [2:0] opcode);

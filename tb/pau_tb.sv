@@ -532,11 +532,11 @@ module pau_tb;
   end
 
   // Check that write-back data are offered without waiting for lN_txd_ready.
-  // A line is due once its header has left and its second beat was taken. It
-  // then passes the data register, the buffer write and a two-flop Gray pointer
-  // synchronizer, about 3 core and 5 link cycles, and the bound is twice that.
-  // The count restarts at every offer, so it also covers the flits after the first.
-  localparam int DATA_OFFER_CYCLES = 16;
+  // A line is due once its header has left and its second beat was taken.
+  // The bound is the one of the interface specification, section Write-back
+  // data flits. The count restarts at every offer, so it also covers the
+  // flits after the first.
+  localparam int DATA_OFFER_CYCLES = 10;
 
   for (genvar link = 0; link < 4; link++) begin : g_data_offer
     logic link_clk;
@@ -863,6 +863,8 @@ module pau_tb;
     progress("end");
     $display("Snoops: %0d answered on another link than their own, %0d held for a header, %0d dropped by a reset",
              u_ref.snoop_moved_count, u_ref.snoop_held_count, u_ref.snoop_dropped_count);
+    $display("Snoop turns: %0d snoops overtaken by a later snoop of their link, at most %0d offers before their own",
+             u_ref.snoop_overtaken_count, u_ref.snoop_most_passed);
     $display("Pair resets met %0d write-backs with data due, %0d open snoops of the pair, %0d answered snoops of the pair's lines",
              u_ref.reset_data_due_count, u_ref.reset_snoop_open_count, u_ref.reset_snoop_waiting_count);
     $display("Links: headers %0d %0d %0d %0d, answers %0d %0d %0d %0d", u_ref.header_count[0],
@@ -1345,6 +1347,29 @@ module pau_tb;
       wait_cycles(20);
     end
     progress("late bindings with every context taken done");
+
+    // snoops of idle lines from every link, with snp_ready often low so that
+    // many contexts wait for their turn at once, and answers spread out so
+    // that contexts free in a mixed order
+    u_agent.answer_low = 1;
+    u_agent.answer_high = 40;
+    u_agent.snp_ready_percent = 35;
+    `PAU_TB_ALL_LINKS(snoop_open_limit, 32)
+    for (int count = 0; count < 160; count++) begin
+      for (int link = 0; link < 4; link++) begin
+        queue_snoop(link, 46'h1100_0000 + line_t'(count * 32 + link * 8));
+      end
+    end
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      u_agent.hold_snp = 1;
+      wait_cycles(60);
+      u_agent.hold_snp = 0;
+      wait_cycles(240);
+    end
+    settle(8000);
+    u_agent.snp_ready_percent = 100;
+    `PAU_TB_ALL_LINKS(snoop_open_limit, 0)
+    progress("snoops waiting for their turn done");
     drain(20000);
   endtask
 
