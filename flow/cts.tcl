@@ -56,7 +56,9 @@ proc tree_source {net} {
     return [list $net $inversions]
 }
 
-# Hang each macro clock pin on the leaf net of the nearest register fed from the same net
+# Give each macro clock pin a buffer of its own, fed from the leaf net of the nearest register on the same clock.
+# A macro clock pin loads 25 fF and may stand tens of microns from that leaf's registers, so on the leaf
+# itself it slowed the edge past the clock slew limit at TT on every register of the leaf.
 set leaves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
@@ -69,6 +71,7 @@ foreach inst [$block getInsts] {
 foreach leaf $leaves {
     set source([lindex $leaf 0]) [tree_source [lindex $leaf 0]]
 }
+set macro_clock_buffer [[ord::get_db] findMaster [lindex $clock_buffers 1]]
 foreach entry $macro_clocks {
     lassign $entry iterm net
     lassign [$iterm getAvgXY] found x y
@@ -88,27 +91,19 @@ foreach entry $macro_clocks {
     if {$best eq "NULL"} {
         set best $net
     }
-    $iterm connect $best
-    set loaded_leaf($best) 1
-}
 
-# Drive each leaf that took macro clock pins with the root buffer.
-# The tree builder sized the leaf for its registers alone, and the macro pins and their wire
-# otherwise slow its edge past the clock slew limit and delay the registers on it.
-set strong_buffer [[ord::get_db] findMaster $clock_root_buffer]
-set strengthened 0
-foreach leaf_net [array names loaded_leaf] {
-    set driver [$leaf_net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set driver_inst [$driver getInst]
-    if {[[$driver_inst getMaster] getName] in $clock_buffers} {
-        $driver_inst swapMaster $strong_buffer
-        incr strengthened
-    }
+    # Place the buffer at the pin; detailed placement moves it to the nearest free site
+    set name macro_clock_buffer_[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block $macro_clock_buffer $name]
+    set buffer_net [odb::dbNet_create $block macro_clock_net_[string range $name 19 end]]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
 }
-puts "cts: $strengthened leaf buffers with macro clock pins strengthened"
+puts "cts: [llength $macro_clocks] macro clock pins on buffers of their own"
 
 # Balance the scan_clk feed to the clock muxes against the trees now built under them
 source flow/scan_clock.tcl
