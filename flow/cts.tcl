@@ -56,9 +56,10 @@ proc tree_source {net} {
     return [list $net $inversions]
 }
 
-# Give each macro clock pin a buffer of its own, fed from the leaf net of the nearest register on the same clock.
+# Give each macro clock pin a buffer of its own beside the leaf buffer of the nearest register on the same clock.
 # A macro clock pin loads 25 fF and may stand tens of microns from that leaf's registers, so on the leaf
-# itself it slowed the edge past the clock slew limit at TT on every register of the leaf.
+# itself it slowed the edge past the clock slew limit at TT on every register of the leaf. The new buffer
+# copies the leaf buffer and takes the same input net, so the pin stays level with the registers.
 set leaves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
@@ -71,7 +72,6 @@ foreach inst [$block getInsts] {
 foreach leaf $leaves {
     set source([lindex $leaf 0]) [tree_source [lindex $leaf 0]]
 }
-set macro_clock_buffer [[ord::get_db] findMaster [lindex $clock_buffers 1]]
 foreach entry $macro_clocks {
     lassign $entry iterm net
     lassign [$iterm getAvgXY] found x y
@@ -88,16 +88,23 @@ foreach entry $macro_clocks {
             set best_distance $distance
         }
     }
-    if {$best eq "NULL"} {
-        set best $net
+    set feed $net
+    set master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+    if {$best ne "NULL"} {
+        set feed $best
+        set leaf_driver [$best getFirstOutput]
+        if {$leaf_driver ne "NULL" && [[[$leaf_driver getInst] getMaster] getName] in $clock_buffers} {
+            set master [[$leaf_driver getInst] getMaster]
+            set feed [[[$leaf_driver getInst] findITerm A] getNet]
+        }
     }
 
     # Place the buffer at the pin; detailed placement moves it to the nearest free site
     set name macro_clock_buffer_[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-    set buffer [odb::dbInst_create $block $macro_clock_buffer $name]
+    set buffer [odb::dbInst_create $block $master $name]
     set buffer_net [odb::dbNet_create $block macro_clock_net_[string range $name 19 end]]
     $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $buffer_net
     $iterm connect $buffer_net
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
