@@ -101,3 +101,12 @@ reason = "the CONTROL copy is held stable from before the request toggle until t
 scheme = "qualified"
 from = ["u_reqq_l*.entries", "u_srspq_l*.entries", "u_rspq_l*.entries", "u_snpq_l*.entries"]
 reason = "header FIFO words are written before the write pointer moves and read only where the synchronized write pointer shows them written"
+
+# Hand-off views committed under views/ by make views-commit
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
