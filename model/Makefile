@@ -4,6 +4,10 @@ BUILD ?= ../build/model
 THREADS ?= 4
 LIMIT ?= 290
 CHECK = BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT) ./check.sh
+comma = ,
+
+# A host that answers requests while its own snoop of the line is open
+ANSWERS = HOST_ANSWERS_IN_SNOOP=1,HOST_SNOOPS=1,NCTX=1
 
 MESSAGE_FAULTS = \
 	fault_rsp_count:RSP_COUNT_ORDER=0 \
@@ -16,7 +20,9 @@ MESSAGE_FAULTS = \
 	fault_same_line:SAME_LINE_HOLD=0 \
 	fault_hold_bound:HOLD_PEND_BOUND=1 \
 	fault_shared_egress:SHARED_EGRESS=1 \
-	fault_one_context:NCTX=1
+	fault_one_context:NCTX=1 \
+	fault_keep_answered:KEEP_AFTER_ANSWER=0,$(ANSWERS) \
+	fault_host_grant:HOST_GRANT_ORDER=0,$(ANSWERS)
 
 PIPELINE_FAULTS = \
 	pfault_c3_occupies:C3_OCCUPIES=0 \
@@ -26,9 +32,9 @@ PIPELINE_FAULTS = \
 	pfault_same_cycle:SAME_CYCLE_RELEASE=0 \
 	pfault_rebind_admit:REBIND_ON_WRITE=0
 
-.PHONY: all messages contexts pipeline faults clean
+.PHONY: all messages contexts answers pipeline faults clean
 
-all: messages contexts pipeline
+all: messages contexts answers pipeline
 
 messages:
 	$(CHECK) messages.m messages pass
@@ -37,6 +43,11 @@ messages:
 contexts:
 	$(CHECK) messages.m contexts_limit pass NCTX=1 HOST_SNOOPS=1
 
+# Keep one snoop open, and so one context, because with two open snoops this
+# host takes the state space past the time limit.
+answers:
+	$(CHECK) messages.m answers pass $(subst $(comma), ,$(ANSWERS))
+
 pipeline:
 	$(CHECK) pipeline.m pipeline pass
 
@@ -44,7 +55,7 @@ pipeline:
 faults:
 	@status=0; \
 	for run in $(MESSAGE_FAULTS); do \
-	  $(CHECK) messages.m $${run%%:*} fail $${run#*:} || status=1; \
+	  $(CHECK) messages.m $${run%%:*} fail $$(echo $${run#*:} | tr , ' ') || status=1; \
 	done; \
 	for run in $(PIPELINE_FAULTS); do \
 	  $(CHECK) pipeline.m $${run%%:*} fail $${run#*:} || status=1; \

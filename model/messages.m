@@ -22,9 +22,15 @@ const
   UNBIND_ON_RELEASE : 1;
   HOLD_FOR_HEADER   : 1;
   HOST_SNOOP_LINK   : 1;
+  HOST_GRANT_ORDER  : 1;
   SAME_LINE_HOLD    : 1;
   HOLD_PEND_BOUND   : 0;
   SHARED_EGRESS     : 0;
+  KEEP_AFTER_ANSWER : 1;
+
+  -- At 1 the host picks for each snoop whether it holds requests of the line
+  -- until the snoop response or answers them while the snoop is open.
+  HOST_ANSWERS_IN_SNOOP : 0;
 
 type
   Link : 0..NLINK-1;
@@ -37,6 +43,7 @@ type
   Kind : enum { RD, DL, WB, BAR };
   Cache : enum { INV, SHR, MOD };
   CtxState : enum { CFREE, CPARK, CAGENT, CHELD };
+  Grant : enum { GNONE, GLINKED, GBLIND };
 
   PendEntry : record
     kind : Kind;
@@ -57,6 +64,7 @@ type
   HostSlot : record
     valid   : boolean;
     arrived : boolean;
+    snooped : boolean;
     seq     : Seq;
     line    : Line;
     kind    : Kind;
@@ -70,6 +78,7 @@ type
     bound  : boolean;
     blink  : Link;
     bseq   : Seq;
+    released : boolean;
     need   : 0..2;
   end;
 
@@ -118,6 +127,8 @@ var
   dir      : array [Line] of Cache;
   host_owns : array [Line] of boolean;
   snoop_open : array [Line] of boolean;
+  snoop_hold : array [Line] of boolean;
+  snoop_grant : array [Line] of Grant;
   last_rsp_valid : array [Line] of boolean;
   last_rsp_link  : array [Line] of Link;
   hq       : array [Link] of HostSlot;
@@ -168,6 +179,9 @@ begin
   if ctx[c].bound then
     if HOLD_PEND_BOUND = 1 & pending_for(ctx[c].line) then
       return false;
+    end;
+    if ctx[c].released then
+      return true;
     end;
     return HOLD_FOR_HEADER = 0 | header_left(ctx[c].blink, ctx[c].bseq);
   end;
@@ -225,6 +239,7 @@ begin
   ctx[c].bound := false;
   undefine ctx[c].blink;
   undefine ctx[c].bseq;
+  ctx[c].released := false;
   ctx[c].need := 0;
 end;
 
@@ -243,6 +258,7 @@ procedure clear_host_slot(k: Link);
 begin
   hq[k].valid := false;
   hq[k].arrived := false;
+  hq[k].snooped := false;
   undefine hq[k].seq;
   undefine hq[k].line;
   undefine hq[k].kind;
@@ -319,7 +335,7 @@ begin
   if head[k] = tail[k] & hleft[k] = tail[k] then
     for c: Ctx do
       if ctx[c].state != CFREE then
-        if ctx[c].bound then
+        if ctx[c].bound & !ctx[c].released then
           if ctx[c].blink = k then return; end;
         end;
       end;
@@ -445,6 +461,7 @@ ruleset k: Link do
             ctx[c].bound := true;
             ctx[c].blink := k;
             ctx[c].bseq := s;
+            ctx[c].released := false;
           end;
         end;
       end;
@@ -480,6 +497,7 @@ ruleset k: Link do
     trk[k][s].left := true;
     hq[k].valid := true;
     hq[k].arrived := false;
+    hq[k].snooped := false;
     hq[k].seq := hleft[k];
     hq[k].line := trk[k][s].line;
     hq[k].kind := trk[k][s].kind;
@@ -535,7 +553,7 @@ ruleset k: Link do
   ruleset g: Cache do
     rule "host answers"
       hq[k].valid & hq[k].arrived
-      & !snoop_open[hq[k].line]
+      & !(snoop_open[hq[k].line] & snoop_hold[hq[k].line])
       & (hq[k].kind = WB | !host_owns[hq[k].line])
       & (g = INV) = (hq[k].kind = WB)
       & (g != SHR | hq[k].kind = RD)
@@ -552,6 +570,15 @@ ruleset k: Link do
       trk[k][s].grant := g;
       if hq[k].kind != WB then
         dir[l] := g;
+
+        -- note a grant made while the host's own snoop of the line is open
+        if snoop_open[l] then
+          if HOST_GRANT_ORDER = 1 & !hq[k].snooped then
+            snoop_grant[l] := GBLIND;
+          elsif snoop_grant[l] = GNONE then
+            snoop_grant[l] := GLINKED;
+          end;
+        end;
       end;
       last_rsp_valid[l] := true;
       last_rsp_link[l] := k;
@@ -567,14 +594,25 @@ end;
 -- host side of coherence
 
 ruleset l: Line do
-  ruleset j: Link do
+  ruleset j: Link; hold: boolean do
     rule "host snoops"
       !snoop_open[l] & !host_owns[l] & open_snoops() < HOST_SNOOPS
       & (HOST_SNOOP_LINK = 0 | !last_rsp_valid[l] | last_rsp_link[l] = j)
       & snpq_count[j] < NLINE
+      & (hold | HOST_ANSWERS_IN_SNOOP = 1)
     ==>
     begin
       snoop_open[l] := true;
+      snoop_hold[l] := hold;
+      if !hold then
+        for k: Link do
+          if hq[k].valid & hq[k].arrived then
+            if hq[k].line = l then
+              hq[k].snooped := true;
+            end;
+          end;
+        end;
+      end;
       snpq[j][snpq_count[j]].line := l;
       snpq[j][snpq_count[j]].wait := rspq_count[j];
       snpq_count[j] := snpq_count[j] + 1;
@@ -604,8 +642,28 @@ ruleset l: Line do
   begin
     assert snoop_open[l] "snoop response without a snoop";
     assert swire[l].need = 0 "snoop response overtook a write-back";
+
+    -- Clear the directory unless a grant was made while the snoop was open.
+    -- Such a grant counts as covered by the response only when its request
+    -- reached the host before the snoop was sent and the response comes on
+    -- another link than the grant, with no request of the line in between.
+    if snoop_grant[l] = GNONE then
+      dir[l] := INV;
+    elsif snoop_grant[l] = GLINKED & last_rsp_valid[l] then
+      if last_rsp_link[l] != swire[l].link then
+        dir[l] := INV;
+      end;
+    end;
     snoop_open[l] := false;
-    dir[l] := INV;
+    snoop_hold[l] := false;
+    snoop_grant[l] := GNONE;
+    for k: Link do
+      if hq[k].valid & hq[k].arrived then
+        if hq[k].line = l then
+          hq[k].snooped := false;
+        end;
+      end;
+    end;
     swire[l].valid := false;
     undefine swire[l].link;
     swire[l].after := false;
@@ -682,17 +740,21 @@ ruleset k: Link do
       clear_tracker(k, s);
       head[k] := seq_inc(sq);
 
-      -- parked snoops follow the response, and release ends the binding
+      -- parked snoops follow the response, and a release before the
+      -- agent's answer ends the binding
       for c: Ctx do
         if ctx[c].state != CFREE then
-          if ctx[c].bound then
+          if ctx[c].bound & !ctx[c].released then
             if ctx[c].blink = k & ctx[c].bseq = sq then
               if ctx[c].state = CPARK then
                 ctx[c].state := CAGENT;
                 assert !agent_snoop[c] "snoop index in use";
                 agent_snoop[c] := true;
               end;
-              if UNBIND_ON_RELEASE = 1 then
+              if KEEP_AFTER_ANSWER = 1 & ctx[c].state = CHELD then
+                ctx[c].released := true;
+                undefine ctx[c].bseq;
+              elsif UNBIND_ON_RELEASE = 1 then
                 ctx[c].bound := false;
                 undefine ctx[c].blink;
                 undefine ctx[c].bseq;
@@ -734,6 +796,7 @@ ruleset j: Link do
         ctx[c].bound := true;
         ctx[c].blink := k;
         ctx[c].bseq := s;
+        ctx[c].released := false;
         if PARK_ON_DONE = 1 & trk[k][s % NSLOT].done then
           ctx[c].state := CPARK;
         end;
@@ -790,6 +853,11 @@ invariant "never two owners"
     host_owns[l] -> cache[l] = INV
   endforall;
 
+invariant "directory covers the agent's copy"
+  forall l: Line do
+    (cache[l] = MOD -> dir[l] = MOD) & (cache[l] = SHR -> dir[l] != INV)
+  endforall;
+
 invariant "agent data is current"
   forall l: Line do
     cache[l] != INV -> cdata[l]
@@ -818,6 +886,8 @@ begin
     dir[l] := INV;
     host_owns[l] := false;
     snoop_open[l] := false;
+    snoop_hold[l] := false;
+    snoop_grant[l] := GNONE;
     last_rsp_valid[l] := false;
     undefine last_rsp_link[l];
     swire[l].valid := false;
