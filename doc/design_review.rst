@@ -224,10 +224,9 @@ Found by the protocol models
        agent's answer, and the context is unbound again. A release at or
        after the answer keeps the binding, and the answer leaves at once on
        the bound link.
-     - models ``messages``, ``fault_unbind``; the case of a release after
-       the answer needs a host that answers a request while its own snoop
-       of the line is open, which the models' host never does, so it rests
-       on bench ``snoops``, ``backpressure`` and ``mixed``, which pass
+     - models ``messages``, ``answers``, ``fault_unbind``,
+       ``fault_keep_answered``; bench ``snoops``, ``backpressure`` and
+       ``mixed``, which pass
    * - M2
      - A lookup hits a request released on the same edge, and the context is
        bound and parked on a request that no longer exists.

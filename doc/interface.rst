@@ -747,6 +747,15 @@ keep three of their own:
   the snoop response after it, and you can answer one snoop while a
   write-back for another waits for ``req_ready``.
 
+A link controller may answer a request for a line while its own snoop of that
+line is open. The snoop response then shows that your answer covers that
+grant in one case only: the request had reached the controller before it sent
+the snoop, the response arrives on another link than the grant, and no
+request for the line has reached the controller since the grant. In every
+other case the controller must assume that you may still hold what it
+granted, because the response to a snoop that you answered before sending the
+request can leave on the origin link.
+
 Snoops and responses of one link keep their order. If a link returns the
 last flit of a response before it sends a snoop for the same line, you see
 that request released before the snoop is offered to you. A snoop that finds

@@ -241,9 +241,9 @@ one rebinds. When the bound request is released before the agent has
 answered, the binding ends and the context is unbound again (a parked snoop
 is offered at that point). A release at or after the answer keeps the
 binding and marks the bound header as gone, so the response then leaves on
-the bound link at once. The models' host never answers a request while its
-own snoop of the line is open, so it cannot tell these two cases apart: the
-refinement rests on the testbench, whose link controllers do answer then.
+the bound link at once. The message model's host can answer a request while
+its own snoop of the line is open (run ``answers``), and ending the binding at
+every release fails there (``fault_keep_answered``).
 
 The agent's answer on ``snp_rsp_*`` is taken into its context at once. It
 then waits as follows:
@@ -758,6 +758,12 @@ finds an error, so each rule is shown to be needed.
      - as ``messages`` with 1 context and at most 1 host snoop
      - 1.06 M
      - 24 s
+   * - ``answers``
+     - as ``messages`` with at most 1 host snoop and 1 context, and a host
+       that chooses for each snoop whether to hold or answer the line's
+       requests
+     - 6.47 M
+     - 160 s
    * - ``pipeline``
      - 2 sets of 2 ways (lines 0 to 2 in set 0, line 3 in set 1), 3 tracker
        entries, one snoop in flight, 1 context
@@ -780,8 +786,8 @@ of a line while its own snoop of that line is open, keeps at most one snoop
 open a line, and takes a snoop response from link ``k`` only after the
 headers that left link ``k`` before it. It checks that a line never has two
 owners, that a valid copy is never stale, that a snoop response reaches the
-host after every write-back that the agent sent before it, that a line has
-one admitted request, and that no message arrives in a state that does not
+host after every write-back that the agent sent before it, that the host's
+directory covers the agent's copy, that a line has one admitted request, and that no message arrives in a state that does not
 expect it.
 
 The pipeline model is cycle accurate for C1 to C4, the valid flops, both
@@ -827,6 +833,17 @@ What the models found:
        response waiting for a request of its line that sits behind a barrier,
        the barrier waits for a request that the host holds for its open
        snoop, and that snoop waits for the context (``fault_one_context``).
+   * - Binding kept after the answer
+     - Read of L admitted on link 0, snoop of L sent on link 1 while the
+       host answers the read S, the snoop bound to the read and answered I.
+       If the release ends the binding, the response leaves on link 1, the
+       host clears its entry while the agent holds S (``fault_keep_answered``).
+   * - Host reads a grant as covered only for a request that reached it
+       before the snoop
+     - The agent answers a snoop unbound, then sends a read that the host
+       answers S on another link while the snoop is open. The response
+       arrives on the origin link and a host that clears its entry loses the
+       agent's copy (``fault_host_grant``).
 
 The runs also show each earlier rule to be needed: the wait for
 ``rsp_count`` (``fault_rsp_count``) and parking (``fault_park``) end with two
@@ -850,7 +867,10 @@ rule rests on reasoning backed by the small case. The models leave out:
 * in the message model, the pipeline timing, and in the pipeline model,
   barriers, links, per-link release order and more than one snoop in flight,
 * sizes above those in the table, in particular 6-bit sequence numbers (the
-  model uses 2 bits with the same compare) and deeper FIFOs.
+  model uses 2 bits with the same compare) and deeper FIFOs,
+* in the ``answers`` run, a second open host snoop: its states were explored
+  without a failure (127.4 M states, 9.2 GB), but the drain check had not
+  finished after 50 minutes, so draining at that size is unchecked.
 
 Each counterexample is a stimulus order that a directed case of the
 testbench can replay, in the ``snoops`` run for the snoop rules and in the
