@@ -44,36 +44,47 @@ proc hold_slack {iterm} {
     return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 
+# Pick the input pin of least hold slack, and the output pin, of a list of pins
+proc worst_input {iterms} {
+    set best ""
+    set best_slack 1e9
+    foreach iterm $iterms {
+        if {![$iterm isInputSignal]} continue
+        set slack [hold_slack $iterm]
+        if {$best eq "" || $slack < $best_slack} {
+            set best $iterm
+            set best_slack $slack
+        }
+    }
+    return $best
+}
+
+proc output_of {iterms} {
+    foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc port_of {net} {
+    set bterms [$net getBTerms]
+    return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : "-"}]
+}
+
 # Follow the worst hold path forward from a pin to the register, macro pin or port where it ends
 proc worst_end {iterm} {
     while 1 {
         set net [$iterm getNet]
-        set best ""
-        set best_slack 1e9
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set slack [hold_slack $load]
-            if {$best eq "" || $slack < $best_slack} {
-                set best $load
-                set best_slack $slack
-            }
+        set load [worst_input [$net getITerms]]
+        if {$load eq ""} {
+            return [port_of $net]
         }
-        if {$best eq ""} {
-            set bterms [$net getBTerms]
-            return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : "-"}]
-        }
-        set inst [$best getInst]
-        if {[$inst isBlock] || [sequential $inst]} {
-            return [pin_name $best]
-        }
-        set iterm ""
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} {
-                set iterm $output
-            }
-        }
-        if {$iterm eq ""} {
-            return [pin_name $best]
+        set inst [$load getInst]
+        set iterm [output_of [$inst getITerms]]
+        if {[$inst isBlock] || [sequential $inst] || $iterm eq ""} {
+            return [pin_name $load]
         }
     }
 }
@@ -82,34 +93,15 @@ proc worst_end {iterm} {
 proc worst_start {iterm} {
     while 1 {
         set net [$iterm getNet]
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
+        set driver [output_of [$net getITerms]]
         if {$driver eq ""} {
-            set bterms [$net getBTerms]
-            return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : "-"}]
+            return [port_of $net]
         }
         set inst [$driver getInst]
-        if {[$inst isBlock] || [sequential $inst]} {
+        set iterm [worst_input [$inst getITerms]]
+        if {[$inst isBlock] || [sequential $inst] || $iterm eq ""} {
             return [pin_name $driver]
         }
-        set best ""
-        set best_slack 1e9
-        foreach input [$inst getITerms] {
-            if {![$input isInputSignal]} continue
-            set slack [hold_slack $input]
-            if {$best eq "" || $slack < $best_slack} {
-                set best $input
-                set best_slack $slack
-            }
-        }
-        if {$best eq ""} {
-            return [pin_name $driver]
-        }
-        set iterm $best
     }
 }
 
