@@ -266,3 +266,64 @@ Found by the protocol models
        a request held only for a snoop already sent.
      - models ``contexts_limit``, ``fault_one_context`` at the small size;
        the 33-snoop case itself is beyond the models
+
+Closure at hand-off
+-------------------
+
+The items below were raised once the first full pass was signed off (run
+r07). Run r08 is the clean-checkout sign-off of the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Cover
+     - Result
+   * - Frozen outline
+     - ``frozen_core`` in ``flow/config.tcl``; the floorplan check's rule
+       ``outline_frozen``, which the bad floorplan case breaks; the locked
+       goal on ``die_area_um2``
+     - die 184.842 x 154.44 um in r08, goal met; the check fails on a die
+       half a site or half a row off
+   * - Setup margin lost between r04 and r07
+     - path tables of the sign-off's SS parasitics (``scripts/path_table.tcl``
+       and ``path_table.py``), ``runs/r08_release.rst``
+     - the 41 ps went into the cells of a 31-cell arbiter path, 20 of them a
+       chain of OR gates; the round-robin mask is now a wide OR (proved equal
+       by ``scripts/round_robin_equiv.sh``), and that endpoint has +93.0 ps
+       in r08 against +20.4 in r07
+   * - Shift-mode setup and hold at SS, TT and FF
+     - the sign-off's slack check, both modes, three corners
+     - met in r08; figures in the README and the run record
+   * - Hold buffers by scene and class
+     - ``scripts/hold_buffers.tcl`` and ``hold_buffers.py`` on the sign-off's
+       parasitics
+     - the hold repair kept about 30 ps beyond its margin at most ends; it
+       now pads only ends that miss it, and the count fell from 7,219
+       (5.09%) to 4,113 (2.95%)
+   * - DRC statement
+     - the sign-off's drc check
+     - the README names the 16 rules whose markers the check does not judge,
+       with their counts
+   * - ECO stage
+     - ``flow/eco.tcl``, ``make eco``, run in every ``make signoff``
+     - no edit on the r08 layout; with the hold margin raised to 12 ps it
+       added 64 buffers and resized 3, and rerouted 133 nets with no
+       violation
+   * - Snoop dispatch wait
+     - ``interface.rst`` (Snoops), bench check in the ``snoops`` run
+     - at most 31 other snoops pass a ready context; the check fails on the
+       one mutant that survived in r07, and all 30 mutants are now caught
+   * - Write-back data offer
+     - ``interface.rst`` (Write-back data flits), bench ``g_data_offer``
+     - derived bound 10 link clock edges; every bench run reaches it and a
+       bench set to 9 fails
+   * - Snoop binding kept after the answer
+     - models ``answers``, ``fault_keep_answered``, ``fault_host_grant``
+     - covered by the message model; the host rule it needs is stated in
+       ``interface.rst``
+   * - Clock slew at the register-file leaves
+     - the sign-off's clock check at TT
+     - a run before r08 failed the 60 ps limit at 15 pins (71.8 ps); each
+       macro clock pin now has a buffer of its own beside its leaf buffer

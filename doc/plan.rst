@@ -549,14 +549,16 @@ Power grid
    * - M7
      - straps at 10.8 um pitch that join M6 to M8
    * - M8, M9
-     - straps at 20 um pitch, the block's supply pins
+     - a strap of each net every 10 um (18 VDD and 19 VSS on M9), the
+       block's supply pins
 
 Sign-off feeds the grid at points 40 um apart along the M9 straps. Static IR
 drop is judged with 3 mW on each 128x64 macro and 2 mW on each 64x64 macro,
 52 mW in all (83 mA at 0.63 V), plus the cell power from the activity of the
-workload run, which has not yet been made. The limit is 3% of the supply on each rail (19 mV at 0.63 V).
-With about nine VDD straps on M9 and four feed points on each, the macros
-alone draw about 2.3 mA a feed point (plan). The densest spot is each side
+workload run. The sign-off judges the drop against 3% of the 0.7 V nominal
+supply on each rail (21 mV); run r08 measured 2.47% (17.3 mV). With 18 VDD
+straps on M9 and four feed points on each (72 in all), the macros alone draw
+about 1.2 mA a feed point. The densest spot is each side
 band, where 4 ROB and 4 WB macros draw 20 mW within about 40 um of the edge.
 The M8 and M9 straps pass over the keep-out, so the grid above the monitor
 corner is complete.

@@ -91,3 +91,14 @@ is in the file named in the first column.
      - 0
      - 81,325
      - 11,725
+   * - ``r08_release``
+     - RTL of b6c7642, flow and views of f05a692
+     - GDS, ``make signoff`` and ``--release`` from a clean clone; SIGNOFF
+       PASS, release 1.0
+     - +48.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 326 (placement estimate)
+     - 0
+     - 79,546
+     - 11,535
