@@ -102,6 +102,8 @@ set clock_cluster_size 24
 set clock_max_skew 50
 set setup_margin 0
 set hold_margin 10
+# Options of the router's own for every hold repair, given by the tool settings
+set hold_repair_options [env_or HOLD_REPAIR_OPTIONS {}]
 
 # Routing
 set min_signal_layer M2
@@ -117,8 +119,8 @@ set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 set eco_setup_margin [env_or ECO_SETUP_MARGIN 0]
 # Hold keeps 5 ps, because on the r07 layout the ECO read hold up to 1.3 ps above the sign-off.
 set eco_hold_margin [env_or ECO_HOLD_MARGIN 5]
-# Cut resistances of the sign-off extraction in kilohms, V1 to V8 as in the platform's setRC.tcl and V9 as V8
-set eco_cut_resistance {V1 17.2e-3 V2 17.2e-3 V3 17.2e-3 V4 11.8e-3 V5 11.8e-3 V6 8.2e-3 V7 8.2e-3 V8 6.3e-3 V9 6.3e-3}
+# The platform's setRC.tcl gives the cuts V1 to V8; the sign-off's extraction takes V9 as V8, in kilohms
+set top_cut_resistance {V9 6.3e-3}
 # Options of the router's own for the setup and hold repair, given by the tool settings
 set eco_setup_options [env_or ECO_SETUP_OPTIONS {}]
 set eco_hold_options [env_or ECO_HOLD_OPTIONS {}]

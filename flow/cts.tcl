@@ -120,7 +120,6 @@ build_scan_clock_feed
 define_timing_scenes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-set hold_repair_options [env_or HOLD_REPAIR_OPTIONS {}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement

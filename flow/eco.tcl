@@ -25,7 +25,7 @@ foreach mode {func shift} {
 
 # Set the wire and cut values of the sign-off extraction
 source $platform_dir/setRC.tcl
-dict for {layer resistance} $eco_cut_resistance {
+dict for {layer resistance} $top_cut_resistance {
     set_layer_rc -via $layer -resistance $resistance
 }
 dict for {layer resistance} $top_layer_resistance {

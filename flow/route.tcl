@@ -15,7 +15,6 @@ global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-set hold_repair_options [env_or HOLD_REPAIR_OPTIONS {}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental

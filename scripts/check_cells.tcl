@@ -86,6 +86,7 @@ foreach inst [$block getInsts] {
     }
 
     # Sort the cell into its part of the composition
+    # The resizer names every buffer that hold repair inserts hold<number>
     set inst_name [$inst getName]
     if {[regexp {^hold[0-9]+$} $inst_name]} {
         set part hold_buffers
@@ -106,8 +107,7 @@ foreach inst [$block getInsts] {
     dict incr composition $part
     dict set composition_area $part [expr {[dict exists $composition_area $part] ? [dict get $composition_area $part] + $area : $area}]
 
-    # The resizer names every buffer that hold repair inserts hold<number>
-    if {[regexp {^hold[0-9]+$} $inst_name]} {
+    if {$part eq "hold_buffers"} {
         incr hold_cells
         set hold_area [expr {$hold_area + $area}]
         dict incr hold_masters $name

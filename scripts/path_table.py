@@ -17,7 +17,6 @@ def parse(text):
         if slack_line is None:
             raise ValueError(f"no slack for the path from {start}")
         slack = float(slack_line.split()[0])
-        rows = [line for line in lines if re.match(r"^\s*(\d+\s+)?-?\d+\.\d+\s+-?\d+\.\d+\s+[\^v]\s", line)]
         launch_clock = capture_clock = None
         cell = wire = 0.0
         cells = 0
@@ -31,31 +30,21 @@ def parse(text):
             if not match:
                 continue
             delay, time, pin = float(match.group(1)), float(match.group(2)), match.group(3)
-            if phase == "launch" and pin.endswith(("/CLK", "/clk")):
+
+            # The launch ends at the start register's clock pin, or at the start port
+            if phase == "launch" and (pin.endswith(("/CLK", "/clk")) or pin == start):
                 launch_clock = time
                 phase = "data"
-                previous = pin
-                continue
-            if phase == "launch" and "/" not in pin and pin == start:
-                launch_clock = time
-                phase = "data"
-                previous = pin
-                continue
-            if phase == "data":
-                if pin.startswith(previous.split("/")[0] + "/") and previous != start:
+            elif phase == "data":
+                # A step within one instance is cell delay, a step between instances is wire delay
+                if "/" in previous and pin.split("/")[0] == previous.split("/")[0]:
                     cell += delay
                     cells += 1
-                elif previous == start and "/" not in start:
-                    wire += delay
                 else:
-                    if pin.split("/")[0] == (previous or "").split("/")[0]:
-                        cell += delay
-                        cells += 1
-                    else:
-                        wire += delay
-                previous = pin
+                    wire += delay
             elif phase == "capture" and pin.endswith(("/CLK", "/clk")):
                 capture_clock = time
+            previous = pin
         paths.append({"start": start, "end": end, "group": group, "slack": slack,
                       "launch": launch_clock, "capture": capture_clock,
                       "cell": cell, "wire": wire, "cells": cells})
