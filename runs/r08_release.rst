@@ -358,3 +358,13 @@ bench run, so it has no margin against a change of the data path. The
 snoop wait bound of 33 from readiness is derived and not checked; the bench
 checks its port form. The message model's drain check with two open host
 snoops did not finish.
+
+Rebuild after the flow tidy-up
+------------------------------
+
+Commit 8015993 set only V9 in the ECO stage (the platform's setRC.tcl gives
+V1 to V8) and read the hold repair options once in ``flow/config.tcl``. A
+clean clone of it ran ``make final gds views`` with eight threads: the final
+DEF, the netlist and the seven committed views are byte for byte those of
+r08, the ECO stage again made no edit, and the GDS differs only in the date
+stamps of its structures.
