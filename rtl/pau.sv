@@ -475,6 +475,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_reqq_l0 (
     .wr_clk        (clk_core),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_core01_n),
     .wr_valid      (reqq_wr_valid[0]),
     .wr_ready      (reqq_wr_ready[0]),
@@ -494,6 +495,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_srspq_l0 (
     .wr_clk        (clk_core),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_core01_n),
     .wr_valid      (srspq_wr_valid[0]),
     .wr_ready      (srspq_wr_ready[0]),
@@ -513,6 +515,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_rspq_l0 (
     .wr_clk        (clk_lnk01),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_lnk01_n),
     .wr_valid      (rspq_wr_valid[0]),
     .wr_ready      (rspq_wr_ready[0]),
@@ -532,6 +535,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_snpq_l0 (
     .wr_clk        (clk_lnk01),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_lnk01_n),
     .wr_valid      (snpq_wr_valid[0]),
     .wr_ready      (snpq_wr_ready[0]),
@@ -552,6 +556,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_reqq_l1 (
     .wr_clk        (clk_core),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_core01_n),
     .wr_valid      (reqq_wr_valid[1]),
     .wr_ready      (reqq_wr_ready[1]),
@@ -571,6 +576,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_srspq_l1 (
     .wr_clk        (clk_core),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_core01_n),
     .wr_valid      (srspq_wr_valid[1]),
     .wr_ready      (srspq_wr_ready[1]),
@@ -590,6 +596,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_rspq_l1 (
     .wr_clk        (clk_lnk01),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_lnk01_n),
     .wr_valid      (rspq_wr_valid[1]),
     .wr_ready      (rspq_wr_ready[1]),
@@ -609,6 +616,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_snpq_l1 (
     .wr_clk        (clk_lnk01),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_lnk01_n),
     .wr_valid      (snpq_wr_valid[1]),
     .wr_ready      (snpq_wr_ready[1]),
@@ -629,6 +637,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_reqq_l2 (
     .wr_clk        (clk_core),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_core23_n),
     .wr_valid      (reqq_wr_valid[2]),
     .wr_ready      (reqq_wr_ready[2]),
@@ -648,6 +657,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_srspq_l2 (
     .wr_clk        (clk_core),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_core23_n),
     .wr_valid      (srspq_wr_valid[2]),
     .wr_ready      (srspq_wr_ready[2]),
@@ -667,6 +677,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_rspq_l2 (
     .wr_clk        (clk_lnk23),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_lnk23_n),
     .wr_valid      (rspq_wr_valid[2]),
     .wr_ready      (rspq_wr_ready[2]),
@@ -686,6 +697,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_snpq_l2 (
     .wr_clk        (clk_lnk23),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_lnk23_n),
     .wr_valid      (snpq_wr_valid[2]),
     .wr_ready      (snpq_wr_ready[2]),
@@ -706,6 +718,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_reqq_l3 (
     .wr_clk        (clk_core),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_core23_n),
     .wr_valid      (reqq_wr_valid[3]),
     .wr_ready      (reqq_wr_ready[3]),
@@ -725,6 +738,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_srspq_l3 (
     .wr_clk        (clk_core),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_core23_n),
     .wr_valid      (srspq_wr_valid[3]),
     .wr_ready      (srspq_wr_ready[3]),
@@ -744,6 +758,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_rspq_l3 (
     .wr_clk        (clk_lnk23),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_lnk23_n),
     .wr_valid      (rspq_wr_valid[3]),
     .wr_ready      (rspq_wr_ready[3]),
@@ -763,6 +778,7 @@ module pau #(
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_snpq_l3 (
     .wr_clk        (clk_lnk23),
+    .scan_en       (scan_en),
     .wr_rst_n      (rst_lnk23_n),
     .wr_valid      (snpq_wr_valid[3]),
     .wr_ready      (snpq_wr_ready[3]),
@@ -1235,6 +1251,7 @@ module pau #(
 
   pau_intake u_intake (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .rst_n          (rst_core_n),
     .ctl_valid      (ctl_valid),
     .link_enable    (link_enable),
@@ -1316,6 +1333,7 @@ module pau #(
     .HDR_FIFO_DEPTH (HDR_FIFO_DEPTH)
   ) u_order (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .rst_n          (rst_core_n),
     .link_rst_n     (link_rst_n),
     .admit_valid    (admit_valid),
@@ -1369,6 +1387,7 @@ module pau #(
   // Store write-back data in the link buffers
   pau_wb_path u_wb_path (
     .clk               (clk_core),
+    .scan_en           (scan_en),
     .rst_n             (rst_core_n),
     .link_rst_n        (link_rst_n),
     .wb_valid          (wb_valid),
@@ -1388,6 +1407,7 @@ module pau #(
   // Return responses and completions to the agent
   pau_rsp_path u_rsp_path (
     .clk                      (clk_core),
+    .scan_en                  (scan_en),
     .rst_n                    (rst_core_n),
     .link_rst_n               (link_rst_n),
     .rsp_valid                (rsp_valid),
@@ -1444,6 +1464,7 @@ module pau #(
     .HDR_FIFO_DEPTH (HDR_FIFO_DEPTH)
   ) u_snoop (
     .clk_core       (clk_core),
+    .scan_en        (scan_en),
     .rst_core_n     (rst_core_n),
     .rst_core01_n   (rst_core01_n),
     .rst_core23_n   (rst_core23_n),

@@ -5,6 +5,7 @@ module pau_async_fifo #(
   parameter int DEPTH = 4
 ) (
   input  logic             wr_clk,
+  input  logic             scan_en,
   input  logic             wr_rst_n,
   input  logic             wr_valid,
   output logic             wr_ready,

@@ -2,6 +2,7 @@
 
 module pau_intake (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst_n,
 
   input  logic              ctl_valid,

@@ -4,6 +4,7 @@ module pau_order #(
   parameter int HDR_FIFO_DEPTH = 4
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 rst_n,
   input  logic [3:0]           link_rst_n,
 
@@ -198,6 +199,7 @@ module pau_order #(
   for (genvar link = 0; link < 4; link++) begin : g_link
     pau_tracker u_tracker (
       .clk            (clk),
+      .scan_en        (scan_en),
       .rst_n          (rst_n),
       .link_rst_n     (link_rst_n[link]),
       .alloc_valid    (allocate[link]),

@@ -4,6 +4,7 @@ module pau_snoop #(
   parameter int HDR_FIFO_DEPTH = 4
 ) (
   input  logic             clk_core,
+  input  logic             scan_en,
   input  logic             rst_core_n,
   input  logic             rst_core01_n,
   input  logic             rst_core23_n,
@@ -191,6 +192,7 @@ module pau_snoop #(
   for (genvar index = 0; index < CONTEXTS; index++) begin : g_context
     pau_snoop_context u_context (
       .clk              (clk_core),
+      .scan_en          (scan_en),
       .rst_n            (rst_core_n),
       .link_up          (link_up),
       .allocate         (allocate[index]),

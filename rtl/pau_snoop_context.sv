@@ -2,6 +2,7 @@
 
 module pau_snoop_context (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            rst_n,
   input  logic [3:0]      link_up,
 

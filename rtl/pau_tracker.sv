@@ -2,6 +2,7 @@
 
 module pau_tracker (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        link_rst_n,
 
