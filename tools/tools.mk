@@ -18,6 +18,12 @@ export ROUTE_REPAIR_TCL
 HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 export HOLD_REPAIR_OPTIONS
 
+# Clock tree options of the router's own
+# The tree builder copies each clock gate of the RTL per cluster of its registers and sizes every copy for
+# its load, so that a gate drives its registers directly in the place of a leaf buffer.
+CTS_OPTIONS ?= -clone_clock_gates
+export CTS_OPTIONS
+
 # ECO repair options of the router's own
 # The hold repair pads only the ends that miss the margin, and the setup repair moves no cell that it leaves unchanged.
 ECO_SETUP_OPTIONS ?= -skip_cell_moves
