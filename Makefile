@@ -64,7 +64,13 @@ $(PNR_BUILD)/hold.settings: FORCE
 	@echo "hold repair options '$(HOLD_REPAIR_OPTIONS)'" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(PNR_BUILD)/cts.stamp: $(PNR_BUILD)/place.stamp $(PNR_BUILD)/hold.settings flow/config.tcl flow/cts.tcl flow/scan_clock.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+# Tree options given by the tool settings take part in the stamp of the clock tree stage
+$(PNR_BUILD)/cts.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "clock tree options '$(CTS_OPTIONS)'" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_BUILD)/cts.stamp: $(PNR_BUILD)/place.stamp $(PNR_BUILD)/hold.settings $(PNR_BUILD)/cts.settings flow/config.tcl flow/cts.tcl flow/scan_clock.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 $(PNR_BUILD)/cts.odb: $(PNR_BUILD)/cts.stamp $(PNR_BUILD)/place.odb
 	$(call run_stage,cts)

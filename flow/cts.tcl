@@ -31,7 +31,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held off the trees"
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Free the clock gates of the RTL, which placement kept as built, so that the tree builder can copy each
+# gate per cluster of its registers and size every copy for its load. A gate then drives its registers
+# directly in the place of a leaf buffer and adds no level to the tree.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match *.u_icg [$inst getName]]} {
+        $inst setDoNotTouch 0
+        incr gates
+    }
+}
+puts "cts: $gates clock gates freed for copying and sizing"
+
+clock_tree_synthesis {*}$clock_tree_options -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # Follow buffers and inverters back from a clock net to the net that fed the tree

@@ -90,8 +90,8 @@ foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     if {[regexp {^hold[0-9]+$} $inst_name]} {
         set part hold_buffers
-    } elseif {[regexp {^(clkbuf|clkinv|clkload|scan_clk_feed)} $inst_name] || [string match *.u_mux $inst_name]
-              || [string match *.u_icg $inst_name]} {
+    } elseif {[regexp {^(clkbuf|clkinv|clkload|scan_clk_feed|macro_clock_buffer_)} $inst_name]
+              || [string match *.u_mux $inst_name] || [string match ICG* $name]} {
         set part clock_tree
     } elseif {[regexp {^(input|output)[0-9]+$} $inst_name]} {
         set part port_buffers
