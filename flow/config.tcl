@@ -100,6 +100,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew 50
+# Leaf feeds that each register-file clock buffer tries
+set macro_clock_feed_choices 3
 # Options of the router's own for the tree builder, given by the tool settings
 set clock_tree_options [env_or CTS_OPTIONS {}]
 set setup_margin 0

@@ -46,7 +46,8 @@ puts "cts: $gates clock gates freed for copying and sizing"
 clock_tree_synthesis {*}$clock_tree_options -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
-# Follow buffers and inverters back from a clock net to the net that fed the tree
+# Follow buffers and inverters back from a clock net to the net that fed the tree.
+# A clock gate is passed only where it drives the registers itself, so that a macro pin is never fed behind a gate.
 proc tree_source {net} {
     set inversions 0
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -58,6 +59,8 @@ proc tree_source {net} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^ICG} $master] && $depth == 0} {
+            set net [[$inst findITerm CLK] getNet]
         } elseif {[regexp {^(INV|CKINV)} $master]} {
             set net [[$inst findITerm A] getNet]
             incr inversions
@@ -72,6 +75,8 @@ proc tree_source {net} {
 # A macro clock pin loads 25 fF and may stand tens of microns from that leaf's registers, so on the leaf
 # itself it slowed the edge past the clock slew limit at TT on every register of the leaf. The new buffer
 # copies the leaf buffer and takes the same input net, so the pin stays level with the registers.
+# Where the nearest leaf is a clock gate, the buffer takes the gate's input net and the middle size of the
+# tree's buffers.
 set leaves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
@@ -84,20 +89,50 @@ foreach inst [$block getInsts] {
 foreach leaf $leaves {
     set source([lindex $leaf 0]) [tree_source [lindex $leaf 0]]
 }
+# Name the net that feeds a leaf's driver, or NULL where the leaf hangs straight off the tree's net
+proc leaf_feed {leaf_net} {
+    set driver [$leaf_net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $::clock_buffers} {
+        return [[$inst findITerm A] getNet]
+    }
+    if {[string match ICG* $master]} {
+        return [[$inst findITerm CLK] getNet]
+    }
+    return NULL
+}
+
+set feed_candidates [dict create]
 foreach entry $macro_clocks {
     lassign $entry iterm net
     lassign [$iterm getAvgXY] found x y
     set best NULL
     set best_distance inf
+    set nearby {}
     foreach leaf $leaves {
         lassign $leaf leaf_net leaf_x leaf_y
         if {$source($leaf_net) ne [list $net 0]} {
             continue
         }
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        lappend nearby [list $distance $leaf_net]
         if {$distance < $best_distance} {
             set best $leaf_net
             set best_distance $distance
+        }
+    }
+    set feeds {}
+    foreach pair [lsort -real -index 0 $nearby] {
+        set leaf_feed [leaf_feed [lindex $pair 1]]
+        if {$leaf_feed ne "NULL" && $leaf_feed ni $feeds} {
+            lappend feeds $leaf_feed
+        }
+        if {[llength $feeds] == $macro_clock_feed_choices} {
+            break
         }
     }
     set feed $net
@@ -105,9 +140,12 @@ foreach entry $macro_clocks {
     if {$best ne "NULL"} {
         set feed $best
         set leaf_driver [$best getFirstOutput]
-        if {$leaf_driver ne "NULL" && [[[$leaf_driver getInst] getMaster] getName] in $clock_buffers} {
+        set leaf_master [expr {$leaf_driver eq "NULL" ? "" : [[[$leaf_driver getInst] getMaster] getName]}]
+        if {$leaf_master in $clock_buffers} {
             set master [[$leaf_driver getInst] getMaster]
             set feed [[[$leaf_driver getInst] findITerm A] getNet]
+        } elseif {[string match ICG* $leaf_master]} {
+            set feed [[[$leaf_driver getInst] findITerm CLK] getNet]
         }
     }
 
@@ -121,8 +159,56 @@ foreach entry $macro_clocks {
     $iterm connect $buffer_net
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    dict set feed_candidates $buffer [list $iterm $feeds]
 }
 puts "cts: [llength $macro_clocks] macro clock pins on buffers of their own"
+
+# Balance each macro clock pin against the mean arrival of the registers on its clock.
+# With gate copies as leaves the trees are uneven in depth, and a copied leaf buffer that drives one far
+# pin ran 40 ps early or late in a trial. Each pin's buffer tries the feeds of the nearest leaves and every
+# size of tree buffer, and keeps the pair whose arrival lies nearest that mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+        foreach clock [get_property $pin clocks] {
+            dict lappend register_arrivals [get_name $clock] $arrival
+        }
+    }
+}
+set worst_offset 0.0
+dict for {buffer entry} $feed_candidates {
+    lassign $entry iterm feeds
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set arrivals [dict get $register_arrivals $clock]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set choice {}
+    set choice_offset inf
+    foreach feed $feeds {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+        foreach master_name $clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $master_name]
+            estimate_parasitics -placement
+            set offset [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+            if {$offset < $choice_offset} {
+                set choice [list $feed $master_name]
+                set choice_offset $offset
+            }
+        }
+    }
+    if {$choice ne {}} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $choice 0]
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+        set worst_offset [expr {max($worst_offset, $choice_offset)}]
+    }
+}
+estimate_parasitics -placement
+puts [format "cts: macro clock pins balanced to within %.1f ps of their registers' mean arrival" $worst_offset]
 
 # Balance the scan_clk feed to the clock muxes against the trees now built under them
 source flow/scan_clock.tcl
