@@ -55,9 +55,12 @@ module pau_wb_path (
   logic [1:0]                  input_link;
   logic                        input_beat;
   logic                        input_drop;
+  logic                        input_clock;
 
   // Per-link staging and buffer write side
   logic [3:0][1:0][255:0]      stage_data;
+  logic [3:0][1:0]             stage_load;
+  logic [3:0][1:0]             stage_clock;
   logic [3:0][1:0]             stage_full;
   logic [3:0][1:0]             stage_claimed;
   logic [3:0][1:0]             stage_claimed_next;
@@ -198,13 +201,19 @@ module pau_wb_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      input_data <= wb_data;
-      input_link <= head_link;
-      input_beat <= beat;
-      input_drop <= head_drop;
-    end
+  // Clock the beat register on accepted beats only
+  pau_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    input_data <= wb_data;
+    input_link <= head_link;
+    input_beat <= beat;
+    input_drop <= head_drop;
   end
 
   // Stage each link's line and write it row by row
@@ -234,9 +243,20 @@ module pau_wb_path (
     assign buffer_wr_data[link] = row[link][0] ? stage_data[link][row[link][1]][255:128]
                                                : stage_data[link][row[link][1]][127:0];
 
-    always_ff @(posedge clk) begin
-      if (input_valid && !input_drop && (input_link == 2'(link))) begin
-        stage_data[link][input_beat] <= input_data;
+    // Clock each staging row through its own gate
+    for (genvar beat_index = 0; beat_index < 2; beat_index++) begin : g_stage
+      assign stage_load[link][beat_index] = input_valid && !input_drop && (input_link == 2'(link))
+                                         && (input_beat == 1'(beat_index));
+
+      pau_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_load[link][beat_index]),
+        .test_enable (scan_en),
+        .gclk        (stage_clock[link][beat_index])
+      );
+
+      always_ff @(posedge stage_clock[link][beat_index]) begin
+        stage_data[link][beat_index] <= input_data;
       end
     end
 
