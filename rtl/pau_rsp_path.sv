@@ -62,6 +62,7 @@ module pau_rsp_path (
 
   // Per-link line registers and fetch state
   logic [3:0][3:0][127:0]   row_data;
+  logic [3:0][3:0]          row_clock;
   logic [3:0][3:0]          row_full;
   logic [3:0][3:0]          row_offered;
   logic [3:0][3:0]          row_consume;
@@ -108,6 +109,7 @@ module pau_rsp_path (
   logic [1:0]               line_last_grant;
   logic [1:0]               beat_link;
   logic [255:0]             beat_data;
+  logic                     line_clock;
 
   // Completion output register
   logic                     cpl_valid_q;
@@ -135,6 +137,10 @@ module pau_rsp_path (
   logic [1:0]               release_completion_link;
   logic [4:0]               release_completion_slot;
   logic                     barrier_done_q;
+  logic                     line_release;
+  logic                     completion_release;
+  logic                     line_release_clock;
+  logic                     completion_release_clock;
 
   // Qualify the port handshakes
   // The transfers are taken from the registers: while rst_n is low the ports
@@ -248,18 +254,28 @@ module pau_rsp_path (
     end
   end
 
+  // Keep the hold mux on the data, which loads on nearly every cycle at the line rate
   always_ff @(posedge clk) begin
     if (beat_load) begin
       rsp_data_q <= beat_data;
     end
-    if (first_beat) begin
-      rsp_tag_q <= head_tag[line_grant];
-      rsp_status_q <= head_status[line_grant];
-      rsp_link_q <= line_grant;
-      rsp_slot_q <= present_seq[line_grant][4:0];
-      rsp_set_q <= head_set[line_grant];
-      rsp_way_q <= head_way[line_grant];
-    end
+  end
+
+  // Clock the line fields on the first beat only
+  pau_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (first_beat),
+    .test_enable (scan_en),
+    .gclk        (line_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
+    rsp_tag_q <= head_tag[line_grant];
+    rsp_status_q <= head_status[line_grant];
+    rsp_link_q <= line_grant;
+    rsp_slot_q <= present_seq[line_grant][4:0];
+    rsp_set_q <= head_set[line_grant];
+    rsp_way_q <= head_way[line_grant];
   end
 
   assign rsp_tag = rsp_tag_q;
@@ -313,6 +329,8 @@ module pau_rsp_path (
     end
   end
 
+  // Keep the hold mux here, because the load waits for the completion
+  // arbiter and for rsp_ready, too late for a gate enable
   always_ff @(posedge clk) begin
     if (barrier_load || completion_load) begin
       cpl_tag_q <= barrier_pick ? barrier_tag : head_tag[completion_grant];
@@ -334,25 +352,42 @@ module pau_rsp_path (
       release_completion_valid <= 1'b0;
       barrier_done_q <= 1'b0;
     end else begin
-      release_line_valid <= rsp_take && rsp_last_q;
-      release_completion_valid <= cpl_take && !cpl_barrier_q;
+      release_line_valid <= line_release;
+      release_completion_valid <= completion_release;
       barrier_done_q <= cpl_take && cpl_barrier_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rsp_take && rsp_last_q) begin
-      release_line_link <= rsp_link_q;
-      release_line_slot <= rsp_slot_q;
-      release_line_set <= rsp_set_q;
-      release_line_way <= rsp_way_q;
-    end
-    if (cpl_take && !cpl_barrier_q) begin
-      release_completion_link <= cpl_link_q;
-      release_completion_slot <= cpl_slot_q;
-      release_completion_set <= cpl_set_q;
-      release_completion_way <= cpl_way_q;
-    end
+  // Clock the release fields on each release
+  assign line_release = rsp_take && rsp_last_q;
+  assign completion_release = cpl_take && !cpl_barrier_q;
+
+  pau_clock_gate u_line_release_gate (
+    .clk         (clk),
+    .enable      (line_release),
+    .test_enable (scan_en),
+    .gclk        (line_release_clock)
+  );
+
+  always_ff @(posedge line_release_clock) begin
+    release_line_link <= rsp_link_q;
+    release_line_slot <= rsp_slot_q;
+    release_line_set <= rsp_set_q;
+    release_line_way <= rsp_way_q;
+  end
+
+  pau_clock_gate u_completion_release_gate (
+    .clk         (clk),
+    .enable      (completion_release),
+    .test_enable (scan_en),
+    .gclk        (completion_release_clock)
+  );
+
+  always_ff @(posedge completion_release_clock) begin
+    release_completion_link <= cpl_link_q;
+    release_completion_slot <= cpl_slot_q;
+    release_completion_set <= cpl_set_q;
+    release_completion_way <= cpl_way_q;
   end
 
   assign barrier_done = barrier_done_q;
@@ -433,11 +468,17 @@ module pau_rsp_path (
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int row = 0; row < 4; row++) begin
-        if (row_land[link][row]) begin
-          row_data[link][row] <= rob_rd_data[link];
-        end
+    // Clock each row register as its read lands
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      pau_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (row_land[link][row]),
+        .test_enable (scan_en),
+        .gclk        (row_clock[link][row])
+      );
+
+      always_ff @(posedge row_clock[link][row]) begin
+        row_data[link][row] <= rob_rd_data[link];
       end
     end
 
