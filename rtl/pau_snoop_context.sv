@@ -67,6 +67,9 @@ module pau_snoop_context (
   logic       answer_first;
   logic       bound_link_down;
   logic       queue_link_down;
+  logic       binding_load;
+  logic       binding_clk;
+  logic       lookup_clk;
 
   assign free = state == STATE_FREE;
   assign dispatch_ready = state == STATE_DISPATCH;
@@ -164,11 +167,21 @@ module pau_snoop_context (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the bound request
+  assign binding_load = lookup_write || rebind_hit;
+
+  pau_clock_gate u_binding_gate (
+    .clk         (clk),
+    .enable      (binding_load),
+    .test_enable (scan_en),
+    .gclk        (binding_clk)
+  );
+
+  always_ff @(posedge binding_clk) begin
     if (lookup_write) begin
       bound_link <= lookup_link;
       bound_seq <= lookup_seq;
-    end else if (rebind_hit) begin
+    end else begin
       bound_link <= rebind_link;
       bound_seq <= rebind_seq;
     end
@@ -185,15 +198,24 @@ module pau_snoop_context (
     end
   end
 
-  // Hold the snoop and its answer
+  // Gate the snoop fields
+  pau_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_write),
+    .test_enable (scan_en),
+    .gclk        (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    line <= lookup_line;
+    snoop_opcode <= lookup_opcode;
+    origin_id <= lookup_origin_id;
+  end
+
+  // Hold the origin and the answer
   always_ff @(posedge clk) begin
     if (allocate) begin
       origin <= allocate_origin;
-    end
-    if (lookup_write) begin
-      line <= lookup_line;
-      snoop_opcode <= lookup_opcode;
-      origin_id <= lookup_origin_id;
     end
     if (answer_take && state == STATE_AGENT) begin
       answer <= answer_opcode;
