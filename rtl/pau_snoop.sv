@@ -85,6 +85,7 @@ module pau_snoop #(
   logic [62:0]         head_data;
   logic [1:0]          head_link;
   logic [4:0]          free_index;
+  logic                l0_clk;
 
   // lookup pipeline
   logic        l0_valid;
@@ -124,6 +125,8 @@ module pau_snoop #(
   logic        release_last;
   logic        l2_bound;
   logic        l2_park;
+  logic        l1_clk;
+  logic        l2_clk;
 
   // rebind stage
   logic        r1_valid;
@@ -138,6 +141,7 @@ module pau_snoop #(
   logic [51:6]         skid_line;
   logic [2:0]          skid_opcode;
   logic [4:0]          skid_index;
+  logic                skid_clk;
   logic                dispatch_load;
   logic [CONTEXTS-1:0] dispatch_grant;
   logic [51:6]         dispatch_line;
@@ -291,13 +295,18 @@ module pau_snoop #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (snoop_take) begin
-      l0_line <= head_data[62:17];
-      l0_opcode <= head_data[16:14];
-      l0_origin_id <= head_data[13:6];
-      l0_context <= free_index;
-    end
+  pau_clock_gate u_l0_gate (
+    .clk         (clk_core),
+    .enable      (snoop_take),
+    .test_enable (scan_en),
+    .gclk        (l0_clk)
+  );
+
+  always_ff @(posedge l0_clk) begin
+    l0_line <= head_data[62:17];
+    l0_opcode <= head_data[16:14];
+    l0_origin_id <= head_data[13:6];
+    l0_context <= free_index;
   end
 
   // Read the table copy
@@ -350,13 +359,21 @@ module pau_snoop #(
   always_ff @(posedge clk_core) begin
     written_set <= olt_wr_set;
     written_way <= olt_wr_way;
-    if (l0_valid) begin
-      l1_line <= l0_line;
-      l1_opcode <= l0_opcode;
-      l1_origin_id <= l0_origin_id;
-      l1_context <= l0_context;
-      l1_set <= l0_set;
-    end
+  end
+
+  pau_clock_gate u_l1_gate (
+    .clk         (clk_core),
+    .enable      (l0_valid),
+    .test_enable (scan_en),
+    .gclk        (l1_clk)
+  );
+
+  always_ff @(posedge l1_clk) begin
+    l1_line <= l0_line;
+    l1_opcode <= l0_opcode;
+    l1_origin_id <= l0_origin_id;
+    l1_context <= l0_context;
+    l1_set <= l0_set;
   end
 
   // Compare both ways and the request in C4
@@ -396,15 +413,25 @@ module pau_snoop #(
 
   always_ff @(posedge clk_core) begin
     rel_last_slot <= rel_slot;
-    if (l1_valid) begin
-      l2_line <= l1_line;
-      l2_opcode <= l1_opcode;
-      l2_origin_id <= l1_origin_id;
-      l2_context <= l1_context;
-      l2_hit <= lookup_hit;
-      l2_link <= hit_link;
-      l2_seq <= hit_seq;
-    end
+  end
+
+  // Gate the lookup result on the registered valid
+  // The compare is late, but it reaches only the data pins of this bank.
+  pau_clock_gate u_l2_gate (
+    .clk         (clk_core),
+    .enable      (l1_valid),
+    .test_enable (scan_en),
+    .gclk        (l2_clk)
+  );
+
+  always_ff @(posedge l2_clk) begin
+    l2_line <= l1_line;
+    l2_opcode <= l1_opcode;
+    l2_origin_id <= l1_origin_id;
+    l2_context <= l1_context;
+    l2_hit <= lookup_hit;
+    l2_link <= hit_link;
+    l2_seq <= hit_seq;
   end
 
   // Decide binding and parking
@@ -467,12 +494,17 @@ module pau_snoop #(
   end
 
   // Hold a snoop in the skid register while the port register is full
-  always_ff @(posedge clk_core) begin
-    if (dispatch_load) begin
-      skid_line <= dispatch_line;
-      skid_opcode <= dispatch_opcode;
-      skid_index <= dispatch_index;
-    end
+  pau_clock_gate u_skid_gate (
+    .clk         (clk_core),
+    .enable      (dispatch_load),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_line <= dispatch_line;
+    skid_opcode <= dispatch_opcode;
+    skid_index <= dispatch_index;
   end
 
   // Move the skid entry, else the new one, into the port register
