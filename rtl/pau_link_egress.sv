@@ -64,6 +64,8 @@ module pau_link_egress (
   logic         snp_rsp_load;
   logic         snp_rsp_valid_next;
   logic [12:0]  snp_rsp_data_next;
+  logic         snp_rsp_data_load;
+  logic         snp_rsp_clk;
   logic         txd_valid_reg;
   logic         txd_clk;
   logic [4:0]   wb_write_gray_synced;
@@ -157,12 +159,20 @@ module pau_link_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snp_rsp_load && snp_rsp_valid_next) begin
-      snp_rsp_id <= snp_rsp_data_next[12:5];
-      snp_rsp_opcode <= snp_rsp_data_next[4:2];
-      snp_rsp_origin <= snp_rsp_data_next[1:0];
-    end
+  // Clock the snoop response register through a gate, as the header register
+  assign snp_rsp_data_load = snp_rsp_load & snp_rsp_valid_next;
+
+  pau_clock_gate u_snp_rsp_gate (
+    .clk         (clk),
+    .enable      (snp_rsp_data_load),
+    .test_enable (scan_en),
+    .gclk        (snp_rsp_clk)
+  );
+
+  always_ff @(posedge snp_rsp_clk) begin
+    snp_rsp_id <= snp_rsp_data_next[12:5];
+    snp_rsp_opcode <= snp_rsp_data_next[4:2];
+    snp_rsp_origin <= snp_rsp_data_next[1:0];
   end
 
   assign snp_rsp_valid = snp_rsp_valid_out & port_rst_n;
