@@ -46,16 +46,25 @@ module pau_tracker (
   logic [31:0][9:0]  entry_tag;
   logic [31:0][6:0]  entry_set;
   logic [31:0]       entry_way;
+  logic [31:0]       entry_load;
+  logic [31:0]       entry_clock;
 
-  // Keep the fixed fields of each allocated request
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 32; slot++) begin
-      if (alloc_valid && (alloc_slot == 5'(slot))) begin
-        entry_has_data[slot] <= alloc_has_data;
-        entry_tag[slot] <= alloc_tag;
-        entry_set[slot] <= alloc_set;
-        entry_way[slot] <= alloc_way;
-      end
+  // Keep the fixed fields of each allocated request, one gated clock per slot
+  for (genvar slot = 0; slot < 32; slot++) begin : g_slot
+    assign entry_load[slot] = alloc_valid && (alloc_slot == 5'(slot));
+
+    pau_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[slot]),
+      .test_enable (scan_en),
+      .gclk        (entry_clock[slot])
+    );
+
+    always_ff @(posedge entry_clock[slot]) begin
+      entry_has_data[slot] <= alloc_has_data;
+      entry_tag[slot] <= alloc_tag;
+      entry_set[slot] <= alloc_set;
+      entry_way[slot] <= alloc_way;
     end
   end
 
