@@ -80,17 +80,37 @@ module pau_async_fifo #(
   assign wr_ready = wr_rst_n & ~(&write_distance);
   assign write_fire = wr_valid & wr_ready;
 
-  // Store the entry and advance the write pointer
-  always_ff @(posedge wr_clk) begin
-    if (write_fire) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (write_select[index]) begin
-          entries[index] <= wr_data;
+  // Store the entry, on a gated clock per word from 8 bits up
+  // A narrower word keeps its load enable, since a gate for so few flops adds a
+  // leaf to the clock tree for little saving.
+  if (WIDTH >= 8) begin : g_gated
+    for (genvar index = 0; index < DEPTH; index++) begin : g_word
+      logic word_clock;
+
+      pau_clock_gate u_word_gate (
+        .clk         (wr_clk),
+        .enable      (write_fire && write_select[index]),
+        .test_enable (scan_en),
+        .gclk        (word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        entries[index] <= wr_data;
+      end
+    end
+  end else begin : g_enabled
+    always_ff @(posedge wr_clk) begin
+      if (write_fire) begin
+        for (int index = 0; index < DEPTH; index++) begin
+          if (write_select[index]) begin
+            entries[index] <= wr_data;
+          end
         end
       end
     end
   end
 
+  // Advance the write pointer
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       write_pointer <= '0;
