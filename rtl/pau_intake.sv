@@ -34,6 +34,8 @@ module pau_intake (
   logic [1:0][3:0]  entry_opcode_q;
   logic [1:0][9:0]  entry_tag_q;
   logic [1:0]       entry_valid_q;
+  logic [1:0]       entry_load;
+  logic [1:0]       entry_clock;
   logic             write_pointer;
   logic             read_pointer;
   logic             ready_q;
@@ -62,12 +64,21 @@ module pau_intake (
 
   // Store the port into the free entry while ready
   // The entry is loaded whether or not a request comes, so req_valid does
-  // not reach the enables of the data registers.
-  always_ff @(posedge clk) begin
-    if (ready_q) begin
-      entry_address_q[write_pointer] <= req_addr;
-      entry_opcode_q[write_pointer] <= req_opcode;
-      entry_tag_q[write_pointer] <= req_tag;
+  // not reach the enables of the entry gates.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign entry_load[entry] = ready_q && (write_pointer == 1'(entry));
+
+    pau_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[entry]),
+      .test_enable (scan_en),
+      .gclk        (entry_clock[entry])
+    );
+
+    always_ff @(posedge entry_clock[entry]) begin
+      entry_address_q[entry] <= req_addr;
+      entry_opcode_q[entry] <= req_opcode;
+      entry_tag_q[entry] <= req_tag;
     end
   end
 
