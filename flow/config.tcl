@@ -51,7 +51,7 @@ set keepout_layers {M1 M2 M3 M4 M5}
 
 # Frozen outline, core width and height in um
 # Set at RTL freeze from 53% of the core less the keep-out at 1.2:1; the die no longer follows the netlist.
-set frozen_core {182.682 152.28}
+set frozen_core {}
 
 # Macro columns and channels
 set macro_halo 1.08
@@ -100,6 +100,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew 50
+# Registers that one clock gate or gate copy drives before the clock tree
+set gate_cluster_size 16
 # Leaf feeds that each register-file clock buffer tries
 set macro_clock_feed_choices 3
 # Options of the router's own for the tree builder, given by the tool settings

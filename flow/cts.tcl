@@ -34,14 +34,68 @@ puts "cts: [llength $macro_clocks] macro clock pins held off the trees"
 # Free the clock gates of the RTL, which placement kept as built, so that the tree builder can copy each
 # gate per cluster of its registers and size every copy for its load. A gate then drives its registers
 # directly in the place of a leaf buffer and adds no level to the tree.
-set gates 0
+set gates {}
 foreach inst [$block getInsts] {
     if {[string match *.u_icg [$inst getName]]} {
         $inst setDoNotTouch 0
-        incr gates
+        lappend gates $inst
     }
 }
-puts "cts: $gates clock gates freed for copying and sizing"
+puts "cts: [llength $gates] clock gates freed for copying and sizing"
+
+# Halve a list of {x y item} by the median of its wider spread until no part holds more than limit items
+proc split_by_place {points limit} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $index $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+# Give each cluster of a large gate's registers a copy of the gate at the cluster's middle.
+# The tree builder builds a subtree of buffers under a gate that it does not copy, which in a trial left
+# 26 gates with buffers beneath them and set the core tree's depth. Copies that each drive one cluster
+# leave it nothing to build below a gate.
+set copies 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y $iterm]
+        }
+    }
+    set clusters [split_by_place $points $gate_cluster_size]
+    foreach cluster [lrange $clusters 1 end] {
+        incr copies
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block [$gated_net getName]_copy_$copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach point $cluster {
+            lassign $point x y iterm
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+        $copy setPlacementStatus PLACED
+    }
+}
+detailed_placement
+puts "cts: $copies gate copies, each for a cluster of at most $gate_cluster_size registers"
 
 clock_tree_synthesis {*}$clock_tree_options -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
