@@ -390,12 +390,15 @@ Resets
 Each domain has an active-low reset port, asserted asynchronously and
 released through ``pau_reset_sync`` (two flops with asynchronous clear).
 The flops behind it reset synchronously, because ASAP7 scan flops have no
-reset pin. Clock gates drive only payload registers, which need no reset,
-while the valid bits that qualify them sit on the ungated clock and reset, so
-a gate that is off during reset does no harm. Every valid and ready output is
-its register ANDed with the domain's reset, so no port completes a transfer on
-the edge after a reset asserts. In ``scan_mode`` every internal reset is held
-released.
+reset pin. A register that must take a value during reset either stays on
+the free clock or has the reset in its gate's enable, so that every reset
+completes within its minimum length. Every gated bank of this RTL holds
+payload that needs no reset, while the valid bits and state flags that
+qualify it sit on the free clock and reset, so a gate that stays shut during
+reset does no harm (see `Register bank clock gates`_). Every valid and ready
+output is its register ANDed with the domain's reset, so no port completes a
+transfer on the edge after a reset asserts. In ``scan_mode`` every internal
+reset is held released.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +452,110 @@ each other, and no chain ends on a first stage. Each ``scan_out`` is the last
 output ANDed with ``scan_mode``, so it is 0 in ``func``. The chains are
 stitched after the first global placement.
 
+Register bank clock gates
+-------------------------
+
+A register bank that loads under one enable, holds at least 8 bits and is
+idle in most cycles runs on its own ``pau_clock_gate`` and has no hold mux.
+A bank is one table entry, one FIFO word, one row or one pipeline register
+group. Release 1.0 had 9 gates (the C2 group and the egress header and data
+registers of each link), and its synthesized netlist reloaded 13,259 of its
+15,569 flops every cycle through an AO32 hold mux fed by an inverter on the
+flop's output. The RTL now has 275 gates, with 11,726 of its 15,587 flops
+behind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Bank
+     - Bits
+     - Gates
+     - Enable
+   * - Tracker slot fields (has-data, tag, set, way),
+       ``u_order.g_link[*].u_tracker.g_slot[*]``
+     - 19
+     - 128
+     - allocation of that slot on that link (registered C3 fields)
+   * - Request, snoop-response and snoop header FIFO words
+       (``u_reqq_l*``, ``u_srspq_l*``, ``u_snpq_l*``, ``entries``)
+     - 55, 13, 63
+     - 36
+     - write of that word, on the FIFO's write clock
+   * - Intake skid entries, ``u_intake.g_entry[*]``
+     - 60
+     - 2
+     - intake ready and write pointer at that entry
+   * - Snoop context fields (line, opcode, origin ID),
+       ``u_snoop.g_context[*]``
+     - 57
+     - 32
+     - lookup write of that context
+   * - Snoop context binding (link, sequence number)
+     - 8
+     - 32
+     - lookup write or rebind hit of that context
+   * - Snoop lookup stages L0, L1, L2 and the dispatch skid register
+     - 54 to 71
+     - 4
+     - snoop taken, L0 valid, L1 valid, dispatch load
+   * - Egress snoop response register, ``u_egress_l*``
+     - 13
+     - 4
+     - snoop response load
+   * - Write-back staging rows, ``u_wb_path.stage_data``
+     - 256
+     - 8
+     - input register valid for that link and beat
+   * - Write-back input register
+     - 260
+     - 1
+     - port accept
+   * - Response rows, ``u_rsp_path.row_data``
+     - 128
+     - 16
+     - registered landing of that row's read
+   * - Response line fields, line release and completion release fields
+     - 27, 15, 15
+     - 3
+     - first beat of a line, take of its last beat, take of a completion
+
+These banks stay on the free clock:
+
+* The ROB write data and its flit fields load on every cycle without
+  ``flit_hold``, and the response data register loads on nearly every cycle
+  at the line rate, so a gate there saves nothing and adds a tree level.
+* The completion fields load after the completion arbiter and ``rsp_ready``.
+  Gated, their enable became the latest core path of the synthesis estimate,
+  so they keep their hold mux. The C2 compare result and the same-line stall
+  come late in the cycle too, so no new gate takes them as its enable. The
+  C2 group keeps the gate of release 1.0 (see `OLT read to hold`_).
+* The agent snoop port register and the ingress snoop capture load whenever
+  the port is empty, and a narrower enable would put a port's valid input on
+  a gate enable.
+* The C3 and C4 groups, the snoop lookup result and the release
+  bookkeeping load on every edge with no enable, so they have no hold mux.
+* The response notice FIFO words (7 bits), tracker status and flags,
+  context state flags, pointers and valid bits are under 8 bits or take a
+  synchronous reset.
+
+A gate's clock pin comes ahead of its bank's flops in the tree by the gate's
+own delay, so its enable must settle that much earlier than a data input.
+Every enable above is a register or a short decode of registers. In the
+synthesis of the frozen RTL the latest of them is the C2 group's, as in
+release 1.0, and the others arrive between about 140 and 530 ps into the
+1111 ps cycle.
+
+Scan shift opens every gate through ``test_enable``, which is ``scan_en``,
+so the chains shift through the gated flops as before. No stall or bypass of
+the pipeline changed, so the protocol models are unaffected.
+
+At the clock tree stage every gate is a leaf driver. The tree builder copies
+a gate once per cluster of its registers (about 9 to 23 flops) and sizes each
+copy for its load, so no buffer stands between a gate and its flops and a
+gate takes the place of a leaf buffer. Placement keeps the gates as written,
+and the clock tree stage frees them for copying and sizing.
+
 Floorplan
 ---------
 
@@ -470,13 +577,19 @@ The outline is derived from the first synthesis and frozen at RTL freeze:
    * - Core at 1.2:1
      - about 179 x 149 um
 
-The outline was frozen at the RTL freeze (commit ad91d96) from the synthesis
-of that RTL: 9,185.7 um2 of standard cells and 5,243.4 um2 of macros at 53%
-of the core less the keep-out and 1.2:1 give a core of 182.682 x 152.28 um
-(3,383 sites by 564 rows) and a die of 184.842 x 154.44 um (28,547 um2). The
-flow now takes the core from ``frozen_core`` in ``flow/config.tcl``, so the
-die no longer follows the netlist's area, and the floorplan check fails where
-the die differs from the frozen outline by half a site or half a row.
+Release 1.0 froze the outline at its RTL freeze (commit ad91d96): a die of
+184.842 x 154.44 um (28,547 um2) from 9,185.7 um2 of standard cells. The
+register bank clock gates of release 1.1 took the synthesized cells from
+65,604 to 46,250, so the outline was derived again at the RTL freeze of
+1.1 (commit 16fa83a) by the same rule: 7,763.5 um2 of standard cells and
+5,243.4 um2 of macros at 53% of the core less the keep-out and 1.2:1 give a
+core of 173.61 x 144.72 um (3,215 sites by 536 rows) and a die of
+175.77 x 146.88 um (25,817.1 um2). The east WB column stands under the
+keep-out while the core has more than 520 rows, so the derived core holds
+it with 16 rows to spare. The flow takes the core from ``frozen_core`` in
+``flow/config.tcl``, so the die no longer follows the netlist's area, and
+the floorplan check fails where the die differs from the frozen outline by
+half a site or half a row.
 
 The monitor keep-out is 25 x 25 um at the northeast corner, with no cells and
 M1 to M5 blocked. Signals route on M2 to M7. M8 and M9 carry power only.

@@ -50,8 +50,9 @@ set keepout_size 25.0
 set keepout_layers {M1 M2 M3 M4 M5}
 
 # Frozen outline, core width and height in um
-# Set at RTL freeze from 53% of the core less the keep-out at 1.2:1; the die no longer follows the netlist.
-set frozen_core {}
+# Set at the RTL freeze of release 1.1 from 53% of the core less the keep-out at 1.2:1 (7,763.5 um2 of
+# cells and 5,243.4 um2 of macros, 3,215 sites by 536 rows); the die no longer follows the netlist.
+set frozen_core {173.610 144.720}
 
 # Macro columns and channels
 set macro_halo 1.08
