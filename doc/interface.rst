@@ -41,7 +41,20 @@ edge of that clock.
      - scan shift, and every port in scan mode
 
 The four functional clocks are asynchronous to each other. Hold
-``scan_mode`` and ``scan_en`` at 0 in functional operation.
+``scan_mode`` at 0 in functional operation.
+
+``scan_en`` must be 0 in functional operation too, because while it is 1 every
+clock-gated register bank loads at every edge of its clock, as scan shift
+needs. One ``core_clk`` edge with ``scan_en`` at 1 therefore overwrites the
+stored fields of every outstanding request. Every tracker slot of every link
+takes the tag, set, way and read class of the request in the unit's admission
+stage. With no request waiting in the unit and ``req_ready`` at 1, that stage
+holds the ``req_addr``, ``req_opcode`` and ``req_tag`` sampled at the third
+``core_clk`` edge before, whether ``req_valid`` was 1 or not. If you leave the
+port unchanged after your last request, a read, every read outstanding at the
+edge is answered with that request's tag and its own data. Reset the unit
+before further traffic, because the releases that follow free the
+conflict-table entry of that request and not their own.
 
 With ``scan_mode`` at 1 and ``scan_en`` at 0, every clock domain runs on
 ``scan_clk`` whatever the levels of the four functional clocks, and the ports

@@ -6,6 +6,13 @@ synth = "build/synth/pau.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# Functional scan_en pulse over full trackers, then normal traffic
+[[extra_bench]]
+top = "pau_scan_enable_tb"
+files = ["tb/pau_tb_pkg.sv", "tests/bench/pau_scan_enable_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"
