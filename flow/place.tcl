@@ -16,6 +16,32 @@ source flow/scan_stitch.tcl
 # Buffer the ports, the reset ports and scan_clk included
 buffer_ports -buffer_cell $port_buffer
 
+# Buffer the inputs that the port buffering leaves on a register alone, which are the scan inputs at
+# the first flop of each chain; hold repair gave most of them a buffer, but not every layout.
+set bare_inputs 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isSequential]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] input_buffer_[incr bare_inputs]]
+    set buffer_net [odb::dbNet_create $block input_buffer_net_$bare_inputs]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+puts "place: $bare_inputs inputs on a register alone given port buffers"
+
 # Keep each port's own buffer through later repair, which would otherwise merge it into the logic behind
 set port_buffers 0
 foreach bterm [$block getBTerms] {

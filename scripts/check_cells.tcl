@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^(clkbuf|clkinv|clkload|scan_clk_feed|macro_clock_buffer_)} $inst_name]
               || [string match *.u_mux $inst_name] || [string match ICG* $name]} {
         set part clock_tree
-    } elseif {[regexp {^(input|output)[0-9]+$} $inst_name]} {
+    } elseif {[regexp {^(input|output|input_buffer_)[0-9]+$} $inst_name]} {
         set part port_buffers
     } elseif {[$master isSequential] || [regexp {^(DFF|SDF|DLL|DHL|ICG)} $name]} {
         set part registers
