@@ -22,6 +22,7 @@ def parse(text):
         cells = 0
         phase = "launch"
         previous = None
+        last_data_pin = None
         for line in lines:
             match = re.match(r"^\s*(?:\d+\s+)?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)", line)
             if "data arrival time" in line and phase == "data":
@@ -36,6 +37,7 @@ def parse(text):
                 launch_clock = time
                 phase = "data"
             elif phase == "data":
+                last_data_pin = pin
                 # A step within one instance is cell delay, a step between instances is wire delay
                 if "/" in previous and pin.split("/")[0] == previous.split("/")[0]:
                     cell += delay
@@ -47,8 +49,19 @@ def parse(text):
             previous = pin
         paths.append({"start": start, "end": end, "group": group, "slack": slack,
                       "launch": launch_clock, "capture": capture_clock,
-                      "cell": cell, "wire": wire, "cells": cells})
+                      "cell": cell, "wire": wire, "cells": cells, "class": path_class(end, last_data_pin)})
     return sorted(paths, key=lambda path: path["slack"])
+
+
+def path_class(end, last_pin):
+    """Sort an endpoint into clock-gate enables, register-file pins, ports and registers."""
+    if last_pin is not None and last_pin.endswith("/ENA"):
+        return "gate enable"
+    if last_pin is not None and "u_regfile/" in last_pin:
+        return "register file"
+    if last_pin is not None and "/" not in last_pin:
+        return "port"
+    return "register"
 
 
 def fmt(value):
@@ -68,10 +81,17 @@ def main():
             sys.exit(f"paths: no path in {report}")
         tables.append({path["end"]: path for path in paths})
         print(f"== {report}: worst {args.count} endpoints (ps)")
-        print("slack  launch  capture  cell  wire  cells  start -> end")
+        print("slack  launch  capture  cell  wire  cells  class  start -> end")
         for path in paths[:args.count]:
             print(f"{fmt(path['slack'])}  {fmt(path['launch'])}  {fmt(path['capture'])}  {fmt(path['cell'])}  "
-                  f"{fmt(path['wire'])}  {path['cells']}  {path['start']} -> {path['end']}")
+                  f"{fmt(path['wire'])}  {path['cells']}  {path['class']}  {path['start']} -> {path['end']}")
+
+        # Give the worst path and the path count of each class
+        print("== worst slack by class (ps)")
+        for name in ("register", "gate enable", "register file", "port"):
+            members = [path for path in paths if path["class"] == name]
+            if members:
+                print(f"{name}: {len(members)} endpoints, worst {fmt(members[0]['slack'])} at {members[0]['end']}")
 
     # Compare the endpoints that both reports hold
     if len(tables) == 2:
