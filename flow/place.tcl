@@ -40,6 +40,7 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
 }
+global_connect
 puts "place: $bare_inputs inputs on a register alone given port buffers"
 
 # Keep each port's own buffer through later repair, which would otherwise merge it into the logic behind
