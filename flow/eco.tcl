@@ -113,8 +113,39 @@ set hold_worst [worst_of $before min]
 puts [format "eco: before the ECO, worst setup %.1f ps (margin %.1f), worst hold %.1f ps (margin %.1f), %d limit violations" \
     $setup_worst $eco_setup_margin $hold_worst $eco_hold_margin [limit_violations $before]]
 
+# Name the nets that the layout rule check marks on the routed layout.
+# The router's own count missed spacing faults beside a register-file pin on the first 1.1 layout,
+# which the sign-off's routing check found, so the ECO stage checks the rules again and reroutes those nets.
+proc routing_check_nets {file} {
+    drt::check_drc -output_file $file
+    set block [ord::get_db_block]
+    set nets {}
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    error "eco: the routing check names no net of the layout: $line"
+                }
+                if {[$net getSigType] ni {POWER GROUND}} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    close $handle
+    return [lsort -unique $nets]
+}
+set check_nets [routing_check_nets $report_dir/eco_check_before.rpt]
+puts "eco: the routing check marks [llength $check_nets] signal nets on the routed layout"
+
 # Pass a layout that needs nothing through as it is
-if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin && [limit_violations $before] == 0} {
+if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin && [limit_violations $before] == 0
+        && [llength $check_nets] == 0} {
     file copy -force $build_dir/route.odb $build_dir/eco.odb
     file mtime $build_dir/eco.odb [clock seconds]
     file delete $report_dir/eco_changes.txt
@@ -221,7 +252,7 @@ foreach name $removed {
     }
 }
 set routed_nets {}
-foreach net [lsort -unique $touched_nets] {
+foreach net [lsort -unique [concat $touched_nets $check_nets]] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
     }
@@ -231,7 +262,7 @@ foreach net [lsort -unique $touched_nets] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: rerouting [llength $routed_nets] touched nets"
+puts "eco: rerouting [llength $routed_nets] touched and marked nets"
 global_route -end_incremental
 
 # Find the nets named in a router error, by net name or by instance pin
@@ -293,6 +324,10 @@ if {$drc_lines > 0} {
 set antenna_nets [check_antennas]
 if {$antenna_nets > 0} {
     error "eco: $antenna_nets nets break the antenna rules after the ECO"
+}
+set check_nets_after [routing_check_nets $report_dir/eco_check_after.rpt]
+if {[llength $check_nets_after] > 0} {
+    error "eco: the routing check still marks [llength $check_nets_after] nets, see $report_dir/eco_check_after.rpt"
 }
 
 # List the edits
