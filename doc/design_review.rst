@@ -327,3 +327,69 @@ r07). Run r08 is the clean-checkout sign-off of the result.
      - the sign-off's clock check at TT
      - a run before r08 failed the 60 ps limit at 15 pins (71.8 ps); each
        macro clock pin now has a buffer of its own beside its leaf buffer
+
+Review of release 1.1
+---------------------
+
+Release 1.1 puts the idle register banks behind clock gates and derives the
+outline again (see the plan's section on register bank clock gates). One
+reader, given the requirements and the whole plan, worked cases through the
+change. No functional fault was found in replacing a hold mux by a gate on
+the same load condition. The table gives each finding with its cover, and
+the result in the runs named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 13
+     - An ICGx1 reaches the 60 ps clock slew limit at about 12 flops, so a
+       gate kept at x1 needs a buffer beneath it for nearly every bank. That
+       adds 30 to 44 ps at SS, which takes the shift tree from 326.0 to
+       about 366 ps against 350, or the skew past 80 ps if left unbalanced.
+     - serious
+     - Every gate is a leaf driver. The clock tree stage copies each gate
+       per cluster of at most 16 of its registers and the tree builder sizes
+       every copy, so no buffer stands between a gate and its flops. The
+       core_clk insertion budget in func is 336 ps at SS, and the trial
+       was placed and clocked before the freeze.
+     - ``make check-clocks`` on the trial at commit 329a9c5 (core_clk
+       304.4 ps, shift 325.2 ps at SS by placement parasitics) and on the
+       routed layout of run r09; the sign-off's clocks check
+   * - 14
+     - The expected saving counted the output inverter of every removed hold
+       mux, but registers keep their polarity, so an inverter that drives
+       the register's own loads stays.
+     - serious
+     - The area target is 10%, and the cell, area and outline figures come
+       from the synthesis of the gated RTL.
+     - cell composition before and after in ``runs/r09_release_candidate.rst``
+   * - 15
+     - The locked die-area window holds the 1.0 outline, so the goals check
+       fails at any 1.1 outline.
+     - serious
+     - The new outline stands open in ``signoff/pending`` with its figure
+       until the window is renewed from the frozen outline. Release 1.1 is
+       declared only after that.
+     - the sign-off's goals check in run r09
+   * - 16
+     - The outline estimate did not follow the floorplan script's rule.
+     - minor
+     - The figures are quoted from the rule, with the east WB column's 520
+       rows as the test of the smallest outline.
+     - ``make check-floorplan`` on the frozen outline (536 rows) and its bad
+       case
+   * - 17
+     - The gate inventory counted 13 gates where the RTL had 9, and the plan
+       said that gates drive only payload registers, which the rule of a
+       reset in the enable contradicts.
+     - minor
+     - Counts corrected, the banks left on the free clock listed with their
+       reasons, and the reset paragraph rewritten.
+     - the plan's list of gated and ungated banks; the locked bench's reset
+       runs on the gated RTL, all passing

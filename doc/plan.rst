@@ -554,7 +554,42 @@ At the clock tree stage every gate is a leaf driver. The tree builder copies
 a gate once per cluster of its registers (about 9 to 23 flops) and sizes each
 copy for its load, so no buffer stands between a gate and its flops and a
 gate takes the place of a leaf buffer. Placement keeps the gates as written,
-and the clock tree stage frees them for copying and sizing.
+and the clock tree stage frees them for copying and sizing. The tree builder
+copies a gate only where it finds that worthwhile, and builds a subtree of
+buffers under the others, so the stage first halves each gate's registers by
+place until no group holds more than 16 and gives every further group a copy
+of the gate at its middle.
+
+The RTL was frozen only after a placed trial of it met the clock budget. The
+insertion budget for ``core_clk`` in ``func`` is 336 ps at SS, so that
+``shift``, which adds the scan clock feed, stays within 350 ps. The trial
+(commit 329a9c5, the outline derived from this RTL, clock trees timed by
+placement parasitics without derates) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial step
+     - Gates
+     - Gates with a buffer beneath
+     - ``core_clk`` insertion and skew at SS
+     - ``scan_clk`` insertion and skew at SS
+   * - Tree builder copies alone
+     - 797
+     - 26
+     - 332.6 ps, 37.0 ps
+     - 332.3 ps, 39.5 ps
+   * - Gates split per 16 registers first
+     - 1,276
+     - 3
+     - 304.4 ps, 28.2 ps
+     - 325.2 ps, 32.7 ps
+
+The worst setup slack after the trees was +30.6 ps over both modes and
+corners, within 5% of the period. The tree builder still put one buffer
+under three of the copies in the trial, and under one in the routed layout
+of run r09 (a copy of the write-back input register's gate); why it did so
+there was not traced.
 
 Floorplan
 ---------
