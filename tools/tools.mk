@@ -19,9 +19,9 @@ HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 export HOLD_REPAIR_OPTIONS
 
 # Clock tree options of the router's own
-# The tree builder copies each clock gate of the RTL per cluster of its registers and sizes every copy for
-# its load, so that a gate drives its registers directly in the place of a leaf buffer.
-CTS_OPTIONS ?= -clone_clock_gates
+# None: with -clone_clock_gates the tree builder made 380 copies of its own beside the clock tree stage's
+# split of each gate, and sized most gates to ICGx8DC, so the routed block of r09 missed its area target.
+CTS_OPTIONS ?=
 export CTS_OPTIONS
 
 # ECO repair options of the router's own
