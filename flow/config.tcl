@@ -102,7 +102,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew 50
 # Registers that one clock gate or gate copy drives before the clock tree
-set gate_cluster_size 16
+set gate_cluster_size 12
+# Gate size by the registers it drives, the largest for more: ICGx1 meets the clock slew limit up to about
+# 12 flops with no wire at TT, so each size takes about 3.5 flops of load per drive unit with wire
+set gate_sizes {3 ICGx1_ASAP7_75t_R 7 ICGx2_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+# Largest gate that the clock tree stage keeps; the double-height gates cost over twice its area
+set gate_largest_size ICGx5_ASAP7_75t_R
 # Leaf feeds that each register-file clock buffer tries
 set macro_clock_feed_choices 3
 # Options of the router's own for the tree builder, given by the tool settings

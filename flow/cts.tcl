@@ -72,26 +72,42 @@ foreach gate $gates {
         }
     }
     set clusters [split_by_place $points $gate_cluster_size]
-    foreach cluster [lrange $clusters 1 end] {
-        incr copies
-        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
-        foreach pin {CLK ENA SE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    foreach cluster $clusters {
+        if {$cluster eq [lindex $clusters 0]} {
+            set driver $gate
+        } else {
+            incr copies
+            set driver [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
+            foreach pin {CLK ENA SE} {
+                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block [$gated_net getName]_copy_$copies]
+            $copy_net setSigType CLOCK
+            [$driver findITerm GCLK] connect $copy_net
+            foreach point $cluster {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
         }
-        set copy_net [odb::dbNet_create $block [$gated_net getName]_copy_$copies]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
+
+        # Size the gate for its registers and put it at their middle
+        set master [lindex $gate_sizes end]
+        foreach {registers size} [lrange $gate_sizes 0 end-1] {
+            if {[llength $cluster] <= $registers} {
+                set master $size
+                break
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $master]
         set sum_x 0
         set sum_y 0
         foreach point $cluster {
-            lassign $point x y iterm
-            $iterm disconnect
-            $iterm connect $copy_net
-            incr sum_x $x
-            incr sum_y $y
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
         }
-        $copy setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
-        $copy setPlacementStatus PLACED
+        $driver setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+        $driver setPlacementStatus PLACED
     }
 }
 detailed_placement
@@ -99,6 +115,32 @@ puts "cts: $copies gate copies, each for a cluster of at most $gate_cluster_size
 
 clock_tree_synthesis {*}$clock_tree_options -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# Take every gate that the tree builder enlarged to a double-height cell back to the largest single-height size.
+# The builder picked ICGx8DC (0.70 um2, against 0.32 um2 for ICGx5) for about 550 gates of at most 12 registers,
+# which took the routed block past its area target; with ICGx5 the gate outputs stayed within 49 ps of slew at SS.
+set_propagated_clock [all_clocks]
+set shrunk 0
+foreach inst [$block getInsts] {
+    if {[string match ICG*DC_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $gate_largest_size]
+        incr shrunk
+    }
+}
+estimate_parasitics -placement
+set worst_slew 0.0
+set worst_gate none
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_gate [$inst getName]
+        }
+    }
+}
+puts [format "cts: %d gates taken back to %s, worst gate output slew %.1f ps at %s" $shrunk $gate_largest_size \
+    $worst_slew $worst_gate]
 
 # Follow buffers and inverters back from a clock net to the net that fed the tree.
 # A clock gate is passed only where it drives the registers itself, so that a macro pin is never fed behind a gate.
