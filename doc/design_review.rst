@@ -354,13 +354,13 @@ the result in the runs named there.
        about 366 ps against 350, or the skew past 80 ps if left unbalanced.
      - serious
      - Every gate is a leaf driver. The clock tree stage copies each gate
-       per cluster of at most 16 of its registers and the tree builder sizes
-       every copy, so no buffer stands between a gate and its flops. The
-       core_clk insertion budget in func is 336 ps at SS, and the trial
-       was placed and clocked before the freeze.
+       per group of at most 12 of its registers and sizes every copy, so no
+       buffer stands between a gate and its flops. The core_clk insertion
+       budget in func is 336 ps at SS, and the trial was placed and clocked
+       before the freeze.
      - ``make check-clocks`` on the trial at commit 329a9c5 (core_clk
        304.4 ps, shift 325.2 ps at SS by placement parasitics) and on the
-       routed layout of run r09; the sign-off's clocks check
+       routed layouts of runs r09 to r11; the sign-off's clocks check
    * - 14
      - The expected saving counted the output inverter of every removed hold
        mux, but registers keep their polarity, so an inverter that drives
@@ -368,7 +368,7 @@ the result in the runs named there.
      - serious
      - The area target is 10%, and the cell, area and outline figures come
        from the synthesis of the gated RTL.
-     - cell composition before and after in ``runs/r09_release_candidate.rst``
+     - cell composition before and after in ``runs/r11_release_candidate.rst``
    * - 15
      - The locked die-area window holds the 1.0 outline, so the goals check
        fails at any 1.1 outline.
@@ -376,7 +376,7 @@ the result in the runs named there.
      - The new outline stands open in ``signoff/pending`` with its figure
        until the window is renewed from the frozen outline. Release 1.1 is
        declared only after that.
-     - the sign-off's goals check in run r09
+     - the sign-off's goals check in runs r09 to r11
    * - 16
      - The outline estimate did not follow the floorplan script's rule.
      - minor

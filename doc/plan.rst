@@ -550,46 +550,70 @@ Scan shift opens every gate through ``test_enable``, which is ``scan_en``,
 so the chains shift through the gated flops as before. No stall or bypass of
 the pipeline changed, so the protocol models are unaffected.
 
-At the clock tree stage every gate is a leaf driver. The tree builder copies
-a gate once per cluster of its registers (about 9 to 23 flops) and sizes each
-copy for its load, so no buffer stands between a gate and its flops and a
-gate takes the place of a leaf buffer. Placement keeps the gates as written,
-and the clock tree stage frees them for copying and sizing. The tree builder
-copies a gate only where it finds that worthwhile, and builds a subtree of
-buffers under the others, so the stage first halves each gate's registers by
-place until no group holds more than 16 and gives every further group a copy
-of the gate at its middle.
-
-The RTL was frozen only after a placed trial of it met the clock budget. The
-insertion budget for ``core_clk`` in ``func`` is 336 ps at SS, so that
-``shift``, which adds the scan clock feed, stays within 350 ps. The trial
-(commit 329a9c5, the outline derived from this RTL, clock trees timed by
-placement parasitics without derates) gave:
+At the clock tree stage every gate is a leaf driver, so no buffer stands
+between a gate and its flops and a gate takes the place of a leaf buffer.
+Placement keeps the gates as written. The clock tree stage then halves each
+gate's registers by place until no group holds more than 12, gives every
+further group a copy of the gate, puts each gate at the middle of its group
+and sizes it by the group's register count:
 
 .. list-table::
    :header-rows: 1
 
-   * - Trial step
+   * - Registers
+     - Gate
+   * - 1 to 3
+     - ``ICGx1``
+   * - 4 to 7
+     - ``ICGx2``
+   * - 8 to 10
+     - ``ICGx3``
+   * - 11 and 12
+     - ``ICGx4``
+
+An ``ICGx1`` meets the 60 ps clock slew limit up to about 12 flops with no
+wire at TT, so each size takes about 3.5 flops a drive unit and leaves the
+rest for the wire. The tree builder may size a gate up further. Where it
+takes one to a double-height cell (``ICGx8DC`` and its kin, 0.70 um2 against
+0.32 um2 for ``ICGx5``), the stage takes it back to ``ICGx5``, because these
+cells cost the release its area target in run r09.
+
+The RTL was frozen only after a placed trial of it met the clock budget. The
+insertion budget for ``core_clk`` in ``func`` is 336 ps at SS, so that
+``shift``, which adds the scan clock feed, stays within 350 ps. The trial
+(the outline derived from this RTL, clock trees timed by placement
+parasitics without derates) went through these steps, the last one after
+the freeze, on the placement of run r09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
      - Gates
      - Gates with a buffer beneath
      - ``core_clk`` insertion and skew at SS
      - ``scan_clk`` insertion and skew at SS
-   * - Tree builder copies alone
+   * - Tree builder's own copies alone (commit b5dbd51)
      - 797
      - 26
      - 332.6 ps, 37.0 ps
      - 332.3 ps, 39.5 ps
-   * - Gates split per 16 registers first
+   * - Split per 16 registers, then the builder's copies (329a9c5)
      - 1,276
      - 3
      - 304.4 ps, 28.2 ps
      - 325.2 ps, 32.7 ps
+   * - Split per 12 and sized, no builder copies, double-height gates
+       taken back (97d2280)
+     - 1,472
+     - 2
+     - 296.2 ps, 37.7 ps
+     - 305.5 ps, 37.7 ps
 
 The worst setup slack after the trees was +30.6 ps over both modes and
-corners, within 5% of the period. The tree builder still put one buffer
-under three of the copies in the trial, and under one in the routed layout
-of run r09 (a copy of the write-back input register's gate); why it did so
-there was not traced.
+corners in the second step and +19.7 ps in the third, within 5% of the
+period. The tree builder still put one buffer under two of the gates of the
+last step; why it did so there was not traced.
 
 Floorplan
 ---------
