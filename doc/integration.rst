@@ -8,26 +8,46 @@ east edge, and APB and the test controls enter on the north edge. The block
 keeps its northeast corner free for the die's process and thermal monitor,
 which you place there.
 
-The figures below come from run r08, the ``make signoff`` build and sign-off
-of a clean checkout of commit f05a692, recorded in ``runs/r08_release.rst``.
-Each table title names the run and the file that its figures were read from,
-and figures outside tables are marked the same way. What the ports do is specified in
+The figures below come from run r09, the ``make signoff`` build and sign-off
+of a clean checkout of commit 3c4d88e, which is the layout of release 1.1
+(RTL frozen at commit 16fa83a). Each table title names the run and the file
+that its figures were read from, in the run's build folder, and figures
+outside tables are marked the same way. What the ports do is specified in
 ``interface.rst``, and this document does not repeat it.
+
+Note that r09 is not signed off. The sign-off command gave the verdict FAIL
+(``build/signoff/full/report.json``), and the project's floorplan check
+failed one item:
+
+* The ``routing`` check found three spacing markers on M4, where net
+  ``net3595`` passes the register file ``u_rob_l1_lo`` and a VDD strap at
+  (33.572, 88.380) and (33.546, 88.404) um.
+* The ``record`` check found nine figures that differ from the run table,
+  which still holds those of r08.
+* The ``goals`` check left the die area open, because the frozen 1.1 outline
+  lies below the specification's window, which describes the 1.0 outline.
+* The floorplan check found 32 supply pins of the ``input_buffer_*`` port
+  buffers unconnected in the placed layout (``build/pnr/placed.def``, item
+  ``supplies``). The sign-off's ``grid`` and ``lvs`` checks of the final
+  layout passed.
+
+Every other check of the command that applies passed, as did the scan, reset,
+clock and cell checks of the project.
 
 Outline
 -------
 
 Place the block in R0. Its origin is the lower-left corner of the die box.
 
-.. table:: Outline (r08, ``build/pnr/final.def``)
+.. table:: Outline (r09, ``build/pnr/final.def``)
 
    ======================  ==========================================================
    Item                    Figure
    ======================  ==========================================================
-   Die                     (0, 0) to (184.842, 154.440) um, 28,547.0 um2, aspect 1.197
-   Core                    (1.080, 1.080) to (183.762, 153.360) um
-   Rows                    site ``asap7sc7p5t``, 0.270 um high
-   Monitor keep-out        (159.842, 129.440) to (184.842, 154.440) um, 25 x 25 um
+   Die                     (0, 0) to (175.770, 146.880) um, 25,817.1 um2, aspect 1.197
+   Core                    (1.080, 1.080) to (174.690, 145.800) um
+   Rows                    site ``asap7sc7p5t``, 0.270 um high, 536 rows
+   Monitor keep-out        (150.770, 121.880) to (175.770, 146.880) um, 25 x 25 um
    Keep-out layers         placement, M1, M2, M3, M4, M5
    Signal routing          M2 to M7
    Supply straps and pins  M8 and M9
@@ -38,7 +58,7 @@ monitor and its sense lines can use those layers there. It lies against the
 block's north and east edges, and the nearest signal pins stop at least 2 um
 short of it, so the sense lines can leave the corner on M1 to M5 without
 crossing the block. Above M5 the corner is not free. The M6 to M9 supply
-straps pass over it, and in r08 five signal nets of the block cross it on M6
+straps pass over it, and in r09 28 signal nets of the block cross it on M6
 and M7 (``build/pnr/final.def``).
 
 The LEF abstract leaves the corner open on M1 to M5 and on the six
@@ -46,7 +66,7 @@ threshold-voltage implant layers (``LVTN`` to ``SLVTP``), which are
 obstructed over the rest of the outline. M6 to M9 are obstructed over the
 whole outline. A router that reads the LEF as written can therefore place the
 monitor and route its sense lines into the corner. ``flow/views.tcl`` stops
-with an error if it cannot cut back all eleven layers, and in r08 it reported
+with an error if it cannot cut back all eleven layers, and in r09 it reported
 ``keep-out open on 11 layers`` (``build/pnr/logs/views_func_SS.log``).
 
 Hand-off views
@@ -58,7 +78,7 @@ mode and a timing model for each mode and corner (see `Timing models`_). The
 LEF and the six timing models are also committed in ``views/``, copied there
 by ``make views-commit``, and the sign-off compares them with the views that
 it rebuilds. Take the LEF and the models from ``views/``, and the GDS,
-netlist, SPEF and constraints from a build of the same commit. In r08 the
+netlist, SPEF and constraints from a build of the same commit. In r09 the
 rebuilt LEF and models were identical to the committed ones
 (``build/signoff/full/report.json``, check ``rebuilt``).
 
@@ -73,39 +93,39 @@ Within a group the pins follow the dictionary order of their names, with bus
 bits ascending along the edge. The spans give the first and the last pin
 centre of each group along its edge.
 
-.. table:: South edge, M5 (r08, ``build/pnr/final.def``)
+.. table:: South edge, M5 (r09, ``build/pnr/final.def``)
 
    ==============  =====  ========================
    Group           Pins   Span along the edge (um)
    ==============  =====  ========================
-   ``wb_*``        258    2.124 to 71.100
-   ``req_*``       62     71.388 to 87.756
-   ``core_rst_n``  1      87.996
-   ``core_clk``    1      88.284
-   ``scan_clk``    1      88.524
-   ``snp_rsp_*``   10     88.812 to 91.212
-   ``snp_*``       56     91.500 to 106.236
-   ``cpl_*``       14     106.524 to 110.028
-   ``rsp_*``       271    110.268 to 182.700
+   ``wb_*``        258    2.124 to 67.644
+   ``req_*``       62     67.884 to 83.436
+   ``core_rst_n``  1      83.676
+   ``core_clk``    1      83.964
+   ``scan_clk``    1      84.204
+   ``snp_rsp_*``   10     84.444 to 86.748
+   ``snp_*``       56     86.988 to 101.004
+   ``cpl_*``       14     101.292 to 104.604
+   ``rsp_*``       271    104.844 to 173.676
    Edge            674    pitch 0.240 to 0.288
    ==============  =====  ========================
 
-.. table:: West and east edges, M4 (r08, ``build/pnr/final.def``)
+.. table:: West and east edges, M4 (r09, ``build/pnr/final.def``)
 
    ================  ================  ======  ==================  ==================
    West group        East group        Pins    West span (um)      East span (um)
    ================  ================  ======  ==================  ==================
-   ``l0_rx_*``       ``l2_rx_*``       138     2.124 to 27.756     2.076 to 23.484
-   ``l0_snp_rsp_*``  ``l2_snp_rsp_*``  15      27.948 to 30.540    23.628 to 25.788
-   ``l0_snp_*``      ``l2_snp_*``      59      30.732 to 41.580    25.980 to 35.004
-   ``l0_tx_*``       ``l2_tx_*``       57      41.772 to 52.236    35.148 to 43.884
-   ``l0_txd_*``      ``l2_txd_*``      131     52.428 to 76.764    44.076 to 64.332
-   ``lnk01_*``       ``lnk23_*``       4       76.956 to 77.532    64.476 to 64.956
-   ``l1_txd_*``      ``l3_txd_*``      131     77.676 to 102.012   65.100 to 85.404
-   ``l1_tx_*``       ``l3_tx_*``       57      102.204 to 112.668  85.548 to 94.284
-   ``l1_snp_rsp_*``  ``l3_snp_rsp_*``  15      112.860 to 115.500  94.428 to 96.636
-   ``l1_snp_*``      ``l3_snp_*``      59      115.692 to 126.540  96.780 to 105.852
-   ``l1_rx_*``       ``l3_rx_*``       138     126.732 to 152.364  105.996 to 127.356
+   ``l0_rx_*``       ``l2_rx_*``       138     2.076 to 26.460     2.076 to 22.188
+   ``l0_snp_rsp_*``  ``l2_snp_rsp_*``  15      26.604 to 29.100    22.332 to 24.348
+   ``l0_snp_*``      ``l2_snp_*``      59      29.292 to 39.612    24.492 to 33.036
+   ``l0_tx_*``       ``l2_tx_*``       57      39.756 to 49.740    33.180 to 41.388
+   ``l0_txd_*``      ``l2_txd_*``      131     49.884 to 73.020    41.532 to 60.588
+   ``lnk01_*``       ``lnk23_*``       4       73.164 to 73.692    60.732 to 61.164
+   ``l1_txd_*``      ``l3_txd_*``      131     73.884 to 96.972    61.308 to 80.364
+   ``l1_tx_*``       ``l3_tx_*``       57      97.164 to 107.148   80.508 to 88.716
+   ``l1_snp_rsp_*``  ``l3_snp_rsp_*``  15      107.292 to 109.788  88.860 to 90.924
+   ``l1_snp_*``      ``l3_snp_*``      59      109.980 to 120.252  91.068 to 99.564
+   ``l1_rx_*``       ``l3_rx_*``       138     120.444 to 144.780  99.708 to 119.820
    Edge              Edge              804     pitch 0.144 to      pitch 0.144 to
                                        each    0.192               0.192
    ================  ================  ======  ==================  ==================
@@ -114,18 +134,18 @@ The ``lnkXX_*`` group of each side holds, in this order, the pair's clock,
 ``lnkXX_flush_ack``, ``lnkXX_flush_req`` and ``lnkXX_rst_n``. The east pins
 stay below the keep-out.
 
-.. table:: North edge, M5 (r08, ``build/pnr/final.def``)
+.. table:: North edge, M5 (r09, ``build/pnr/final.def``)
 
    ===============  =====  ========================
    Group            Pins   Span along the edge (um)
    ===============  =====  ========================
-   ``scan_in*``     16     2.700 to 22.668
-   ``scan_mode``    1      24.012
-   ``scan_en``      1      25.308
-   ``pclk``         1      26.652
-   ``apb_*``        82     27.996 to 135.900
-   ``scan_out*``    16     137.196 to 157.212
-   Edge             117    pitch 1.296 to 1.344
+   ``scan_in*``     16     2.652 to 21.468
+   ``scan_mode``    1      22.716
+   ``scan_en``      1      23.964
+   ``pclk``         1      25.212
+   ``apb_*``        82     26.460 to 128.076
+   ``scan_out*``    16     129.324 to 148.140
+   Edge             117    pitch 1.248 to 1.296
    ===============  =====  ========================
 
 Power
@@ -136,40 +156,113 @@ obstructs M8 and M9 over the whole outline. Connect the chip grid to the M9
 straps from the Pad layer above them. The block draws its supply through
 these straps alone.
 
-.. table:: Supply pins (r08, ``build/pnr/final.def``)
+.. table:: Supply pins (r09, ``build/pnr/final.def``)
 
    =====  ==============  ======  ============================  ====================
    Net    Layer           Straps  Centres (um)                  Extent (um)
    =====  ==============  ======  ============================  ====================
-   VDD    M9, vertical    18      x = 7.08 to 177.08, 10 apart  y = 1.071 to 153.369
-   VSS    M9, vertical    19      x = 3.08 to 183.08, 10 apart  y = 1.071 to 153.880
-   VDD    M8, horizontal  15      y = 7.08 to 147.08, 10 apart  x = 1.080 to 183.762
-   VSS    M8, horizontal  16      y = 3.08 to 153.08, 10 apart  x = 1.080 to 183.880
+   VDD    M9, vertical    17      x = 7.08 to 167.08, 10 apart  y = 1.071 to 145.809
+   VSS    M9, vertical    18      x = 3.08 to 173.08, 10 apart  y = 1.071 to 145.809
+   VDD    M8, horizontal  14      y = 7.08 to 137.08, 10 apart  x = 1.080 to 174.690
+   VSS    M8, horizontal  15      y = 3.08 to 143.08, 10 apart  x = 1.080 to 174.690
    =====  ==============  ======  ============================  ====================
 
 The static drop below was computed with ideal supplies at points 40 um apart
-along each M9 strap: 72 points on VDD (y = 17.22, 57.22, 97.22 and 137.22 um)
-and 76 on VSS (y = 17.48, 57.48, 97.48 and 137.48 um). They are listed in
+along each M9 strap: 68 points on VDD and 72 on VSS, at y = 13.44, 53.44,
+93.44 and 133.44 um on both rails. They are listed in
 ``signoff/pau.sources.toml``, which ``scripts/power_sources.py`` derives from
-the final DEF. Your grid must feed each M9 strap at least this densely. A
-sparser feed raises the block's drop above these figures, and the drop of your
-grid up to the feed points adds to them.
+the final DEF. The committed file equals the one that the script writes from
+the r09 DEF (``build/pnr/final.def``), and the sign-off's drop analysis
+reported the same 68 and 72 points (``build/signoff/full/report.json``).
+Your grid must feed each M9 strap at least this densely. A sparser feed
+raises the block's drop above these figures, and the drop of your grid up to
+the feed points adds to them.
 
-.. table:: Static IR drop (r08, ``build/signoff/full/report.json``, check ``ir``)
+.. table:: Static IR drop (r09, ``build/signoff/full/report.json``, check ``ir``)
 
    ====  ===============  =====  ================  ==========================================
    Rail  Worst drop       Limit  Left of the 3%    Worst place
    ====  ===============  =====  ================  ==========================================
-   VDD   15.1 mV, 2.15%   3%     0.85% (5.9 mV)    register file ``u_wbb_l0_lo`` at (17.356, 33.360) um
-   VSS   17.3 mV, 2.47%   3%     0.53% (3.7 mV)    register file ``u_wbb_l2_hi`` at (167.422, 50.640) um
+   VDD   16.5 mV, 2.35%   3%     0.65% (4.5 mV)    register file ``u_wbb_l3_lo`` at (158.35, 76.56) um
+   VSS   12.8 mV, 1.83%   3%     1.17% (8.2 mV)    register file ``u_wbb_l3_lo`` at (158.35, 76.56) um
    ====  ===============  =====  ================  ==========================================
 
-The analysis took the 183.0 mW of the sustained workload run at TT as its
+The analysis took the 173.6 mW of the sustained workload run at TT as its
 load and judged the drop against a 0.7 V supply, of which 3% is 21.0 mV. Both
 figures are estimates, because the register files' share rests on their
-typical-only views. The drops of the two levels add, so if each rail as a
-whole is held to 3%, your grid may drop no more than the remainder in the
-table up to the feed points.
+typical-only views, and they are pessimistic, because that share counts the
+register files twice (see `Register file power`_). The drops of the two
+levels add, so if each rail as a whole is held to 3%, your grid may drop no
+more than the remainder in the table up to the feed points.
+
+Register file power
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off computes the block's power at TT on the sustained workload of
+the testbench (``test=workload,seed=1``, 11,268 ns in mode func). Its
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+.. table:: Power at TT on the workload (r09, ``build/signoff/full/report.json``, check ``power``)
+
+   ======================================  ========  ===========
+   Part                                    Power     Share of
+                                           (mW)      the total
+   ======================================  ========  ===========
+   Register files (``macro_power_mw``)     155.9     89.8%
+   Standard cells                          17.6      10.2%
+   Standard cells, clock network           9.1       5.2%
+   Standard cells, registers               6.0       3.4%
+   Standard cells, logic                   2.6       1.5%
+   Total (``power_mw``)                    173.6     100%
+   ======================================  ========  ===========
+
+The standard-cell figure is ``power_mw`` less ``macro_power_mw``. In r08 it
+was 27.0 mW, so the bank clock gates of release 1.1 lowered it by 34.7%.
+
+The register-file figure is not a measurement. It is the sum of two
+different estimates of the same 20 macros, which can be followed through the
+power check's script and outputs (``build/signoff/full/power/power.tcl``,
+``power.log`` and ``instances.tsv``) and the drop analysis's scripts and logs
+(``build/signoff/full/ir/VDD.tcl``, ``VSS.tcl``, ``VDD.log`` and
+``VSS.log``):
+
+#. The power script reads the kit's register-file Liberty views
+   (``fakeregfile_128x64.lib`` and ``fakeregfile_64x64.lib`` under
+   ``$FLOW_HOME/platforms/asap7/lib/NLDM``, copied as ``power/macro0.lib``
+   and ``macro1.lib`` with only the timing type of the read-data arcs
+   changed). Both views give each clock pin (``rclk`` and ``wclk``) an
+   internal energy of 1.345 pJ on every rising and every falling edge,
+   whether or not the port is enabled, and each macro 128.9 uW of leakage.
+   A clock pin therefore draws 2.42 mW on ``core_clk`` and 2.69 mW on a link
+   clock. In ``instances.tsv`` the four OLT and snoop-copy macros, with both
+   ports on ``core_clk``, draw 4.97 mW each, and the ROB and WB macros, with
+   one port on a link clock, 5.24 to 5.27 mW each. The 20 macros draw
+   103.9 mW, of which 101.2 mW is internal power, nearly all of it at the
+   clock pins.
+#. The sign-off then adds ``macro_mw`` of ``signoff/pau.limits.toml`` to each
+   macro. These are the specification's full-rate figures, 3 mW per 128x64
+   and 2 mW per 64x64 macro, 52.0 mW for the 12 + 8 macros. The code that
+   adds them is not among the outputs, so this was read from the figures.
+   Each register file's load in ``ir/VDD.tcl`` and ``ir/VSS.tcl`` is its
+   figure in ``instances.tsv`` plus exactly 3.0 or 2.0 mW, the standard
+   cells' loads equal their figures there, and the power check notes that the
+   register files' power is what Liberty and ``power.macro_mw`` state.
+
+So ``macro_power_mw`` is 103.9 + 52.0 = 155.9 mW, and ``power_mw`` is the
+121.6 mW of ``instances.tsv`` plus the same 52.0 mW. The Liberty views alone
+put each macro above its specification figure, because they charge the clock
+pins on every edge. If you budget the register files at the specification's
+52 mW, the block draws 69.6 mW at TT on this workload.
+
+The drop analysis loads every instance with these figures. Each register
+file carries its Liberty power and its specification figure together (for
+example 7.24 mW on ``u_wbb_l3_lo``, against 2 mW in the specification), and
+both rails were solved with 173.6 mW, of which 155.9 mW sits in the register
+files. The register files are therefore counted twice, and the drop in the
+table above is pessimistic, most of all at the register files, where both
+worst places lie. The drop with the specification's 52 mW alone was not
+measured in r09.
 
 Clocks
 ------
@@ -178,17 +271,17 @@ Each functional clock passes a scan clock mux at the root of its tree, and
 ``scan_clk`` feeds all four muxes. The four functional clocks are
 asynchronous to each other.
 
-.. table:: Clocks as constrained, with their pin centres (r08, ``build/pnr/final.def``)
+.. table:: Clocks as constrained, with their pin centres (r09, ``build/pnr/final.def``)
 
    =============  ========================  ==================  =======  =====================
    Port           Source                    Edge, pin (um)      Period   Setup / hold
                                                                          uncertainty
    =============  ========================  ==================  =======  =====================
-   ``core_clk``   accelerator fabric        south, x = 88.284   1111 ps  27 / 8 ps
-   ``lnk01_clk``  PHY PLL of links 0 and 1  west, y = 76.956    1000 ps  30 / 8 ps
-   ``lnk23_clk``  PHY PLL of links 2 and 3  east, y = 64.476    1000 ps  30 / 8 ps
-   ``pclk``       APB                       north, x = 26.652   10 ns    30 / 8 ps
-   ``scan_clk``   test controller           south, x = 88.524   10 ns    30 / 8 ps
+   ``core_clk``   accelerator fabric        south, x = 83.964   1111 ps  27 / 8 ps
+   ``lnk01_clk``  PHY PLL of links 0 and 1  west, y = 73.164    1000 ps  30 / 8 ps
+   ``lnk23_clk``  PHY PLL of links 2 and 3  east, y = 60.732    1000 ps  30 / 8 ps
+   ``pclk``       APB                       north, x = 25.212   10 ns    30 / 8 ps
+   ``scan_clk``   test controller           south, x = 84.204   10 ns    30 / 8 ps
    =============  ========================  ==================  =======  =====================
 
 The block was closed with these uncertainties, 5% derates on cell and net
@@ -196,25 +289,32 @@ delays early and late, and 10% on the register files. Hold repair aimed at
 10 ps beyond the hold uncertainty and padded only the endpoints that missed
 that margin. After routing, an ECO stage (``flow/eco.tcl``) repairs setup,
 hold and the electrical limits where a mode and corner falls short on the
-extracted layout. In r08 every mode and corner met its margins, and the ECO
-stage passed the routed layout on unchanged (``build/pnr/reports/eco.rpt``).
+extracted layout. In r09 every mode and corner met its margins (setup 0 ps,
+hold 5 ps, worst hold +10.0 ps at FF on the stage's own extraction), and the
+ECO stage passed the routed layout on unchanged
+(``build/pnr/reports/eco.rpt``).
 
 The insertion delay is the latest clock arrival at a register or
 register-file clock pin, counted from the clock port. It was measured on the
 routed layout without derates, with extracted parasitics. The final stage
-adds only fill cells, so the tree is that of the final layout. Every
-register-file clock pin is driven by a clock buffer of its own.
+adds only fill cells, so the tree is that of the final layout. The 275 bank
+clock gates of the RTL are leaf drivers of the trees. The clock tree stage
+copies each gate, with the same enable, for every cluster of at most 16 of
+its registers, and sizes every copy for its load. In r09 it made 621 copies
+(``build/pnr/logs/cts.log``). Every register-file clock
+pin is driven by a clock buffer of its own, balanced to the mean arrival at
+the registers of its tree.
 
-.. table:: Insertion delay and skew (r08, ``build/checks/clocks/clock_table.txt``)
+.. table:: Insertion delay and skew (r09, ``build/checks/clocks/clock_table.txt``)
 
    =============  =====  ======  ============================  =====================
    Clock          Mode   Sinks   Insertion SS / TT / FF (ps)   Skew SS / TT / FF (ps)
    =============  =====  ======  ============================  =====================
-   ``core_clk``   func   12,799  312.5 / 224.7 / 176.0         49.3 / 33.4 / 24.7
-   ``lnk01_clk``  func   1,395   279.8 / 200.5 / 156.0         36.3 / 23.3 / 16.5
-   ``lnk23_clk``  func   1,395   294.5 / 218.2 / 174.5         21.1 / 16.5 / 13.7
-   ``pclk``       func   39      164.9 / 121.7 / 97.3          2.2 / 1.5 / 1.2
-   ``scan_clk``   shift  15,628  326.0 / 239.5 / 191.7         49.3 / 36.1 / 29.8
+   ``core_clk``   func   12,799  287.4 / 209.5 / 167.7         27.3 / 19.4 / 17.3
+   ``lnk01_clk``  func   1,395   263.5 / 193.3 / 155.3         18.3 / 13.4 / 15.3
+   ``lnk23_clk``  func   1,395   263.3 / 196.9 / 159.9         25.2 / 21.5 / 20.0
+   ``pclk``       func   39      164.7 / 121.6 / 97.3          1.5 / 0.7 / 0.7
+   ``scan_clk``   shift  15,628  299.2 / 219.4 / 176.7         29.5 / 21.7 / 20.0
    =============  =====  ======  ============================  =====================
 
 Port budgets
@@ -226,24 +326,24 @@ mean clock arrival at the block's port registers, not from the clock port.
 The sign-off takes the arrival of each register midway between its early and
 late arrival.
 
-.. table:: Mean clock arrival at the port registers (r08, ``build/signoff/full/report.json``, check ``clocks``)
+.. table:: Mean clock arrival at the port registers (r09, ``build/signoff/full/report.json``, check ``clocks``)
 
    =====================  ==========  ===========================  ======================
    Clock                  Port        Mean arrival                 Largest distance from
                           registers   SS / TT / FF (ps)            the mean SS / TT / FF
                                                                    (ps)
    =====================  ==========  ===========================  ======================
-   ``core_clk``           923         271.2 / 197.3 / 156.2        15.3 / 11.3 / 9.6
-   ``lnk01_clk``          873         238.8 / 174.1 / 137.8        7.2 / 4.8 / 4.5
-   ``lnk23_clk``          873         269.1 / 200.7 / 161.7        8.8 / 6.6 / 5.3
-   ``pclk``               17          161.3 / 119.3 / 95.9         1.0 / 0.6 / 0.5
-   ``scan_clk`` (shift)   15,571      284.7 / 209.9 / 167.5        32.7 / 26.4 / 22.6
+   ``core_clk``           874         263.2 / 193.0 / 154.2        11.5 / 9.7 / 9.0
+   ``lnk01_clk``          873         245.2 / 180.7 / 144.6        9.3 / 8.3 / 8.6
+   ``lnk23_clk``          873         241.0 / 179.3 / 144.6        11.6 / 9.6 / 8.6
+   ``pclk``               17          162.3 / 120.3 / 96.7         0.4 / 0.7 / 0.8
+   ``scan_clk`` (shift)   15,571      275.3 / 203.6 / 163.3        13.9 / 10.4 / 9.3
    =====================  ==========  ===========================  ======================
 
 To give the agent the whole 400 ps on the south ports, your tree must clock
 the agent's registers on those ports later than the block's ``core_clk`` pin
-by the mean arrival in the table, at each corner (271.2 ps at SS, 197.3 ps at
-TT and 156.2 ps at FF). A difference comes out of the budgets. If the agent's
+by the mean arrival in the table, at each corner (263.2 ps at SS, 193.0 ps at
+TT and 154.2 ps at FF). A difference comes out of the budgets. If the agent's
 clock is later by D, the agent's outputs to the block have 400 ps minus D, and
 the agent's inputs need D more hold, because the block's outputs may change
 from 0 ps after its mean arrival. If the agent's clock is earlier by D, the
@@ -261,9 +361,10 @@ Resets
 Each domain has an active-low reset port, asserted asynchronously and
 released through a two-flop synchronizer in each domain it reaches. The reset
 ports are asynchronous inputs without a port budget. Inside the block each is
-bounded to 1 ns up to its synchronizers. The worst recovery slack in r08 was
-+378.2 ps at SS, from ``core_rst_n`` to the ``core_clk`` synchronizer of the
-link 0-1 pair reset (``build/signoff/full/report.json``, check ``slack``).
+bounded to 1 ns up to its synchronizers. The worst recovery slack in r09 was
++615.8 ps at SS, from ``core_rst_n`` to the second stage of the ``lnk01_clk``
+synchronizer of the link 0-1 pair (``u_reset_sync_lnk01``)
+(``build/signoff/full/report.json``, check ``slack``).
 
 .. table:: Reset lengths and effects
 
@@ -307,8 +408,8 @@ Use this order at power-up:
 Any other order is legal, because resets may be asserted alone or together in
 any phase of any clock. The project's reset check runs this order from an
 unknown state, then each reset alone at its minimum length, on the RTL and
-the synthesized netlist. In r08 it reported ``RESET X PASS: 51 control
-outputs known on 900 judged edges`` (``build/checks/reset/``).
+the synthesized netlist. In r09 it reported ``RESET X PASS: 51 control
+outputs known on 900 judged edges`` on both (``build/checks/reset/``).
 
 Scan
 ----
@@ -346,24 +447,28 @@ the ``pclk`` and core trees are not balanced against each other. Each flop
 passes its scan input inverted and the lockup latch passes it as is, so a
 chain with an odd number of flops inverts the shifted data.
 
-.. table:: Scan chains (r08, ``build/pnr/scan_chains.txt``)
+.. table:: Scan chains (r09, ``build/pnr/scan_chains.txt``)
 
    ==============================  ======================  ================  ===================
    Chain                           Domain                  Flops             Data at ``scan_out``
    ==============================  ======================  ================  ===================
-   0, 1, 2, 4, 6, 7, 8, 9, 12      ``core_clk``            907 each          inverted
-   3                               ``core_clk``            915               inverted
-   5                               ``core_clk``, lockup    933 + 37 = 970    as shifted in
+   0, 1, 2, 8                      ``core_clk``            903 each          inverted
+   3, 12                           ``core_clk``            911 each          inverted
+   4                               ``core_clk``            906               as shifted in
+   5                               ``core_clk``, lockup    924 + 37 = 961    inverted
                                    latch, ``pclk``
-   10                              ``core_clk``            913               inverted
-   11                              ``core_clk``            935               inverted
-   13                              ``core_clk``            909               inverted
+   6                               ``core_clk``            907               inverted
+   7                               ``core_clk``            952               as shifted in
+   9                               ``core_clk``            916               as shifted in
+   10                              ``core_clk``            920               as shifted in
+   11                              ``core_clk``            904               as shifted in
+   13                              ``core_clk``            905               inverted
    14                              ``lnk01_clk``           1,383             inverted
    15                              ``lnk23_clk``           1,383             inverted
    ==============================  ======================  ================  ===================
 
 The chains hold 15,571 flops. A full load takes 1,383 shift cycles, 13.8 us
-at 100 MHz. In r08 the scan shift simulation of the routed netlist reported
+at 100 MHz. In r09 the scan shift simulation of the routed netlist reported
 ``SCAN SHIFT PASS: 16 chains`` (``build/checks/scan/sim.log``).
 
 Constraints
@@ -381,8 +486,9 @@ clock. The crossings run between ``core_clk`` and each link clock and between
 ``core_clk`` and ``pclk``. Each crossing is a Johnson-coded FIFO pointer, a
 Gray-coded write-back buffer pointer, a handshake toggle or a status level
 through a two-flop synchronizer, or a word held stable by one of them.
-The crossing list of the r08 sign-off shows no path between the two link
-clocks or between a link clock and ``pclk``.
+The crossing list of the r09 sign-off shows no path between the two link
+clocks or between a link clock and ``pclk``
+(``build/signoff/full/crossings/crossings.tsv``).
 
 .. table:: Timing exceptions
 
@@ -407,7 +513,8 @@ clocks or between a link clock and ``pclk``.
    ===========  ================================================  ==================================================
 
 The sign-off counted 20 exceptions, each with its reason and each matching
-paths (r08, ``build/signoff/full/report.json``, check ``exceptions``). The shift constraints leave ``scan_en`` free rather
+paths, with 2,772 excepted endpoints (r09, ``build/signoff/full/report.json``,
+check ``exceptions``). The shift constraints leave ``scan_en`` free rather
 than holding it at 1, because a clock gate whose test enable is held would
 pass no edge in the timer.
 
@@ -417,17 +524,17 @@ edges and 5 fF on the link edges. Drive the inputs at least as strongly and
 keep the output loads within these figures, or time the block again with
 yours.
 
-.. table:: Worst slack at sign-off (r08, ``build/signoff/full/report.json``, check ``slack``)
+.. table:: Worst slack at sign-off (r09, ``build/signoff/full/report.json``, check ``slack``)
 
    ==============  ==========  =========  =================  ================
    Mode, corner    Setup (ps)  Hold (ps)  Output setup (ps)  Output hold (ps)
    ==============  ==========  =========  =================  ================
-   func, SS        +48.8       +36.8      +173.5             +109.5
-   func, TT        +237.6      +20.8      +300.4             +71.4
-   func, FF        +302.4      +7.9       +351.8             +47.1
-   shift, SS       +4830.9     +32.3      +7575.1            +114.1
-   shift, TT       +4879.5     +20.8      +7708.9            +73.0
-   shift, FF       +4906.0     +7.9       +7783.3            +49.5
+   func, SS        +77.9       +31.5      +236.5             +110.2
+   func, TT        +251.2      +19.3      +331.4             +72.1
+   func, FF        +310.3      +8.0       +381.8             +47.1
+   shift, SS       +4834.9     +24.6      +7585.5            +111.1
+   shift, TT       +4879.7     +15.7      +7718.7            +72.5
+   shift, FF       +4898.6     +7.6       +7793.0            +48.4
    ==============  ==========  =========  =================  ================
 
 Timing models
@@ -442,35 +549,30 @@ block's assumed driver into each input arc, and reads the parasitics
 extracted in the functional session of the same corner. The kit has one set
 of extraction rules, and all three SPEF files were extracted with it.
 
-.. table:: Timing models (r08, ``views/`` and ``build/pnr/logs/views_*.log``)
+.. table:: Timing models (r09, ``views/`` and ``build/pnr/logs/views_*.log``)
 
    ======================  =====  ==================  ==================================
    File                    Mode   Corner              Worst setup / hold of the model
                                                       session (ps)
    ======================  =====  ==================  ==================================
-   ``pau_func_SS.lib``     func   SS, 0.63 V, 100 C   +31.2 / +23.0
-   ``pau_func_TT.lib``     func   TT, 0.70 V, 25 C    +239.2 / +13.4
-   ``pau_func_FF.lib``     func   FF, 0.77 V, 0 C     +302.6 / +6.1
-   ``pau_shift_SS.lib``    shift  SS, 0.63 V, 100 C   +373.8 / +7.4
-   ``pau_shift_TT.lib``    shift  TT, 0.70 V, 25 C    +585.2 / +4.8
-   ``pau_shift_FF.lib``    shift  FF, 0.77 V, 0 C     +701.4 / -1.6
+   ``pau_func_SS.lib``     func   SS, 0.63 V, 100 C   +66.4 / +30.8
+   ``pau_func_TT.lib``     func   TT, 0.70 V, 25 C    +259.6 / +11.6
+   ``pau_func_FF.lib``     func   FF, 0.77 V, 0 C     +316.3 / +3.8
+   ``pau_shift_SS.lib``    shift  SS, 0.63 V, 100 C   +619.0 / +14.5
+   ``pau_shift_TT.lib``    shift  TT, 0.70 V, 25 C    +745.6 / +7.6
+   ``pau_shift_FF.lib``    shift  FF, 0.77 V, 0 C     +816.8 / +5.0
    ======================  =====  ==================  ==================================
 
 The model sessions time without input drivers and with their own extraction,
 so their slack differs from the sign-off's in the table above. Use the
 sign-off figures for the block's margins. The func models leave out the
 exceptions between clocks, and whether a port arc changes because of that
-was not checked (``runs/r08_release.rst``, section Views).
+was checked neither for r08 (``runs/r08_release.rst``, section Views) nor
+for r09.
 
-Note that the shift session at FF ended with a hold slack of -1.6 ps. A
-timing session set up in the same way on the r08 layout reports the paths
-below 0 ps from the inputs ``l2_snp_addr[18]``, ``[33]``, ``[34]`` and
-``[39]`` to their port registers, which the session drives with ideal edges.
-The sign-off drives them with ``BUFx4_ASAP7_75t_R`` and finds at least
-+7.9 ps of hold in shift at FF. In scan mode these inputs are captured only
-in a cycle with ``scan_en`` at 0. If your test setup drives them faster than
-that buffer in such a cycle, give them 2 ps more hold than the shift
-constraints ask, or time them with the model.
+In r09 every model session ended with positive setup and hold slack. The
+lowest is +3.8 ps of hold in func at FF, against +8.0 ps in the sign-off.
+Which paths set the model sessions' worst figures was not read in r09.
 
 The 20 register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``) have
 a typical Liberty view only, and that view is used at all three corners. The
