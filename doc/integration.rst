@@ -8,38 +8,33 @@ east edge, and APB and the test controls enter on the north edge. The block
 keeps its northeast corner free for the die's process and thermal monitor,
 which you place there.
 
-The figures below come from run r09, the ``make signoff`` build and sign-off
-of a clean checkout of commit 3c4d88e, which is the layout of release 1.1
-(RTL frozen at commit 16fa83a). Each table title names the run and the file
-that its figures were read from, in the run's build folder, and figures
-outside tables are marked the same way. What the ports do is specified in
+The figures below come from run r10, the ``make signoff`` build and sign-off
+of a clean checkout of commit acb6536, whose RTL is that of release 1.1
+(frozen at commit 16fa83a). Each table title names the run and the file that
+its figures were read from, in the run's build folder, and figures outside
+tables are marked the same way. What the ports do is specified in
 ``interface.rst``, and this document does not repeat it.
 
-Note that r09 is not signed off. The sign-off command gave the verdict FAIL
-(``build/signoff/full/report.json``), and the project's floorplan check
-failed one item:
+Note that r10 is not signed off. The sign-off command gave the verdict FAIL
+(``build/signoff/full/report.json``) on one check and left one goal open:
 
-* The ``routing`` check found three spacing markers on M4, where net
-  ``net3595`` passes the register file ``u_rob_l1_lo`` and a VDD strap at
-  (33.572, 88.380) and (33.546, 88.404) um.
-* The ``record`` check found nine figures that differ from the run table,
-  which still holds those of r08.
+* The ``record`` check found eight figures that differ from the run table,
+  which still holds those of r08: ``cell_area_um2``, ``core_area_um2``,
+  ``die_area_um2``, ``excepted_endpoints``, ``power_mw``, ``synth_cells``,
+  ``timed_endpoints`` and ``wire_length_um``.
 * The ``goals`` check left the die area open, because the frozen 1.1 outline
-  lies below the specification's window, which describes the 1.0 outline.
-* The floorplan check found 32 supply pins of the ``input_buffer_*`` port
-  buffers unconnected in the placed layout (``build/pnr/placed.def``, item
-  ``supplies``). The sign-off's ``grid`` and ``lvs`` checks of the final
-  layout passed.
+  lies below the specification's window, which describes the 1.0 outline
+  (``signoff/pending``).
 
-Every other check of the command that applies passed, as did the scan, reset,
-clock and cell checks of the project.
+Every other check of the command that applies passed, as did the floorplan,
+scan, reset, clock and cell checks of the project.
 
 Outline
 -------
 
 Place the block in R0. Its origin is the lower-left corner of the die box.
 
-.. table:: Outline (r09, ``build/pnr/final.def``)
+.. table:: Outline (r10, ``build/pnr/final.def``)
 
    ======================  ==========================================================
    Item                    Figure
@@ -58,7 +53,7 @@ monitor and its sense lines can use those layers there. It lies against the
 block's north and east edges, and the nearest signal pins stop at least 2 um
 short of it, so the sense lines can leave the corner on M1 to M5 without
 crossing the block. Above M5 the corner is not free. The M6 to M9 supply
-straps pass over it, and in r09 28 signal nets of the block cross it on M6
+straps pass over it, and in r10 18 signal nets of the block cross it on M6
 and M7 (``build/pnr/final.def``).
 
 The LEF abstract leaves the corner open on M1 to M5 and on the six
@@ -66,7 +61,7 @@ threshold-voltage implant layers (``LVTN`` to ``SLVTP``), which are
 obstructed over the rest of the outline. M6 to M9 are obstructed over the
 whole outline. A router that reads the LEF as written can therefore place the
 monitor and route its sense lines into the corner. ``flow/views.tcl`` stops
-with an error if it cannot cut back all eleven layers, and in r09 it reported
+with an error if it cannot cut back all eleven layers, and in r10 it reported
 ``keep-out open on 11 layers`` (``build/pnr/logs/views_func_SS.log``).
 
 Hand-off views
@@ -78,7 +73,7 @@ mode and a timing model for each mode and corner (see `Timing models`_). The
 LEF and the six timing models are also committed in ``views/``, copied there
 by ``make views-commit``, and the sign-off compares them with the views that
 it rebuilds. Take the LEF and the models from ``views/``, and the GDS,
-netlist, SPEF and constraints from a build of the same commit. In r09 the
+netlist, SPEF and constraints from a build of the same commit. In r10 the
 rebuilt LEF and models were identical to the committed ones
 (``build/signoff/full/report.json``, check ``rebuilt``).
 
@@ -93,7 +88,7 @@ Within a group the pins follow the dictionary order of their names, with bus
 bits ascending along the edge. The spans give the first and the last pin
 centre of each group along its edge.
 
-.. table:: South edge, M5 (r09, ``build/pnr/final.def``)
+.. table:: South edge, M5 (r10, ``build/pnr/final.def``)
 
    ==============  =====  ========================
    Group           Pins   Span along the edge (um)
@@ -110,7 +105,7 @@ centre of each group along its edge.
    Edge            674    pitch 0.240 to 0.288
    ==============  =====  ========================
 
-.. table:: West and east edges, M4 (r09, ``build/pnr/final.def``)
+.. table:: West and east edges, M4 (r10, ``build/pnr/final.def``)
 
    ================  ================  ======  ==================  ==================
    West group        East group        Pins    West span (um)      East span (um)
@@ -134,7 +129,7 @@ The ``lnkXX_*`` group of each side holds, in this order, the pair's clock,
 ``lnkXX_flush_ack``, ``lnkXX_flush_req`` and ``lnkXX_rst_n``. The east pins
 stay below the keep-out.
 
-.. table:: North edge, M5 (r09, ``build/pnr/final.def``)
+.. table:: North edge, M5 (r10, ``build/pnr/final.def``)
 
    ===============  =====  ========================
    Group            Pins   Span along the edge (um)
@@ -156,7 +151,7 @@ obstructs M8 and M9 over the whole outline. Connect the chip grid to the M9
 straps from the Pad layer above them. The block draws its supply through
 these straps alone.
 
-.. table:: Supply pins (r09, ``build/pnr/final.def``)
+.. table:: Supply pins (r10, ``build/pnr/final.def``)
 
    =====  ==============  ======  ============================  ====================
    Net    Layer           Straps  Centres (um)                  Extent (um)
@@ -172,22 +167,22 @@ along each M9 strap: 68 points on VDD and 72 on VSS, at y = 13.44, 53.44,
 93.44 and 133.44 um on both rails. They are listed in
 ``signoff/pau.sources.toml``, which ``scripts/power_sources.py`` derives from
 the final DEF. The committed file equals the one that the script writes from
-the r09 DEF (``build/pnr/final.def``), and the sign-off's drop analysis
+the r10 DEF (``build/pnr/final.def``), and the sign-off's drop analysis
 reported the same 68 and 72 points (``build/signoff/full/report.json``).
 Your grid must feed each M9 strap at least this densely. A sparser feed
 raises the block's drop above these figures, and the drop of your grid up to
 the feed points adds to them.
 
-.. table:: Static IR drop (r09, ``build/signoff/full/report.json``, check ``ir``)
+.. table:: Static IR drop (r10, ``build/signoff/full/report.json``, check ``ir``)
 
    ====  ===============  =====  ================  ==========================================
    Rail  Worst drop       Limit  Left of the 3%    Worst place
    ====  ===============  =====  ================  ==========================================
-   VDD   16.5 mV, 2.35%   3%     0.65% (4.5 mV)    register file ``u_wbb_l3_lo`` at (158.35, 76.56) um
-   VSS   12.8 mV, 1.83%   3%     1.17% (8.2 mV)    register file ``u_wbb_l3_lo`` at (158.35, 76.56) um
+   VDD   16.4 mV, 2.34%   3%     0.66% (4.6 mV)    register file ``u_wbb_l3_lo`` at (158.35, 76.56) um
+   VSS   12.8 mV, 1.82%   3%     1.18% (8.2 mV)    register file ``u_wbb_l3_lo`` at (158.35, 76.56) um
    ====  ===============  =====  ================  ==========================================
 
-The analysis took the 173.6 mW of the sustained workload run at TT as its
+The analysis took the 171.4 mW of the sustained workload run at TT as its
 load and judged the drop against a 0.7 V supply, of which 3% is 21.0 mV. Both
 figures are estimates, because the register files' share rests on their
 typical-only views, and they are pessimistic, because that share counts the
@@ -203,22 +198,23 @@ the testbench (``test=workload,seed=1``, 11,268 ns in mode func). Its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
-.. table:: Power at TT on the workload (r09, ``build/signoff/full/report.json``, check ``power``)
+.. table:: Power at TT on the workload (r10, ``build/signoff/full/report.json``, check ``power``)
 
    ======================================  ========  ===========
    Part                                    Power     Share of
                                            (mW)      the total
    ======================================  ========  ===========
-   Register files (``macro_power_mw``)     155.9     89.8%
-   Standard cells                          17.6      10.2%
-   Standard cells, clock network           9.1       5.2%
-   Standard cells, registers               6.0       3.4%
-   Standard cells, logic                   2.6       1.5%
-   Total (``power_mw``)                    173.6     100%
+   Register files (``macro_power_mw``)     155.9     91.0%
+   Standard cells                          15.5      9.0%
+   Standard cells, clock network           7.1       4.2%
+   Standard cells, registers               5.9       3.4%
+   Standard cells, logic                   2.5       1.4%
+   Total (``power_mw``)                    171.4     100%
    ======================================  ========  ===========
 
 The standard-cell figure is ``power_mw`` less ``macro_power_mw``. In r08 it
-was 27.0 mW, so the bank clock gates of release 1.1 lowered it by 34.7%.
+was 27.0 mW, so with the bank clock gates of release 1.1 it is 42.6% lower
+in r10.
 
 The register-file figure is not a measurement. It is the sum of two
 different estimates of the same 20 macros, which can be followed through the
@@ -250,19 +246,19 @@ power check's script and outputs (``build/signoff/full/power/power.tcl``,
    register files' power is what Liberty and ``power.macro_mw`` state.
 
 So ``macro_power_mw`` is 103.9 + 52.0 = 155.9 mW, and ``power_mw`` is the
-121.6 mW of ``instances.tsv`` plus the same 52.0 mW. The Liberty views alone
+119.4 mW of ``instances.tsv`` plus the same 52.0 mW. The Liberty views alone
 put each macro above its specification figure, because they charge the clock
 pins on every edge. If you budget the register files at the specification's
-52 mW, the block draws 69.6 mW at TT on this workload.
+52 mW, the block draws 67.5 mW at TT on this workload.
 
 The drop analysis loads every instance with these figures. Each register
 file carries its Liberty power and its specification figure together (for
 example 7.24 mW on ``u_wbb_l3_lo``, against 2 mW in the specification), and
-both rails were solved with 173.6 mW, of which 155.9 mW sits in the register
+both rails were solved with 171.4 mW, of which 155.9 mW sits in the register
 files. The register files are therefore counted twice, and the drop in the
 table above is pessimistic, most of all at the register files, where both
 worst places lie. The drop with the specification's 52 mW alone was not
-measured in r09.
+measured in r10.
 
 Clocks
 ------
@@ -271,7 +267,7 @@ Each functional clock passes a scan clock mux at the root of its tree, and
 ``scan_clk`` feeds all four muxes. The four functional clocks are
 asynchronous to each other.
 
-.. table:: Clocks as constrained, with their pin centres (r09, ``build/pnr/final.def``)
+.. table:: Clocks as constrained, with their pin centres (r10, ``build/pnr/final.def``)
 
    =============  ========================  ==================  =======  =====================
    Port           Source                    Edge, pin (um)      Period   Setup / hold
@@ -289,32 +285,40 @@ delays early and late, and 10% on the register files. Hold repair aimed at
 10 ps beyond the hold uncertainty and padded only the endpoints that missed
 that margin. After routing, an ECO stage (``flow/eco.tcl``) repairs setup,
 hold and the electrical limits where a mode and corner falls short on the
-extracted layout. In r09 every mode and corner met its margins (setup 0 ps,
-hold 5 ps, worst hold +10.0 ps at FF on the stage's own extraction), and the
-ECO stage passed the routed layout on unchanged
-(``build/pnr/reports/eco.rpt``).
+extracted layout. It also runs the layout rule check on the routed layout
+and reroutes every signal net that a marker names, because the router's own
+count can miss spacing faults beside a register-file pin. In r10 every mode
+and corner met its margins (setup 0 ps, hold 5 ps, worst hold +10.1 ps at FF
+on the stage's own extraction), the rule check marked no signal net
+(``build/pnr/logs/eco.log``), and the ECO stage passed the routed layout on
+unchanged (``build/pnr/reports/eco.rpt``).
 
 The insertion delay is the latest clock arrival at a register or
 register-file clock pin, counted from the clock port. It was measured on the
 routed layout without derates, with extracted parasitics. The final stage
 adds only fill cells, so the tree is that of the final layout. The 275 bank
 clock gates of the RTL are leaf drivers of the trees. The clock tree stage
-copies each gate, with the same enable, for every cluster of at most 16 of
-its registers, and sizes every copy for its load. In r09 it made 621 copies
-(``build/pnr/logs/cts.log``). Every register-file clock
-pin is driven by a clock buffer of its own, balanced to the mean arrival at
-the registers of its tree.
+copies each gate, with the same enable, for every cluster of at most 12 of
+its registers, and sizes every gate for its cluster, from ICGx1 to ICGx4 by
+register count. The tree builder may size the gates further but makes no
+copies of its own. Every gate that it enlarges to a double-height cell is
+taken back to the single-height ICGx5, because the double-height gates cost
+over twice the area. In r10 the stage made 1,197 copies, 1,472 gates in all,
+and took 557 of them back to ICGx5, with a worst gate output slew of 48.3 ps
+on placement parasitics (``build/pnr/logs/cts.log``). Every register-file
+clock pin is driven by a clock buffer of its own, balanced to the mean
+arrival at the registers of its tree.
 
-.. table:: Insertion delay and skew (r09, ``build/checks/clocks/clock_table.txt``)
+.. table:: Insertion delay and skew (r10, ``build/checks/clocks/clock_table.txt``)
 
    =============  =====  ======  ============================  =====================
    Clock          Mode   Sinks   Insertion SS / TT / FF (ps)   Skew SS / TT / FF (ps)
    =============  =====  ======  ============================  =====================
-   ``core_clk``   func   12,799  287.4 / 209.5 / 167.7         27.3 / 19.4 / 17.3
-   ``lnk01_clk``  func   1,395   263.5 / 193.3 / 155.3         18.3 / 13.4 / 15.3
-   ``lnk23_clk``  func   1,395   263.3 / 196.9 / 159.9         25.2 / 21.5 / 20.0
-   ``pclk``       func   39      164.7 / 121.6 / 97.3          1.5 / 0.7 / 0.7
-   ``scan_clk``   shift  15,628  299.2 / 219.4 / 176.7         29.5 / 21.7 / 20.0
+   ``core_clk``   func   12,799  293.8 / 213.8 / 169.2         36.3 / 25.7 / 20.6
+   ``lnk01_clk``  func   1,395   249.5 / 179.7 / 143.0         29.1 / 20.4 / 18.1
+   ``lnk23_clk``  func   1,395   260.5 / 193.0 / 154.3         21.9 / 16.8 / 14.5
+   ``pclk``       func   39      164.3 / 121.2 / 97.0          1.5 / 0.8 / 0.8
+   ``scan_clk``   shift  15,628  302.3 / 221.1 / 175.5         36.3 / 25.7 / 20.6
    =============  =====  ======  ============================  =====================
 
 Port budgets
@@ -326,24 +330,24 @@ mean clock arrival at the block's port registers, not from the clock port.
 The sign-off takes the arrival of each register midway between its early and
 late arrival.
 
-.. table:: Mean clock arrival at the port registers (r09, ``build/signoff/full/report.json``, check ``clocks``)
+.. table:: Mean clock arrival at the port registers (r10, ``build/signoff/full/report.json``, check ``clocks``)
 
    =====================  ==========  ===========================  ======================
    Clock                  Port        Mean arrival                 Largest distance from
                           registers   SS / TT / FF (ps)            the mean SS / TT / FF
                                                                    (ps)
    =====================  ==========  ===========================  ======================
-   ``core_clk``           874         263.2 / 193.0 / 154.2        11.5 / 9.7 / 9.0
-   ``lnk01_clk``          873         245.2 / 180.7 / 144.6        9.3 / 8.3 / 8.6
-   ``lnk23_clk``          873         241.0 / 179.3 / 144.6        11.6 / 9.6 / 8.6
-   ``pclk``               17          162.3 / 120.3 / 96.7         0.4 / 0.7 / 0.8
-   ``scan_clk`` (shift)   15,571      275.3 / 203.6 / 163.3        13.9 / 10.4 / 9.3
+   ``core_clk``           874         265.7 / 194.3 / 154.7        15.6 / 11.4 / 9.5
+   ``lnk01_clk``          873         226.0 / 164.1 / 130.0        13.0 / 10.0 / 8.7
+   ``lnk23_clk``          873         241.2 / 178.4 / 142.8        11.2 / 9.2 / 7.9
+   ``pclk``               17          161.2 / 119.4 / 95.9         0.4 / 0.6 / 0.6
+   ``scan_clk`` (shift)   15,571      272.5 / 199.8 / 159.3        18.7 / 13.9 / 11.3
    =====================  ==========  ===========================  ======================
 
 To give the agent the whole 400 ps on the south ports, your tree must clock
 the agent's registers on those ports later than the block's ``core_clk`` pin
-by the mean arrival in the table, at each corner (263.2 ps at SS, 193.0 ps at
-TT and 154.2 ps at FF). A difference comes out of the budgets. If the agent's
+by the mean arrival in the table, at each corner (265.7 ps at SS, 194.3 ps at
+TT and 154.7 ps at FF). A difference comes out of the budgets. If the agent's
 clock is later by D, the agent's outputs to the block have 400 ps minus D, and
 the agent's inputs need D more hold, because the block's outputs may change
 from 0 ps after its mean arrival. If the agent's clock is earlier by D, the
@@ -361,10 +365,11 @@ Resets
 Each domain has an active-low reset port, asserted asynchronously and
 released through a two-flop synchronizer in each domain it reaches. The reset
 ports are asynchronous inputs without a port budget. Inside the block each is
-bounded to 1 ns up to its synchronizers. The worst recovery slack in r09 was
-+615.8 ps at SS, from ``core_rst_n`` to the second stage of the ``lnk01_clk``
-synchronizer of the link 0-1 pair (``u_reset_sync_lnk01``)
-(``build/signoff/full/report.json``, check ``slack``).
+bounded to 1 ns up to its synchronizers. The worst recovery slack in r10 was
++614.6 ps at SS, from ``core_rst_n`` to the second stage of the
+``lnk23_clk`` synchronizer that resets the link 2-3 ports
+(``u_reset_sync_lnk23_port``) (``build/signoff/full/report.json``, check
+``slack``).
 
 .. table:: Reset lengths and effects
 
@@ -408,7 +413,7 @@ Use this order at power-up:
 Any other order is legal, because resets may be asserted alone or together in
 any phase of any clock. The project's reset check runs this order from an
 unknown state, then each reset alone at its minimum length, on the RTL and
-the synthesized netlist. In r09 it reported ``RESET X PASS: 51 control
+the synthesized netlist. In r10 it reported ``RESET X PASS: 51 control
 outputs known on 900 judged edges`` on both (``build/checks/reset/``).
 
 Scan
@@ -447,7 +452,7 @@ the ``pclk`` and core trees are not balanced against each other. Each flop
 passes its scan input inverted and the lockup latch passes it as is, so a
 chain with an odd number of flops inverts the shifted data.
 
-.. table:: Scan chains (r09, ``build/pnr/scan_chains.txt``)
+.. table:: Scan chains (r10, ``build/pnr/scan_chains.txt``)
 
    ==============================  ======================  ================  ===================
    Chain                           Domain                  Flops             Data at ``scan_out``
@@ -468,7 +473,7 @@ chain with an odd number of flops inverts the shifted data.
    ==============================  ======================  ================  ===================
 
 The chains hold 15,571 flops. A full load takes 1,383 shift cycles, 13.8 us
-at 100 MHz. In r09 the scan shift simulation of the routed netlist reported
+at 100 MHz. In r10 the scan shift simulation of the routed netlist reported
 ``SCAN SHIFT PASS: 16 chains`` (``build/checks/scan/sim.log``).
 
 Constraints
@@ -486,7 +491,7 @@ clock. The crossings run between ``core_clk`` and each link clock and between
 ``core_clk`` and ``pclk``. Each crossing is a Johnson-coded FIFO pointer, a
 Gray-coded write-back buffer pointer, a handshake toggle or a status level
 through a two-flop synchronizer, or a word held stable by one of them.
-The crossing list of the r09 sign-off shows no path between the two link
+The crossing list of the r10 sign-off shows no path between the two link
 clocks or between a link clock and ``pclk``
 (``build/signoff/full/crossings/crossings.tsv``).
 
@@ -513,7 +518,7 @@ clocks or between a link clock and ``pclk``
    ===========  ================================================  ==================================================
 
 The sign-off counted 20 exceptions, each with its reason and each matching
-paths, with 2,772 excepted endpoints (r09, ``build/signoff/full/report.json``,
+paths, with 2,772 excepted endpoints (r10, ``build/signoff/full/report.json``,
 check ``exceptions``). The shift constraints leave ``scan_en`` free rather
 than holding it at 1, because a clock gate whose test enable is held would
 pass no edge in the timer.
@@ -524,17 +529,17 @@ edges and 5 fF on the link edges. Drive the inputs at least as strongly and
 keep the output loads within these figures, or time the block again with
 yours.
 
-.. table:: Worst slack at sign-off (r09, ``build/signoff/full/report.json``, check ``slack``)
+.. table:: Worst slack at sign-off (r10, ``build/signoff/full/report.json``, check ``slack``)
 
    ==============  ==========  =========  =================  ================
    Mode, corner    Setup (ps)  Hold (ps)  Output setup (ps)  Output hold (ps)
    ==============  ==========  =========  =================  ================
-   func, SS        +77.9       +31.5      +236.5             +110.2
-   func, TT        +251.2      +19.3      +331.4             +72.1
-   func, FF        +310.3      +8.0       +381.8             +47.1
-   shift, SS       +4834.9     +24.6      +7585.5            +111.1
-   shift, TT       +4879.7     +15.7      +7718.7            +72.5
-   shift, FF       +4898.6     +7.6       +7793.0            +48.4
+   func, SS        +57.0       +28.5      +184.4             +115.8
+   func, TT        +217.8      +18.4      +300.3             +73.2
+   func, FF        +290.1      +7.1       +363.4             +47.8
+   shift, SS       +4834.8     +21.6      +7591.7            +115.3
+   shift, TT       +4879.5     +14.2      +7721.7            +72.6
+   shift, FF       +4904.8     +6.4       +7792.6            +47.3
    ==============  ==========  =========  =================  ================
 
 Timing models
@@ -549,18 +554,18 @@ block's assumed driver into each input arc, and reads the parasitics
 extracted in the functional session of the same corner. The kit has one set
 of extraction rules, and all three SPEF files were extracted with it.
 
-.. table:: Timing models (r09, ``views/`` and ``build/pnr/logs/views_*.log``)
+.. table:: Timing models (r10, ``views/`` and ``build/pnr/logs/views_*.log``)
 
    ======================  =====  ==================  ==================================
    File                    Mode   Corner              Worst setup / hold of the model
                                                       session (ps)
    ======================  =====  ==================  ==================================
-   ``pau_func_SS.lib``     func   SS, 0.63 V, 100 C   +66.4 / +30.8
-   ``pau_func_TT.lib``     func   TT, 0.70 V, 25 C    +259.6 / +11.6
-   ``pau_func_FF.lib``     func   FF, 0.77 V, 0 C     +316.3 / +3.8
-   ``pau_shift_SS.lib``    shift  SS, 0.63 V, 100 C   +619.0 / +14.5
-   ``pau_shift_TT.lib``    shift  TT, 0.70 V, 25 C    +745.6 / +7.6
-   ``pau_shift_FF.lib``    shift  FF, 0.77 V, 0 C     +816.8 / +5.0
+   ``pau_func_SS.lib``     func   SS, 0.63 V, 100 C   +42.3 / +29.2
+   ``pau_func_TT.lib``     func   TT, 0.70 V, 25 C    +220.9 / +11.8
+   ``pau_func_FF.lib``     func   FF, 0.77 V, 0 C     +292.5 / +5.4
+   ``pau_shift_SS.lib``    shift  SS, 0.63 V, 100 C   +613.8 / +14.2
+   ``pau_shift_TT.lib``    shift  TT, 0.70 V, 25 C    +739.3 / +10.2
+   ``pau_shift_FF.lib``    shift  FF, 0.77 V, 0 C     +810.7 / +5.5
    ======================  =====  ==================  ==================================
 
 The model sessions time without input drivers and with their own extraction,
@@ -568,11 +573,11 @@ so their slack differs from the sign-off's in the table above. Use the
 sign-off figures for the block's margins. The func models leave out the
 exceptions between clocks, and whether a port arc changes because of that
 was checked neither for r08 (``runs/r08_release.rst``, section Views) nor
-for r09.
+for r10.
 
-In r09 every model session ended with positive setup and hold slack. The
-lowest is +3.8 ps of hold in func at FF, against +8.0 ps in the sign-off.
-Which paths set the model sessions' worst figures was not read in r09.
+In r10 every model session ended with positive setup and hold slack. The
+lowest is +5.4 ps of hold in func at FF, against +7.1 ps in the sign-off.
+Which paths set the model sessions' worst figures was not read in r10.
 
 The 20 register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``) have
 a typical Liberty view only, and that view is used at all three corners. The
