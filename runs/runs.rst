@@ -102,3 +102,14 @@ is in the file named in the first column.
      - 0
      - 79,546
      - 11,535
+   * - ``r09_first_gated_layout``
+     - RTL of 16fa83a (release 1.1 freeze), flow and views of 3c4d88e
+     - GDS, ``make signoff`` from a clean clone; SIGNOFF FAIL on the
+       routing check at one register-file pin and on the record
+     - +77.9 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 250 (placement estimate)
+     - 0 (router), 3 (sign-off check)
+     - 60,736
+     - 10,648
