@@ -31,9 +31,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held off the trees"
 
-# Free the clock gates of the RTL, which placement kept as built, so that the tree builder can copy each
-# gate per cluster of its registers and size every copy for its load. A gate then drives its registers
-# directly in the place of a leaf buffer and adds no level to the tree.
+# Free the clock gates of the RTL, which placement kept as built, so that this stage can copy and size them.
+# A gate then drives its registers directly in the place of a leaf buffer and adds no level to the tree.
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match *.u_icg [$inst getName]]} {
@@ -57,10 +56,10 @@ proc split_by_place {points limit} {
         [split_by_place [lrange $sorted $half end] $limit]]
 }
 
-# Give each cluster of a large gate's registers a copy of the gate at the cluster's middle.
-# The tree builder builds a subtree of buffers under a gate that it does not copy, which in a trial left
-# 26 gates with buffers beneath them and set the core tree's depth. Copies that each drive one cluster
-# leave it nothing to build below a gate.
+# Give each cluster of a large gate's registers a copy of the gate at the cluster's middle, sized for it.
+# The tree builder builds a subtree of buffers under a gate whose load it cannot drive, which in a trial
+# left 26 gates with buffers beneath them and set the core tree's depth. Small sized gates leave it
+# nothing to build below them.
 set copies 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
