@@ -77,16 +77,16 @@ Figures
 
 From ``build/signoff/full/report.json`` and the project's checks:
 
-==============================================  ==================  ==================
-Figure                                          r08                 r09
-==============================================  ==================  ==================
-Func setup SS / TT / FF (ps)                    +48.8/+237.6/+302.4  +77.9/+251.2/+310.3
-Func hold SS / TT / FF (ps)                     +36.8/+20.8/+7.9    +31.5/+19.3/+8.0
-Shift hold FF (ps)                              +7.9                +7.6
-core_clk insertion and skew, func SS (ps)       312.5, 49.3         287.4, 27.3
-scan_clk insertion and skew, shift SS (ps)      326.0, 49.3         299.2, 29.5
-Standard cells placed, area (um2)               79,546, 11,535.1    60,736, 10,647.8
-Hold buffers                                    4,113 (2.95%)       4,529 (3.35%)
-Power at TT, total / register files (mW)        183.0 / 155.9       173.6 / 155.9
-IR drop, worst rail                             2.47%               2.35%
-==============================================  ==================  ==================
+==========================================  ===================  ===================
+Figure                                      r08                  r09
+==========================================  ===================  ===================
+Func setup SS / TT / FF (ps)                +48.8/+237.6/+302.4  +77.9/+251.2/+310.3
+Func hold SS / TT / FF (ps)                 +36.8/+20.8/+7.9     +31.5/+19.3/+8.0
+Shift hold FF (ps)                          +7.9                 +7.6
+core_clk insertion and skew, func SS (ps)   312.5, 49.3          287.4, 27.3
+scan_clk insertion and skew, shift SS (ps)  326.0, 49.3          299.2, 29.5
+Standard cells placed, area (um2)           79,546, 11,535.1     60,736, 10,647.8
+Hold buffers                                4,113 (2.95%)        4,529 (3.35%)
+Power at TT, total / register files (mW)    183.0 / 155.9        173.6 / 155.9
+IR drop, worst rail                         2.47%                2.35%
+==========================================  ===================  ===================

@@ -113,3 +113,25 @@ is in the file named in the first column.
      - 0 (router), 3 (sign-off check)
      - 60,736
      - 10,648
+   * - ``r11_release_candidate`` (r10)
+     - RTL of 16fa83a, flow and views of acb6536 (gates split per 12,
+       sized and kept single-height; rule check in the ECO stage)
+     - GDS, ``make signoff`` from a clean clone; r10 SIGNOFF FAIL on the
+       record alone (r08's figures in ``runs/signoff.csv``)
+     - +57.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 250 (placement estimate)
+     - 0
+     - 58,993
+     - 10,221
+   * - ``r11_release_candidate``
+     - the same design and flow, commit 56eacd2 with r10's figures recorded
+     - GDS, ``make signoff`` from a clean clone; SIGNOFF OPEN, only the die-area goal open
+     - +57.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 250 (placement estimate)
+     - 0
+     - 58,993
+     - 10,221
