@@ -49,11 +49,11 @@ def parse(text):
             previous = pin
         paths.append({"start": start, "end": end, "group": group, "slack": slack,
                       "launch": launch_clock, "capture": capture_clock,
-                      "cell": cell, "wire": wire, "cells": cells, "class": path_class(end, last_data_pin)})
+                      "cell": cell, "wire": wire, "cells": cells, "class": path_class(last_data_pin)})
     return sorted(paths, key=lambda path: path["slack"])
 
 
-def path_class(end, last_pin):
+def path_class(last_pin):
     """Sort an endpoint into clock-gate enables, register-file pins, ports and registers."""
     if last_pin is not None and last_pin.endswith("/ENA"):
         return "gate enable"
