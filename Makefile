@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 OPENROAD ?= openroad
 PNR_BUILD := build/pnr
