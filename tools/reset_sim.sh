@@ -9,6 +9,8 @@ cd "$root"
 netlist=${RESET_NETLIST:-build/synth/pau.v}
 out=${RESET_OUT:-build/checks/reset}
 targets=${RESET_TARGETS:-rtl netlist}
+design=${RESET_DESIGN:-design.json}
+bench=${RESET_BENCH:-tb/pau_reset_x_tb.sv}
 models=${FLOW_HOME:?FLOW_HOME must name the flow installation}/platforms/asap7/verilog/stdcell
 simulator=${SIM:-poppy}
 
@@ -27,8 +29,8 @@ for target in $targets; do
   options=""
   case $target in
     rtl)
-      # The RTL as listed in design.json, macro models first
-      python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$list" || exit 1
+      # The RTL as listed in the design file, macro models first
+      python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$list" || exit 1
       ;;
     netlist)
       # The netlist from X, with the platform's models and no timing
@@ -48,7 +50,7 @@ for target in $targets; do
       continue
       ;;
   esac
-  echo tb/pau_reset_x_tb.sv >> "$list"
+  echo "$bench" >> "$list"
 
   # Compile and run at once
   echo "reset-x: $target"
