@@ -5,7 +5,6 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include scripts/checks.mk
-include eco/eco.mk
 
 OPENROAD ?= openroad
 PNR_BUILD := build/pnr
@@ -255,7 +254,7 @@ ci-flow:
 # Each step runs even when one before it failed, and the last line counts them.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pau.toml
-CI_STEPS := function flow equivalence early floorplan floorplan-case
+CI_STEPS := function eco-function flow equivalence early floorplan floorplan-case
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -263,6 +262,8 @@ ci:
 	  echo "ci: step $$step"; \
 	  case $$step in \
 	    function) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function ;; \
+	    eco-function) $(MAKE) --no-print-directory eco-sources && \
+	      $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco_function ;; \
 	    flow) $(MAKE) --no-print-directory ci-flow CI_FLOW_FLOORPLAN=0 ;; \
 	    equivalence) $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_BUILD)/placed.v EQUIV_SCAN=1 ;; \
 	    early) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_BUILD)/placed.def --out build/signoff/ci_early ;; \
@@ -276,8 +277,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off from a clean checkout: synthesis, layout to GDS, views, then the sign-off command and the project's checks
+# Sign-off from a clean checkout: synthesis, layout to GDS, views, then the sign-off command and the project's checks,
+# first of release 1.1 and then of the release 1.2 ECO on its layout
 SIGNOFF_OUT := build/signoff/full
+ECO_SIGNOFF_OUT := build/signoff/eco1
+ECO_SIGNOFF_CHECKS := eco-checks
 
 signoff:
 	@$(MAKE) --no-print-directory synth
@@ -289,6 +293,15 @@ signoff:
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
+	echo "signoff: release 1.2 ECO on the 1.1 layout"; \
+	if $(MAKE) --no-print-directory eco-final eco-views eco-timing eco-picture; then \
+	  echo "signoff: $(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)"; \
+	  $(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	  for check in $(ECO_SIGNOFF_CHECKS); do \
+	    echo "signoff: make $$check"; \
+	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+	  done; \
+	else status=1; echo "signoff: the ECO stage FAILED"; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: pass"; fi; \
 	exit $$status
 
@@ -300,3 +313,6 @@ bench:
 
 clean-pnr:
 	rm -rf $(PNR_BUILD)/*.odb $(PNR_BUILD)/*.stamp $(PNR_BUILD)/*.def $(PNR_BUILD)/reports $(PNR_LOGS)
+
+# Release 1.2 ECO
+include eco/eco.mk

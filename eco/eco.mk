@@ -30,14 +30,17 @@ eco-bench: $(ECO_SRC)/sources.stamp
 	BENCH_BUILD=$(abspath $(ECO_BUILD)/tb/obj) $(ECO_SRC)/tb/run_bench.sh
 
 # Synthesize the patched RTL as the 1.1 RTL was synthesized
-$(ECO_BUILD)/synth/pau.v: $(ECO_SRC)/sources.stamp tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
+# The stamp stands for the netlist, whose own path is the target of the synthesis rule in the call below.
+ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/pau.v
+$(ECO_BUILD)/synth.stamp: $(ECO_SRC)/sources.stamp tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL_FILES)"
-eco-synth: $(ECO_BUILD)/synth/pau.v
+	@touch $@
+eco-synth: $(ECO_BUILD)/synth.stamp
 
 # Derive the cell and net edit from the 1.1 layout netlist and the patched netlist
-$(ECO_BUILD)/edit.txt: $(PNR_BUILD)/final.v $(ECO_BUILD)/synth/pau.v eco/derive_edit.py
-	@python3 eco/derive_edit.py --base $(PNR_BUILD)/final.v --patched $(ECO_BUILD)/synth/pau.v \
-	  --liberty $(SYNTH_LIBERTY) --output $@.new > $(ECO_BUILD)/derive.log 2>&1; \
+$(ECO_BUILD)/edit.txt: $(PNR_BUILD)/final.v $(ECO_BUILD)/synth.stamp eco/derive_edit.py
+	@python3 eco/derive_edit.py --base $(PNR_BUILD)/final.v --patched $(ECO_SYNTH_NETLIST) \
+	  --liberty $(SYNTH_LIBERTY) --output $@.new --legs $(ECO_BUILD)/edit_legs.txt > $(ECO_BUILD)/derive.log 2>&1; \
 	  status=$$?; cat $(ECO_BUILD)/derive.log; if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi
 	@mv $@.new $@
 eco-edit: $(ECO_BUILD)/edit.txt
@@ -81,8 +84,16 @@ eco-timing: $(ECO_PNR)/final.odb
 	  grep -E '^eco-timing:' $(ECO_PNR)/logs/timing_$$stage.log; \
 	done
 
-# Project checks on the edited layout
-eco-checks: $(ECO_PNR)/final.odb $(ECO_BUILD)/synth/pau.v
-	@$(MAKE) --no-print-directory checks CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_NETLIST=$(ECO_PNR)/final.v \
-	  SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt RESET_NETLIST=$(ECO_BUILD)/synth/pau.v CLOCK_LAYOUT=$(ECO_PNR)/final.odb \
-	  CELLS_LAYOUT=$(ECO_PNR)/final.def CELLS_START_NETLIST=$(ECO_BUILD)/synth/pau.v RTL_FILES="$(ECO_RTL_FILES)"
+# Picture of the edited region
+eco-picture: $(ECO_PNR)/final.def eco/picture.py
+	@$(KLAYOUT_PYTHON) eco/picture.py --def $(ECO_PNR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --changes $(ECO_PNR)/reports/eco_changes.txt --output doc/images/pau_eco1_region.png
+
+# Project checks on the edited layout: scan shift through the new chains, the four-state reset of the patched
+# RTL and of the edited netlist, clock targets and cell shares, each with its bad case
+ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt \
+	RESET_NETLIST=$(ECO_PNR)/final.v RESET_DESIGN=eco/design.json RESET_BENCH=$(ECO_SRC)/tb/pau_reset_x_tb.sv \
+	CLOCK_LAYOUT=$(ECO_PNR)/final.odb CELLS_LAYOUT=$(ECO_PNR)/final.def CELLS_START_NETLIST=$(ECO_SYNTH_NETLIST)
+
+eco-checks: $(ECO_PNR)/final.odb $(ECO_BUILD)/synth.stamp
+	@$(MAKE) --no-print-directory checks checks-cases $(ECO_CHECK_SETTINGS)

@@ -63,6 +63,14 @@ foreach line [split [read $legs] \n] {
 }
 close $legs
 
+# Slack of every path to the endpoints, whichever leg it takes
+set row [format "%-14s %-3s %-26s" "every path" - -]
+foreach name {c2_link c2_down wb_push_link wb_push_down} widths {9 9 13 13} {
+    append row [format " %${widths}s" [worst_slack -to [dict get $endpoints $name]]]
+}
+puts $report $row
+puts "eco-timing: $row"
+
 # Slack at the table read address and at the C2 line and set registers
 puts $report ""
 set groups [dict create \

@@ -6,6 +6,8 @@ CHECKS_BUILD := build/checks
 SCAN_NETLIST ?= build/pnr/final.v
 SCAN_CHAINS ?= build/pnr/scan_chains.txt
 RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_DESIGN ?= design.json
+RESET_BENCH ?= tb/pau_reset_x_tb.sv
 CLOCK_LAYOUT ?= build/pnr/route.odb
 CLOCK_PARASITICS ?= extract
 CELLS_LAYOUT ?= build/pnr/final.def
@@ -38,7 +40,7 @@ check-scan-case:
 
 # Four-state reset of the RTL and the synthesized netlist
 check-reset:
-	@RESET_NETLIST=$(RESET_NETLIST) RESET_OUT=$(CHECKS_BUILD)/reset SIM="$(SIM)" tools/reset_sim.sh
+	@RESET_NETLIST=$(RESET_NETLIST) RESET_DESIGN=$(RESET_DESIGN) RESET_BENCH=$(RESET_BENCH) RESET_OUT=$(CHECKS_BUILD)/reset SIM="$(SIM)" tools/reset_sim.sh
 
 # Show that the reset check fails on a netlist whose core reset synchronizer ignores its reset
 check-reset-case:
@@ -46,7 +48,7 @@ check-reset-case:
 	@echo "check: a netlist with the core reset synchronizer tied off must fail"
 	@python3 scripts/netlist_tie_pin.py --netlist $(RESET_NETLIST) --output $(CHECKS_BUILD)/reset_case/pau_tied.v \
 	  --tie u_reset_sync_core.u_first_stage/RESETN --tie u_reset_sync_core.u_second_stage/SETN || exit 1
-	@RESET_NETLIST=$(CHECKS_BUILD)/reset_case/pau_tied.v RESET_OUT=$(CHECKS_BUILD)/reset_case RESET_TARGETS=netlist \
+	@RESET_NETLIST=$(CHECKS_BUILD)/reset_case/pau_tied.v RESET_DESIGN=$(RESET_DESIGN) RESET_BENCH=$(RESET_BENCH) RESET_OUT=$(CHECKS_BUILD)/reset_case RESET_TARGETS=netlist \
 	  SIM="$(SIM)" tools/reset_sim.sh > $(CHECKS_BUILD)/reset_case/check.log 2>&1; \
 	  status=$$?; grep -E '^(reset-x: [0-9.]+ ns FAIL|RESET X)' $(CHECKS_BUILD)/reset_case/check.log | head -n 6; \
 	  if [ $$status -eq 0 ]; then echo "check: the tied-off synchronizer passed"; exit 1; fi; \
