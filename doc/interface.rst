@@ -584,9 +584,21 @@ line address ``A`` (bits 51:6) by the hash that ``hash_sel`` selects:
      - XOR of the groups ``A[13:12]`` up to ``A[51:50]`` (4 KB pages)
    * - 3
      - ``A[7:6]``
+   * - 4 (from release 1.2)
+     - fold of the 2 MB page number ``A[51:21]``: link bit 0 is the XOR of
+       ``A[21]``, ``A[23]``, up to ``A[51]``, and link bit 1 the XOR of
+       ``A[22]``, ``A[24]``, up to ``A[50]`` (every line of a 2 MB page goes
+       to one link, and pages 0 to 3 go to links 0 to 3)
+   * - 5 to 7 (from release 1.2)
+     - reserved, steered as 4
 
 If the chosen link is disabled in ``link_enable``, the next enabled link
 upward, modulo 4, is taken. With no link enabled, ``req_ready`` stays 0.
+
+In release 1.1, ``hash_sel`` is two bits wide and only the values 0 to 3
+exist. From release 1.2 it is three bits wide. A value of 4 to 7 changes only
+the link choice. The set index, the remapping past disabled links and the
+snoop side are the same for every value.
 
 Write-back data
 ~~~~~~~~~~~~~~~
@@ -880,8 +892,9 @@ writes. Writes to read-only registers are ignored without error.
      - CONTROL
      - read/write
      - 0x0000_0F00
-     - [1:0] ``hash_sel``, [11:8] ``link_enable`` (bit ``N`` enables link
-       ``N``), other bits read 0
+     - [2:0] ``hash_sel`` ([1:0] in release 1.1, where bit 2 reads 0),
+       [11:8] ``link_enable`` (bit ``N`` enables link ``N``), other bits
+       read 0
    * - 0x008
      - STATUS
      - read-only

@@ -41,7 +41,8 @@ Units
    * - Steering
      - ``pau_steer``
      - core
-     - link hash selected by ``hash_sel``, step past disabled links
+     - link hash selected by ``hash_sel`` (three bits from release 1.2), step
+       past disabled links
    * - Conflict check
      - ``pau_conflict``
      - core
@@ -614,6 +615,63 @@ The worst setup slack after the trees was +30.6 ps over both modes and
 corners in the second step and +19.7 ps in the third, within 5% of the
 period. The tree builder still put one buffer under two of the gates of the
 last step; why it did so there was not traced.
+
+2 MB page steering (release 1.2)
+--------------------------------
+
+The accelerator's runtime maps tensors in 2 MB pages and wants every line of
+a page on one link, with consecutive pages spread over the links. None of the
+folds of release 1.1 does this: the 4 KB fold spreads one 2 MB page over all
+four links. Release 1.2 widens ``hash_sel`` to CONTROL bits 2:0. Values 0 to
+3 keep their folds, and ``hash_sel`` 3 (``A[7:6]``) stays for bring-up and
+the testbench. Value 4 takes the page number ``A[51:21]``: link bit 0 is the
+XOR of its even bits (``A[21]``, ``A[23]`` up to ``A[51]``, 16 bits) and link
+bit 1 the XOR of its odd bits (``A[22]`` up to ``A[50]``, 15 bits), so pages
+0 to 3 go to links 0 to 3. Values 5 to 7 are reserved and select the same
+fold. The remapping past disabled links, the set fold, the reset value (0),
+the setting kept while every link is disabled and the snoop side, whose
+``pau_steer`` uses only the set fold, do not change.
+
+The third bit travels with the other CONTROL bits: ``control_hash`` on pclk,
+``send_hash`` held for the crossing, ``hash_sel`` on the core side and
+``kept_hash`` in the conflict check, each one flop wider. The handshake and
+its crossing scheme are unchanged. A change of the hash in mid-traffic was
+already legal, because the conflict check compares the line in the tables of
+every link.
+
+The change comes after the 1.1 layout was signed off, so it is made as an
+ECO. ``rtl/`` and ``tb/`` stay at 1.1 and ``make`` still builds the 1.1
+layout. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to copies of
+them in ``build/eco/src``, and the patched RTL is synthesized as the 1.1 RTL
+was. The edit is derived from that netlist and the 1.1 layout netlist by
+``eco/derive_edit.py``. It simulates both on the same random values at
+every register and port, takes the cells of the patched netlist whose
+function the layout lacks, and proves each input that it takes from the
+layout equal over the input's whole support. For the link choice it inserts
+one level of selection: every net of the layout that carries the 1.1 link
+choice (``hashed_link``) gets an AO22 that passes the 2 MB fold where
+``steer_hash[2]`` is set. The edit holds
+
+* the four flops ``control_hash[2]``, ``send_hash[2]``, ``hash_sel[2]`` and
+  ``kept_hash[2]``, with their next-state cells,
+* the two fold trees, which reuse the head address nets of the layout,
+* ``steer_hash[2]`` and the selection level at the four nets of the old link
+  choice,
+* the read of CONTROL bit 2, which replaces the cell ahead of the port
+  buffer of ``apb_prdata[2]``, and a port buffer for ``apb_pwdata[2]``.
+
+``eco/layout.tcl`` applies it to the routed and filled 1.1 database. Each new
+cell takes the place of abutting fillers of its exact width, nearest to the
+mean of the cells it connects to. Each new flop is clocked from the nearest
+leaf buffer of its sibling's tree, takes the sibling's scan enable and is
+stitched into the sibling's chain right behind it. The new cells are
+legalized with every other cell locked, and only the touched nets are
+routed again. ``eco/finish.tcl`` repairs only a scene that misses its margin.
+It repairs setup by moving cells of the failing paths to a faster threshold
+flavour of the same footprint, so that no cell or wire moves, and hold by
+buffers placed in fillers. It then fills the sites left empty and writes the
+layout. The ECO's own targets are at most 80 added cells and no moved
+unchanged cell.
 
 Floorplan
 ---------
