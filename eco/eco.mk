@@ -9,7 +9,7 @@ ECO_CONFIG := signoff/pau_eco1.toml
 ECO_VIEWS := $(ECO_BUILD)/views
 
 .PHONY: eco-sources eco-bench eco-synth eco-edit eco-layout eco-final eco-views eco-views-commit eco-checks \
-	eco-picture eco-timing
+	eco-picture eco-timing eco-equiv
 
 # Copy the 1.1 sources and apply the patches
 $(ECO_SRC)/sources.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/*) tests/cases/bench_runs.txt eco/eco.mk
@@ -97,3 +97,7 @@ ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_BUILD)/checks SCAN_NETLIST=$(ECO_PNR)/fi
 
 eco-checks: $(ECO_PNR)/final.odb $(ECO_BUILD)/synth.stamp
 	@$(MAKE) --no-print-directory checks checks-cases $(ECO_CHECK_SETTINGS)
+
+# Prove the resynthesized patched netlist equal to the patched RTL
+eco-equiv: $(ECO_BUILD)/synth.stamp
+	@$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL_FILES)"
