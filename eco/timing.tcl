@@ -17,6 +17,9 @@ dict for {layer resistance} $top_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
 }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $report_file].spef
+write_spef $spef
+read_spef $spef
 
 # Take the worst setup slack at SS of the paths that the options select
 proc worst_slack {args} {
