@@ -10,8 +10,8 @@ pau,exceptions,20
 pau,hold_slack_ns,0.00639
 pau,max_delays_ns,1
 pau,period_ns,1.111
-pau,power_mw,171.428
+pau,power_mw,119.428
 pau,setup_slack_ns,0.057041
 pau,synth_cells,46230
 pau,timed_endpoints,87684
-pau,wire_length_um,565369.2
+pau,wire_length_um,565369
