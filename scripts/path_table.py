@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Path table: the worst setup paths of one or two timing reports, side by side."""
+"""Path table: the worst setup or hold paths of one or two timing reports, side by side."""
 
 import argparse
 import re
