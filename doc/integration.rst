@@ -8,33 +8,23 @@ east edge, and APB and the test controls enter on the north edge. The block
 keeps its northeast corner free for the die's process and thermal monitor,
 which you place there.
 
-The figures below come from run r10, the ``make signoff`` build and sign-off
-of a clean checkout of commit acb6536, whose RTL is that of release 1.1
-(frozen at commit 16fa83a). Each table title names the run and the file that
-its figures were read from, in the run's build folder, and figures outside
-tables are marked the same way. What the ports do is specified in
+The figures below come from run r12, the ``make signoff`` build and
+sign-off of a clean checkout of commit 09d6d6b, the release commit of
+release 1.1 (RTL frozen at commit 16fa83a), or from run r10, a clean
+checkout of commit acb6536. Both runs built the same final DEF, byte for
+byte, so the layout, timing and clock figures of r10 hold for r12. The power
+and drop figures differ, because r12 loads the register files with their
+Liberty power alone. Each table title names the run and the file that its
+figures were read from, in the run's build folder, and figures outside tables
+are marked the same way. What the ports do is specified in
 ``interface.rst``, and this document does not repeat it.
-
-Note that r10 is not signed off. The sign-off command gave the verdict FAIL
-(``build/signoff/full/report.json``) on one check and left one goal open:
-
-* The ``record`` check found eight figures that differ from the run table,
-  which still holds those of r08: ``cell_area_um2``, ``core_area_um2``,
-  ``die_area_um2``, ``excepted_endpoints``, ``power_mw``, ``synth_cells``,
-  ``timed_endpoints`` and ``wire_length_um``.
-* The ``goals`` check left the die area open, because the frozen 1.1 outline
-  lies below the specification's window, which describes the 1.0 outline
-  (``signoff/pending``).
-
-Every other check of the command that applies passed, as did the floorplan,
-scan, reset, clock and cell checks of the project.
 
 Outline
 -------
 
 Place the block in R0. Its origin is the lower-left corner of the die box.
 
-.. table:: Outline (r10, ``build/pnr/final.def``)
+.. table:: Outline (r12, ``build/pnr/final.def``)
 
    ======================  ==========================================================
    Item                    Figure
@@ -53,7 +43,7 @@ monitor and its sense lines can use those layers there. It lies against the
 block's north and east edges, and the nearest signal pins stop at least 2 um
 short of it, so the sense lines can leave the corner on M1 to M5 without
 crossing the block. Above M5 the corner is not free. The M6 to M9 supply
-straps pass over it, and in r10 18 signal nets of the block cross it on M6
+straps pass over it, and in r12 18 signal nets of the block cross it on M6
 and M7 (``build/pnr/final.def``).
 
 The LEF abstract leaves the corner open on M1 to M5 and on the six
@@ -61,7 +51,7 @@ threshold-voltage implant layers (``LVTN`` to ``SLVTP``), which are
 obstructed over the rest of the outline. M6 to M9 are obstructed over the
 whole outline. A router that reads the LEF as written can therefore place the
 monitor and route its sense lines into the corner. ``flow/views.tcl`` stops
-with an error if it cannot cut back all eleven layers, and in r10 it reported
+with an error if it cannot cut back all eleven layers, and in r12 it reported
 ``keep-out open on 11 layers`` (``build/pnr/logs/views_func_SS.log``).
 
 Hand-off views
@@ -73,7 +63,7 @@ mode and a timing model for each mode and corner (see `Timing models`_). The
 LEF and the six timing models are also committed in ``views/``, copied there
 by ``make views-commit``, and the sign-off compares them with the views that
 it rebuilds. Take the LEF and the models from ``views/``, and the GDS,
-netlist, SPEF and constraints from a build of the same commit. In r10 the
+netlist, SPEF and constraints from a build of the same commit. In r12 the
 rebuilt LEF and models were identical to the committed ones
 (``build/signoff/full/report.json``, check ``rebuilt``).
 
@@ -88,7 +78,7 @@ Within a group the pins follow the dictionary order of their names, with bus
 bits ascending along the edge. The spans give the first and the last pin
 centre of each group along its edge.
 
-.. table:: South edge, M5 (r10, ``build/pnr/final.def``)
+.. table:: South edge, M5 (r12, ``build/pnr/final.def``)
 
    ==============  =====  ========================
    Group           Pins   Span along the edge (um)
@@ -105,7 +95,7 @@ centre of each group along its edge.
    Edge            674    pitch 0.240 to 0.288
    ==============  =====  ========================
 
-.. table:: West and east edges, M4 (r10, ``build/pnr/final.def``)
+.. table:: West and east edges, M4 (r12, ``build/pnr/final.def``)
 
    ================  ================  ======  ==================  ==================
    West group        East group        Pins    West span (um)      East span (um)
@@ -129,7 +119,7 @@ The ``lnkXX_*`` group of each side holds, in this order, the pair's clock,
 ``lnkXX_flush_ack``, ``lnkXX_flush_req`` and ``lnkXX_rst_n``. The east pins
 stay below the keep-out.
 
-.. table:: North edge, M5 (r10, ``build/pnr/final.def``)
+.. table:: North edge, M5 (r12, ``build/pnr/final.def``)
 
    ===============  =====  ========================
    Group            Pins   Span along the edge (um)
@@ -151,7 +141,7 @@ obstructs M8 and M9 over the whole outline. Connect the chip grid to the M9
 straps from the Pad layer above them. The block draws its supply through
 these straps alone.
 
-.. table:: Supply pins (r10, ``build/pnr/final.def``)
+.. table:: Supply pins (r12, ``build/pnr/final.def``)
 
    =====  ==============  ======  ============================  ====================
    Net    Layer           Straps  Centres (um)                  Extent (um)
@@ -167,28 +157,27 @@ along each M9 strap: 68 points on VDD and 72 on VSS, at y = 13.44, 53.44,
 93.44 and 133.44 um on both rails. They are listed in
 ``signoff/pau.sources.toml``, which ``scripts/power_sources.py`` derives from
 the final DEF. The committed file equals the one that the script writes from
-the r10 DEF (``build/pnr/final.def``), and the sign-off's drop analysis
+the r12 DEF (``build/pnr/final.def``), and the sign-off's drop analysis
 reported the same 68 and 72 points (``build/signoff/full/report.json``).
 Your grid must feed each M9 strap at least this densely. A sparser feed
 raises the block's drop above these figures, and the drop of your grid up to
 the feed points adds to them.
 
-.. table:: Static IR drop (r10, ``build/signoff/full/report.json``, check ``ir``)
+.. table:: Static IR drop (r12, ``build/signoff/full/report.json``, check ``ir``)
 
-   ====  ===============  =====  ================  ==========================================
+   ====  ===============  =====  ================  =============================================================
    Rail  Worst drop       Limit  Left of the 3%    Worst place
-   ====  ===============  =====  ================  ==========================================
-   VDD   16.4 mV, 2.34%   3%     0.66% (4.6 mV)    register file ``u_wbb_l3_lo`` at (158.35, 76.56) um
-   VSS   12.8 mV, 1.82%   3%     1.18% (8.2 mV)    register file ``u_wbb_l3_lo`` at (158.35, 76.56) um
-   ====  ===============  =====  ================  ==========================================
+   ====  ===============  =====  ================  =============================================================
+   VDD   13.4 mV, 1.91%   3%     1.09% (7.6 mV)    clock buffer of register file ``u_wbb_l2_lo`` at (163.92, 29.97) um
+   VSS   10.1 mV, 1.44%   3%     1.56% (10.9 mV)   clock buffer of register file ``u_olt_way0`` at (83.43, 81.54) um
+   ====  ===============  =====  ================  =============================================================
 
-The analysis took the 171.4 mW of the sustained workload run at TT as its
+The analysis took the 119.4 mW of the sustained workload run at TT as its
 load and judged the drop against a 0.7 V supply, of which 3% is 21.0 mV. Both
 figures are estimates, because the register files' share rests on their
-typical-only views, and they are pessimistic, because that share counts the
-register files twice (see `Register file power`_). The drops of the two
-levels add, so if each rail as a whole is held to 3%, your grid may drop no
-more than the remainder in the table up to the feed points.
+typical-only views (see `Register file power`_). The drops of the two levels
+add, so if each rail as a whole is held to 3%, your grid may drop no more
+than the remainder in the table up to the feed points.
 
 Register file power
 ~~~~~~~~~~~~~~~~~~~
@@ -198,67 +187,50 @@ the testbench (``test=workload,seed=1``, 11,268 ns in mode func). Its
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
-.. table:: Power at TT on the workload (r10, ``build/signoff/full/report.json``, check ``power``)
+.. table:: Power at TT on the workload (r12, ``build/signoff/full/report.json``, check ``power``)
 
    ======================================  ========  ===========
    Part                                    Power     Share of
                                            (mW)      the total
    ======================================  ========  ===========
-   Register files (``macro_power_mw``)     155.9     91.0%
-   Standard cells                          15.5      9.0%
-   Standard cells, clock network           7.1       4.2%
-   Standard cells, registers               5.9       3.4%
-   Standard cells, logic                   2.5       1.4%
-   Total (``power_mw``)                    171.4     100%
+   Register files (``macro_power_mw``)     103.9     87.0%
+   Standard cells                          15.5      13.0%
+   Standard cells, clock network           7.1       6.0%
+   Standard cells, registers               5.9       5.0%
+   Standard cells, logic                   2.5       2.1%
+   Total (``power_mw``)                    119.4     100%
    ======================================  ========  ===========
 
 The standard-cell figure is ``power_mw`` less ``macro_power_mw``. In r08 it
-was 27.0 mW, so with the bank clock gates of release 1.1 it is 42.6% lower
-in r10.
+was 27.0 mW, so with the bank clock gates of release 1.1 it is 42.6% lower.
 
-The register-file figure is not a measurement. It is the sum of two
-different estimates of the same 20 macros, which can be followed through the
-power check's script and outputs (``build/signoff/full/power/power.tcl``,
-``power.log`` and ``instances.tsv``) and the drop analysis's scripts and logs
-(``build/signoff/full/ir/VDD.tcl``, ``VSS.tcl``, ``VDD.log`` and
-``VSS.log``):
+The register-file figure is that of the kit's Liberty views
+(``fakeregfile_128x64.lib`` and ``fakeregfile_64x64.lib`` under
+``$FLOW_HOME/platforms/asap7/lib/NLDM``), read by the power check
+(``build/signoff/full/power/instances.tsv``). Both views give each clock pin
+(``rclk`` and ``wclk``) an internal energy of 1.345 pJ on every rising and
+every falling edge, whether or not the port is enabled, and each macro
+128.9 uW of leakage. The views' figure is therefore set by the clocks and
+not by the traffic, and it lies above the specification's full-rate figure
+for every macro:
 
-#. The power script reads the kit's register-file Liberty views
-   (``fakeregfile_128x64.lib`` and ``fakeregfile_64x64.lib`` under
-   ``$FLOW_HOME/platforms/asap7/lib/NLDM``, copied as ``power/macro0.lib``
-   and ``macro1.lib`` with only the timing type of the read-data arcs
-   changed). Both views give each clock pin (``rclk`` and ``wclk``) an
-   internal energy of 1.345 pJ on every rising and every falling edge,
-   whether or not the port is enabled, and each macro 128.9 uW of leakage.
-   A clock pin therefore draws 2.42 mW on ``core_clk`` and 2.69 mW on a link
-   clock. In ``instances.tsv`` the four OLT and snoop-copy macros, with both
-   ports on ``core_clk``, draw 4.97 mW each, and the ROB and WB macros, with
-   one port on a link clock, 5.24 to 5.27 mW each. The 20 macros draw
-   103.9 mW, of which 101.2 mW is internal power, nearly all of it at the
-   clock pins.
-#. The sign-off then adds ``macro_mw`` of ``signoff/pau.limits.toml`` to each
-   macro. These are the specification's full-rate figures, 3 mW per 128x64
-   and 2 mW per 64x64 macro, 52.0 mW for the 12 + 8 macros. The code that
-   adds them is not among the outputs, so this was read from the figures.
-   Each register file's load in ``ir/VDD.tcl`` and ``ir/VSS.tcl`` is its
-   figure in ``instances.tsv`` plus exactly 3.0 or 2.0 mW, the standard
-   cells' loads equal their figures there, and the power check notes that the
-   register files' power is what Liberty and ``power.macro_mw`` state.
+.. table:: Register-file power per macro kind (r12, ``build/signoff/full/power/instances.tsv``)
 
-So ``macro_power_mw`` is 103.9 + 52.0 = 155.9 mW, and ``power_mw`` is the
-119.4 mW of ``instances.tsv`` plus the same 52.0 mW. The Liberty views alone
-put each macro above its specification figure, because they charge the clock
-pins on every edge. If you budget the register files at the specification's
-52 mW, the block draws 67.5 mW at TT on this workload.
+   ======================  ======  ====================  ===============  =============
+   Macro                   Count   Views, each (mW)      Specification    Views, total
+   ======================  ======  ====================  ===============  =============
+   128x64, OLT and copy    4       4.97                  3 mW             19.9 mW
+   128x64, ROB             8       5.25 to 5.27          3 mW             42.1 mW
+   64x64, WB               8       5.24                  2 mW             41.9 mW
+   All                     20      4.97 to 5.27          52 mW together   103.9 mW
+   ======================  ======  ====================  ===============  =============
 
-The drop analysis loads every instance with these figures. Each register
-file carries its Liberty power and its specification figure together (for
-example 7.24 mW on ``u_wbb_l3_lo``, against 2 mW in the specification), and
-both rails were solved with 171.4 mW, of which 155.9 mW sits in the register
-files. The register files are therefore counted twice, and the drop in the
-table above is pessimistic, most of all at the register files, where both
-worst places lie. The drop with the specification's 52 mW alone was not
-measured in r10.
+The OLT and snoop-copy macros have both ports on ``core_clk`` and draw
+2.42 mW a clock pin. The ROB and WB macros have one port on a link clock,
+whose pin draws 2.69 mW. The drop analysis loads each register file with
+its figure in this table and each standard cell with its own, 119.4 mW in
+all. If you budget the register files at the specification's 52 mW, the
+block draws 67.5 mW at TT on this workload.
 
 Clocks
 ------
@@ -267,7 +239,7 @@ Each functional clock passes a scan clock mux at the root of its tree, and
 ``scan_clk`` feeds all four muxes. The four functional clocks are
 asynchronous to each other.
 
-.. table:: Clocks as constrained, with their pin centres (r10, ``build/pnr/final.def``)
+.. table:: Clocks as constrained, with their pin centres (r12, ``build/pnr/final.def``)
 
    =============  ========================  ==================  =======  =====================
    Port           Source                    Edge, pin (um)      Period   Setup / hold

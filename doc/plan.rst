@@ -613,7 +613,12 @@ the freeze, on the placement of run r09:
 The worst setup slack after the trees was +30.6 ps over both modes and
 corners in the second step and +19.7 ps in the third, within 5% of the
 period. The tree builder still put one buffer under two of the gates of the
-last step; why it did so there was not traced.
+last step. The split bounds each part of a gate's registers in count but not
+in span, and those two parts hold groups of registers 35 to 65 um apart, a
+load that the builder drives through a buffer of its own
+(``runs/r12_release.rst``). Halving a part further while it spreads over
+more than about 20 um is left to a later release, because the 1.1 layout was
+signed off as it is.
 
 Floorplan
 ---------

@@ -135,3 +135,15 @@ is in the file named in the first column.
      - 0
      - 58,993
      - 10,221
+   * - ``r12_release``
+     - release 1.1: the design and flow of r11, commit 09d6d6b, under the
+       renewed limits (die-area window, register files at their views' power)
+     - GDS, ``make signoff`` from a clean clone; SIGNOFF PASS; final DEF
+       identical to r11's
+     - +57.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 250 (placement estimate)
+     - 0
+     - 58,993
+     - 10,221
