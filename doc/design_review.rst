@@ -393,3 +393,74 @@ the result in the runs named there.
        reasons, and the reset paragraph rewritten.
      - the plan's list of gated and ungated banks; the locked bench's reset
        runs on the gated RTL, all passing
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds the 2 MB page fold to the steering hash as an ECO on the
+signed-off 1.1 layout (see the plan's section on 2 MB page steering). One
+reader, given the requirements and the plan of the change, worked cases
+through it. Run r13 is the ``make signoff`` of a clean clone that builds
+1.1, applies the ECO and signs off both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 18
+     - The first fold took the group ``A[21:20]``, which holds the page
+       offset bit ``A[20]``, so line 0x0000_0000 went to link 0 and
+       0x0010_0000, in the same page, to link 1. A test built from the same
+       fold would have passed.
+     - serious
+     - The fold takes the page number ``A[51:21]``: bit 0 from its even
+       bits, bit 1 from its odd bits. The test checks that every line of a
+       page reaches one link without using the reference fold.
+     - the patched steering run (lines across one page), passing in r13; a
+       patch whose fold starts at ``A[20]`` failed it (``eco/tb_notes.rst``)
+   * - 19
+     - A new meaning of ``hash_sel`` 3 would have emptied locked cases that
+       write CONTROL 0x0F03 to put traffic on one link, such as the full
+       reorder buffer of the snoop run, which would still pass.
+     - serious
+     - ``hash_sel`` 3 stays. It widens to three bits and 4 selects the new
+       fold, so every locked case keeps its meaning.
+     - the locked bench on the ECO design, where only the read-back of
+       CONTROL after writing ones fails (0x0F07 for 0x0F03), in the sign-off
+       of ``signoff/pau_eco1.toml`` without ``eco/tb.patch``; the patched
+       bench passing in r13
+   * - 20
+     - ``flow/eco.tcl`` reads and writes the base build, so the edit would
+       be lost or the 1.1 ``final.odb`` would go stale, and with every
+       filler locked a repair buffer would find no site.
+     - serious
+     - The ECO has its own scripts in ``eco/`` and its own build folder
+       ``build/eco``, starts from the filled 1.1 database, frees only the
+       fillers where it places cells, and fills again.
+     - r13: both configurations signed off from one clean clone, and the
+       1.1 layout rebuilt unchanged beside the ECO
+   * - 21
+     - The planned test varied only ``A[24:21]`` (consecutive pages) and
+       ``A[17:6]`` (random traffic), so a patch that dropped the upper fold
+       inputs would pass.
+     - moderate
+     - The steering run sends each bit of ``A[51:21]`` alone and random page
+       numbers over the whole field, each checked against the reference
+       fold.
+     - the patched steering run in r13; patches without ``A[51]``,
+       ``A[50]`` or ``A[21]`` failed it (``eco/tb_notes.rst``)
+   * - 22
+     - Slack by endpoint would hide the change, because the worst path to
+       ``c2_link`` runs through the line fold before and after, and the edit
+       loads the head address nets that also feed the set fold.
+     - minor
+     - The record gives slack through each leg of the link choice to
+       ``c2_link``, ``c2_down``, ``wb_push_link`` and ``wb_push_down``, and
+       at the table read address and the C2 line and set registers, before
+       and after.
+     - ``make eco-timing`` in r13 (``runs/r13_eco1.rst``)
