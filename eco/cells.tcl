@@ -3,6 +3,9 @@
 proc inst_named {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
         error "eco: no cell $name in the layout"
     }
     return $inst

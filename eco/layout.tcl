@@ -38,6 +38,8 @@ proc make_cell {name master_name} {
     if {$master eq "NULL"} {
         error "eco: no master $master_name"
     }
+    # Escape the brackets of a register's name, as the layout stores the names read from the netlist
+    set name [string map {[ \\[ ] \\]} $name]
     if {[$::block findInst $name] ne "NULL"} {
         error "eco: a cell named $name is already in the layout"
     }
@@ -104,7 +106,7 @@ foreach line [split [read $edit] \n] {
         flop {
             lassign $words - name sibling output
             make_cell $name SDFHx1_ASAP7_75t_R
-            lappend flops [list $name $sibling]
+            lappend flops [list [lindex $added end] $sibling]
         }
         cell {
             make_cell [lindex $words 1] [lindex $words 2]
@@ -280,7 +282,7 @@ foreach line $chain_lines {
         }
         connect_pin $name SI [$sibling_out getName]
         lappend touched [[pin_net $name QN] getName]
-        lappend chain_out "$chain inserted [string map {[ \\[ ] \\]} $name] flop $domain"
+        lappend chain_out "$chain inserted $name flop $domain"
         puts "eco: $name stitched behind $sibling in chain $chain"
     }
 }

@@ -51,7 +51,7 @@ def main():
         for line in handle:
             words = line.split()
             if len(words) >= 2 and words[0] == "added":
-                added.add(words[1])
+                added.add(words[1].replace("\\", ""))
     if not added:
         raise SystemExit("picture: %s lists no added cell" % arguments.changes)
     sizes = read_sizes(arguments.lef)
