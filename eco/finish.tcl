@@ -8,6 +8,12 @@ set eco_dir [env_or ECO_DIR build/eco/pnr]
 # The edit deepens the link choice, whose paths lie within a few ps of the block's worst, so the stage repairs to
 # 10 ps to keep the difference between its extraction and the sign-off's out of the result.
 set eco_setup_margin 10
+
+# Hold margin of the edit
+# The sign-off read the new path from apb_pwdata[2] to control_hash[2] in shift at FF 5.2 ps below this
+# stage's extraction (+1.0 against +6.2 ps, on the first edited layout), so the stage pads to 10 ps. Only
+# that endpoint of the edited layout lies below 10 ps.
+set eco_hold_margin 10
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 source eco/cells.tcl
@@ -184,7 +190,7 @@ if {[llength $swapped] > 0 || [llength $repaired] > 0} {
         puts $changes "swapped $entry"
     }
     foreach name [lsort $repaired] {
-        puts $changes "added [inst_named $name] [[[inst_named $name] getMaster] getName]"
+        puts $changes "added $name [[[inst_named $name] getMaster] getName]"
     }
     close $changes
     set after [time_layout repaired]
