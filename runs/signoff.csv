@@ -15,3 +15,19 @@ pau,setup_slack_ns,0.057041
 pau,synth_cells,46230
 pau,timed_endpoints,87684
 pau,wire_length_um,565369
+pau_eco1,bench_random_request_rate,0.5928
+pau_eco1,bench_request_rate,1
+pau_eco1,bench_response_line_rate,0.5
+pau_eco1,cell_area_um2,10227.8
+pau_eco1,core_area_um2,25124.8
+pau_eco1,die_area_um2,25817.1
+pau_eco1,excepted_endpoints,2774
+pau_eco1,exceptions,20
+pau_eco1,hold_slack_ns,0.00675
+pau_eco1,max_delays_ns,1
+pau_eco1,period_ns,1.111
+pau_eco1,power_mw,119.443
+pau_eco1,setup_slack_ns,0.026821
+pau_eco1,synth_cells,44998
+pau_eco1,timed_endpoints,87704
+pau_eco1,wire_length_um,566267
