@@ -558,6 +558,29 @@ against 5% for the standard cells, to cover this. Every figure on a path
 through a register file, in the sign-off, in the models and in the drop
 analysis, is an estimate.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 2 MB page fold to the steering hash (``interface.rst``,
+Steering and the CONTROL register). It is an ECO on the 1.1 layout, so
+everything that you build against stays as this document gives it for 1.1:
+the outline, the pins with their shapes, layers and order, the supply straps
+and the LEF abstract. The sign-off of ``signoff/pau_eco1.toml`` holds the
+ports, pins, pin order and outline of the edited layout to those of the 1.1
+layout (check ``frozen``). Software that writes CONTROL must write bit 2 as
+0 to keep a 1.1 fold, because bit 2 now reads back as written.
+
+Take the views of 1.2 from ``views/eco1/`` and the GDS, netlist, SPEF and
+constraints from ``build/eco/views/`` of a build of the release commit. The
+LEF of 1.2 equals that of 1.1 apart from its first comment line. The edit
+added 51 cells, 4 of them flops clocked from existing leaves of the ``pclk``
+and ``core_clk`` trees, so every tree keeps the insertion and skew of 1.1
+within 1.1 ps (``make check-clocks`` in r13). The figures of the edited
+layout are in ``runs/r13_eco1.rst``. In func at SS setup is +26.8 ps
+(+57.0 ps in 1.1), and at FF hold is +7.1 ps in func and +6.8 ps in shift.
+Power at TT on the workload is 119.4 mW, 103.9 mW of it the register files,
+and the static drop is 1.91% on VDD and 1.44% on VSS, as in 1.1.
+
 Rules for the agent and the link controllers
 ---------------------------------------------
 

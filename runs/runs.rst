@@ -147,3 +147,15 @@ is in the file named in the first column.
      - 0
      - 58,993
      - 10,221
+   * - ``r13_eco1``
+     - release 1.2: commit 8ecea53, the 1.1 layout of r12 and the ECO of the
+       2 MB page fold on it (``eco/``)
+     - GDS of both, ``make signoff`` from a clean clone; SIGNOFF PASS on
+       ``pau`` and ``pau_eco1``; 1.1 DEF identical to r12's
+     - +26.8 (sign-off, ECO)
+     - 0
+     - +6.8 (sign-off, ECO)
+     - not rerun (ECO)
+     - 0
+     - 59,043
+     - 10,228
