@@ -55,6 +55,8 @@ SYNTH_NETLIST = $(SYNTH_DIR)/pau.v
 SYNTH_SDC = flow/pau_func.sdc
 SYNTH_PARAMETERS ?=
 SYNTH_EFFORT ?= medium
+# The 1.0 GHz grade synthesizes at high effort, which builds at medium too and keeps the faster of the two
+GRADE_SYNTH_EFFORT ?= high
 SYNTH_REFERENCE = $(SYNTH_DIR)/reference.v
 
 .PHONY: synth synth-counts equiv
