@@ -1,7 +1,12 @@
 # Functional mode constraints (ps, fF)
 
 # Clocks
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# core_clk is 1,111 ps at 900 MHz. The 1.0 GHz grade's constraints set pau_core_clk_period to 1,000 and then
+# read this file, so that both grades share every other line.
+if {![info exists ::pau_core_clk_period]} {
+    set ::pau_core_clk_period 1111
+}
+create_clock -name core_clk -period $::pau_core_clk_period [get_ports core_clk]
 create_clock -name lnk01_clk -period 1000 [get_ports lnk01_clk]
 create_clock -name lnk23_clk -period 1000 [get_ports lnk23_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
