@@ -103,6 +103,10 @@ set clock_cluster_size 24
 set clock_max_skew 50
 # Registers that one clock gate or gate copy drives before the clock tree
 set gate_cluster_size 12
+# Largest span (width plus height of the registers' bounding box, um) of one gate's or gate copy's registers;
+# 0 bounds only the count. With the count alone two gates of release 1.1 drove groups 35 to 65 um across,
+# and the tree builder put a buffer of its own beneath each.
+set gate_cluster_span 0
 # Gate size by the registers it drives, the largest for more: ICGx1 meets the clock slew limit up to about
 # 12 flops with no wire at TT, so each size takes about 3.5 flops of load per drive unit with wire
 set gate_sizes {3 ICGx1_ASAP7_75t_R 7 ICGx2_ASAP7_75t_R 10 ICGx3_ASAP7_75t_R 14 ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
@@ -166,6 +170,12 @@ set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Threads
 set threads [env_or THREADS 4]
+
+# Settings of another configuration built by the same stages (the 1.0 GHz grade), read last so that they
+# replace the block's own
+if {[env_or PNR_SETTINGS {}] ne {}} {
+    source $::env(PNR_SETTINGS)
+}
 
 # Load the libraries in every stage
 proc read_libraries {} {

@@ -43,17 +43,21 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $gates] clock gates freed for copying and sizing"
 
 # Halve a list of {x y item} by the median of its wider spread until no part holds more than limit items
-proc split_by_place {points limit} {
-    if {[llength $points] <= $limit} {
+# and, where span is above 0, no part spreads wider plus higher than span (database units)
+proc split_by_place {points limit {span 0}} {
+    if {[llength $points] <= $limit && ($span <= 0 || [llength $points] < 2)} {
         return [list $points]
     }
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
     set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    if {[llength $points] <= $limit && [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $span} {
+        return [list $points]
+    }
     set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
     set sorted [lsort -integer -index $index $points]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_by_place [lrange $sorted $half end] $limit]]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_by_place [lrange $sorted $half end] $limit $span]]
 }
 
 # Give each cluster of a large gate's registers a copy of the gate at the cluster's middle, sized for it.
@@ -61,6 +65,7 @@ proc split_by_place {points limit} {
 # left 26 gates with buffers beneath them and set the core tree's depth. Small sized gates leave it
 # nothing to build below them.
 set copies 0
+set span_dbu [expr {round($gate_cluster_span * [$block getDbUnitsPerMicron])}]
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set points {}
@@ -70,7 +75,7 @@ foreach gate $gates {
             lappend points [list $x $y $iterm]
         }
     }
-    set clusters [split_by_place $points $gate_cluster_size]
+    set clusters [split_by_place $points $gate_cluster_size $span_dbu]
     foreach cluster $clusters {
         if {$cluster eq [lindex $clusters 0]} {
             set driver $gate
@@ -110,7 +115,7 @@ foreach gate $gates {
     }
 }
 detailed_placement
-puts "cts: $copies gate copies, each for a cluster of at most $gate_cluster_size registers"
+puts "cts: $copies gate copies, each for a cluster of at most $gate_cluster_size registers[expr {$gate_cluster_span > 0 ? " and $gate_cluster_span um of span" : ""}]"
 
 clock_tree_synthesis {*}$clock_tree_options -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
@@ -140,6 +145,20 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: %d gates taken back to %s, worst gate output slew %.1f ps at %s" $shrunk $gate_largest_size \
     $worst_slew $worst_gate]
+
+# Count the gates beneath which the tree builder put a buffer or inverter of its own
+set buffered_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend buffered_gates [$inst getName]
+                break
+            }
+        }
+    }
+}
+puts "cts: [llength $buffered_gates] clock gates drive a tree-builder buffer[expr {[llength $buffered_gates] ? ": [lrange $buffered_gates 0 9]" : ""}]"
 
 # Follow buffers and inverters back from a clock net to the net that fed the tree.
 # A clock gate is passed only where it drives the registers itself, so that a macro pin is never fed behind a gate.
