@@ -24,6 +24,11 @@ set ::clock_tree_built 1
 read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 
 # Report each endpoint's worst path with clocks and input pins, so that wire and cell delay can be told apart
+# PATHS_SLACK_MAX, in ps, keeps only the endpoints below it
+set bound {}
+if {[env_or PATHS_SLACK_MAX {}] ne {}} {
+    set bound [list -slack_max $::env(PATHS_SLACK_MAX)]
+}
 report_checks -path_delay [dict get {setup max hold min} $check] -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
-    -format full_clock_expanded -fields {input_pin fanout} -digits 4 > $report
+    -format full_clock_expanded -fields {input_pin fanout} -digits 4 {*}$bound > $report
 puts "paths: wrote $report"
