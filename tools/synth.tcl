@@ -38,7 +38,12 @@ foreach parameter $parameters {
 }
 read_rtl -top pau {*}$read_options {*}$sources
 link_design pau
-read_sdc -read_dir /opt/signoff $sdc_file
+# The grade's constraints read the block's from the project's root
+set sdc_dirs [list -read_dir /opt/signoff]
+if {[info exists ::env(SYNTH_SDC_ROOT)] && $::env(SYNTH_SDC_ROOT) ne ""} {
+    lappend sdc_dirs -read_dir [file normalize $::env(SYNTH_SDC_ROOT)]
+}
+read_sdc {*}$sdc_dirs $sdc_file
 
 # Keep the gates and muxes that the RTL places by hand on clock paths
 # The hand-placed reset synchronizer flops are registers, which the register policy already keeps.

@@ -53,6 +53,8 @@ SYNTH_LIBERTY = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7s
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/pau.v
 SYNTH_SDC = flow/pau_func.sdc
+# Folder from which the constraints may read further files (the grade's read the block's)
+SYNTH_SDC_ROOT ?=
 SYNTH_PARAMETERS ?=
 SYNTH_EFFORT ?= medium
 # The 1.0 GHz grade synthesizes at high effort, which builds at medium too and keeps the faster of the two
@@ -66,7 +68,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(words $(SYNTH_SOURCES)) sources into $@"
-	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_ROOT=$(SYNTH_SDC_ROOT) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_LIBERTY="$(SYNTH_LIBERTY)" \
 	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1; \
 	status=$$?; grep -E '^synth:|ERROR|FLOW-04[012]|SDC-002' $(SYNTH_DIR)/synth.log; \
