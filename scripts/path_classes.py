@@ -31,6 +31,13 @@ def bank(name):
     return name
 
 
+def unit(name):
+    """Top-level unit of a bank, with link and lane numbers folded."""
+    if "." not in name:
+        return "port " + re.sub(r"^(l[0-3]|lnk01|lnk23)_", "link_", name) if is_port(name) else name
+    return re.sub(r"_l[0-3](?=$|_)", "_l*", name.split(".")[0])
+
+
 def is_port(name):
     return "." not in name and "$" not in name and "/" not in name
 
@@ -47,6 +54,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--below", type=float, default=None, help="keep endpoints below this slack (ps)")
     parser.add_argument("--top", type=int, default=40, help="classes to print")
+    parser.add_argument("--units", action="store_true", help="class by the units at both ends, not the banks")
     args = parser.parse_args()
     with open(args.report) as file:
         paths = parse(file.read())
@@ -58,6 +66,8 @@ def main():
     for path in paths:
         start = bank(path["start"])
         end = bank(path["end"])
+        if args.units:
+            start, end = unit(start), unit(end)
         if path["class"] == "gate enable":
             end += " (gate enable)"
         classes.setdefault((start, end), []).append(path)
