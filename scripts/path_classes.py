@@ -74,11 +74,12 @@ def main():
     ordered = sorted(classes.items(), key=lambda item: item[1][0]["slack"])
     negative = sum(1 for path in paths if path["slack"] < 0)
     print(f"classes: {len(paths)} endpoints in {len(classes)} classes, {negative} below 0 ps")
-    print("endpoints  below0  worst(ps)  cells  cell(ps)  launch(ps)  start bank -> end bank")
+    print("endpoints  below0  worst(ps)  cells  R/L/SL  cell(ps)  launch(ps)  start bank -> end bank")
     for (start, end), members in ordered[:args.top]:
         worst = members[0]
         below = sum(1 for path in members if path["slack"] < 0)
-        print(f"{len(members):9d}  {below:6d}  {worst['slack']:9.1f}  {worst['cells']:5d}  {worst['cell']:8.1f}  "
+        mix = "/".join(str(worst["flavours"][name]) for name in ("R", "L", "SL"))
+        print(f"{len(members):9d}  {below:6d}  {worst['slack']:9.1f}  {worst['cells']:5d}  {mix:>6}  {worst['cell']:8.1f}  "
               f"{worst['launch'] if worst['launch'] is not None else 0:10.1f}  {start} -> {end}")
     if len(ordered) > args.top:
         rest = [path for _, members in ordered[args.top:] for path in members]

@@ -20,6 +20,7 @@ def parse(text):
         launch_clock = capture_clock = None
         cell = wire = 0.0
         cells = 0
+        flavours = {"R": 0, "L": 0, "SL": 0}
         phase = "launch"
         previous = None
         last_data_pin = None
@@ -42,6 +43,9 @@ def parse(text):
                 if "/" in previous and pin.split("/")[0] == previous.split("/")[0]:
                     cell += delay
                     cells += 1
+                    flavour = re.search(r"_ASAP7_75t_(R|L|SL)\)", line)
+                    if flavour:
+                        flavours[flavour.group(1)] += 1
                 else:
                     wire += delay
             elif phase == "capture" and pin.endswith(("/CLK", "/clk")):
@@ -49,7 +53,8 @@ def parse(text):
             previous = pin
         paths.append({"start": start, "end": end, "group": group, "slack": slack,
                       "launch": launch_clock, "capture": capture_clock,
-                      "cell": cell, "wire": wire, "cells": cells, "class": path_class(last_data_pin)})
+                      "cell": cell, "wire": wire, "cells": cells, "flavours": flavours,
+                      "class": path_class(last_data_pin)})
     return sorted(paths, key=lambda path: path["slack"])
 
 
