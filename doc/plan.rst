@@ -409,13 +409,15 @@ reset is held released.
      - Minimum length
      - What it does alone
    * - ``core_rst_n``
-     - 16 core cycles and 16 cycles of each link clock (17.8 ns)
+     - 16 core cycles and 16 cycles of each link clock (17.8 ns in both
+       grades)
      - Clears the core side, and through the combined resets both link
        pairs. The registers keep their values, and the core side asks for
        CONTROL again. ``req_ready`` stays low until CONTROL has arrived and
        both pairs have finished their flush handshake.
    * - ``lnk01_rst_n``, ``lnk23_rst_n``
-     - 16 cycles of the link clock and 16 core cycles (17.8 ns)
+     - 16 cycles of the link clock and 16 core cycles (17.8 ns in both
+       grades)
      - Clears the pair's link side and the core-side halves of its FIFOs and
        pointers. The core side releases every request outstanding on those
        links with LINK_DOWN and frees its OLT entry, accepts and drops the
@@ -430,7 +432,10 @@ reset is held released.
 The minimum lengths cover the two-flop release synchronizer of every domain
 that a reset reaches, the two-stage pointer synchronizers of the header FIFOs
 in both directions, and the shallowest gated pipeline behind them, with
-margin. A reset shorter than its minimum is outside this specification. After
+margin. The minimum of 17.8 ns holds for the 1.0 GHz grade as well, where it
+is more than 16 cycles of every clock, and it is the length that the
+testbench applies. A reset shorter than its minimum is outside this
+specification. After
 a pair's reset the pair raises ``lnkXX_flush_req``, and it opens only after
 its link controllers have acknowledged that they dropped every older
 transaction.
@@ -677,6 +682,142 @@ flavour of the same footprint, so that no cell or wire moves, and hold by
 buffers placed in fillers. It then fills the sites left empty and writes the
 layout. The ECO's own targets are at most 80 added cells and no moved
 unchanged cell.
+
+1.0 GHz grade (release 1.3)
+---------------------------
+
+The accelerator's faster part runs its fabric at 1.0 GHz and takes the same
+block in the same slot. The 1.0 GHz grade (configuration ``pau_1ghz``) is a
+second layout of the release 1.2 function beside the 900 MHz layouts of 1.1
+and 1.2, which do not change. Its RTL and testbench are those of release 1.2
+(``rtl/`` with ``eco/rtl.patch`` and ``tb/`` with ``eco/tb.patch``), so the
+grade changes only the implementation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz (1.1, 1.2)
+     - 1.0 GHz grade
+   * - ``core_clk`` period
+     - 1.111 ns
+     - 1.000 ns
+   * - ``core_clk`` setup / hold uncertainty
+     - 27 / 8 ps
+     - 27 / 8 ps
+   * - ``lnk01_clk``, ``lnk23_clk``, ``pclk``, ``scan_clk``
+     - 1.000, 1.000, 10, 10 ns
+     - the same
+   * - Port budgets
+     - 400 ps core, 450 ps links, 5 ns APB, 2 ns shift
+     - the same in ns
+   * - Die
+     - 175.770 x 146.880 um
+     - the same, with 1.1's pins in 1.1's order
+   * - Minimum reset length
+     - 17.8 ns
+     - 17.8 ns
+
+Only ``core_clk`` gets faster, because the agent's port logic and the link
+controllers do not. Inside the block a core-side port path keeps 600 ps
+instead of 711 ps, less uncertainty and setup. The grade's constraints
+(``grade/pau_func.sdc``) set the core period and read the 900 MHz
+constraints, so the grade has no exception that they lack. The shift
+constraints are shared.
+
+The outline, ports and pins are held to 1.1's final layout by the sign-off's
+frozen check. The clock arrival at the port registers is the grade's own,
+and the integration notes give its table. The outline was fixed at the 1.1
+RTL freeze from 53% starting utilization, so the grade's floorplan and cell
+checks judge starting utilization on that freeze's synthesis and report the
+grade's own synthesized utilization beside it.
+
+Paths to close
+~~~~~~~~~~~~~~
+
+Timed at 1.0 ns (run r14), the 1.1 layout misses by 54.9 ps and the 1.2
+layout by 85.1 ps, with 470 endpoints below 0 ps on each. The classes, their
+worst paths and the fix planned for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Class (1.2 layout)
+     - Worst
+     - Fix
+   * - Link choice behind the 2 MB fold (``u_intake`` to ``c2_link``,
+       ``wb_push_link``), 8 endpoints
+     - -85.1 ps
+     - The ECO placed the fold as a level in front of the old choice (19
+       cells, 12 RVT). Synthesis of the patched RTL at 1.0 ns merges the fold
+       into the choice.
+   * - Sequence compare in ``u_rsp_path`` (``present_seq``, ``read_row``), 375
+       endpoints
+     - -54.9 ps
+     - 25 cells, already 8 SLVT. Synthesis at 1.0 ns for a shallower compare,
+       then LVT and SLVT by the layout's repair.
+   * - Snoop queue entry choice behind a request FIFO pointer, 179 endpoints
+     - -49.4 ps
+     - 27 cells. As above.
+   * - Snoop context state to the T1 stage, 242 endpoints
+     - -47.8 ps
+     - 20 cells, 14 RVT. Faster flavours by the repair.
+   * - Snoop FIFO read pointer to ``l0_line``, 142 endpoints
+     - -38.1 ps
+     - As above.
+   * - ``wb_valid`` to ``line_room`` (port), 13 endpoints
+     - -40.3 ps
+     - 13 cells behind the 400 ps budget. Synthesis at 1.0 ns and repair;
+       the write-back logic stays at the south edge.
+   * - Smaller classes: C3 line to the intake pointer, release line to the
+       context, gate enables of the snoop response FIFO, register-file write
+       and read, 40 endpoints
+     - -33.6 to -12.5 ps
+     - Synthesis at 1.0 ns and repair.
+
+LVT and SLVT registers are allowed where a path's report still calls for
+them after these fixes, since launch flops take about 105 ps from clock to
+output at SS. Useful skew is not a fix for these classes. The core tree
+already spreads 36 to 40 ps of the 80 ps skew target and its insertion sits
+about 40 ps below the 336 ps that keeps shift within 350 ps, and the
+``present_seq`` paths start and end in one bank, so delaying a capture flop
+takes the same time from the paths that it launches. Where useful skew is
+ever used, it stays within those limits and off register loops.
+
+The OLT read to hold path of `Budgets`_ comes to about 820 ps of 1,000 with
+LVT and SLVT cells on the compare.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade is synthesized from the patched sources at 1.0 ns, at the higher
+effort, which also builds at the usual effort and keeps the faster result.
+Its layout runs the block's stages with the grade's constraints, its own
+settings (``grade/config.tcl``, read after ``flow/config.tcl``) and its own
+build folder (``build/grade``). A setting that the grade shares with the
+block takes the block's value unless the grade's file names it, so the 1.1
+layout is unchanged.
+
+The clock tree stage of the grade bounds the span of each clock gate's group
+(width plus height of its registers' bounding box) at 30 um as well as its
+count of 12. With the count alone, two gates of release 1.1 drove groups 35
+to 65 um across and the tree builder put a buffer of its own beneath each.
+The stage reports how many gates drive such a buffer, and the grade's must be
+0.
+
+Testbench
+~~~~~~~~~
+
+The sign-off runs every bench run at the first clock's period, which in the
+grade equals the link period. Every core-to-link phase would then stay fixed
+for a whole run, and no link cycle would ever hold two core edges, as it does
+when the fabric PLL runs slightly faster than a PHY PLL. The grade's design
+description therefore runs the crossing, reset and snoop runs at a core
+period of 0.997 ns or 1.003 ns, given ahead of the sign-off's own period, so
+that the phase moves 3 ps a cycle one way or the other. The workload run
+stays at 1.000 ns, so that the throughput goals are measured at the grade's
+rate. The four-state reset check runs the grade at 1.000 ns.
 
 Floorplan
 ---------
