@@ -138,9 +138,10 @@ signoff/pau.sources.toml: $(PNR_BUILD)/final.def scripts/power_sources.py
 power-sources: signoff/pau.sources.toml
 
 # Layout picture for the README
+PICTURE_FILE ?= doc/images/pau_layout.png
 picture: $(PNR_BUILD)/final.def
 	@mkdir -p doc/images $(PNR_LOGS)
-	@PICTURE_DEF=$< PICTURE_FILE=doc/images/pau_layout.png QT_QPA_PLATFORM=offscreen \
+	@PICTURE_DEF=$< PICTURE_FILE=$(PICTURE_FILE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1; \
 	  status=$$?; grep -E '^picture:' $(PNR_LOGS)/picture.log; \
 	  if [ $$status -ne 0 ]; then tail -n 20 $(PNR_LOGS)/picture.log; exit 1; fi
@@ -211,10 +212,12 @@ report-route: $(PNR_BUILD)/reports/route_func.summary
 report-final: $(PNR_BUILD)/reports/final_func.summary
 
 # Floorplan and scan check, and the layout picture
+# Starting utilization is judged on the floorplan record of the synthesis that fixed the outline, by default the layout's own
+CHECK_START_FIGURES ?=
 check-floorplan: $(PNR_BUILD)/placed.def $(PNR_BUILD)/scan_chains.txt
 	@mkdir -p $(PNR_LOGS)
 	@CHECK_DEF=$(PNR_BUILD)/placed.def CHECK_CHAINS=$(PNR_BUILD)/scan_chains.txt \
-	  CHECK_FIGURES=$(PNR_BUILD)/floorplan.txt CHECK_IMAGE=$(PNR_BUILD)/placed.png \
+	  CHECK_FIGURES=$(PNR_BUILD)/floorplan.txt CHECK_START_FIGURES=$(CHECK_START_FIGURES) CHECK_IMAGE=$(PNR_BUILD)/placed.png \
 	  CHECK_CONGESTION_IMAGE=$(PNR_BUILD)/placed_congestion.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_LOGS)/check_floorplan.log | grep -E '^check'; \
 	  exit $${PIPESTATUS[0]}

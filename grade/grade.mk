@@ -19,7 +19,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory PNR_BUILD=$(GRADE_PNR) SYNTH_DIR=$(GRA
 	VIEWS=$(GRADE_VIEWS) VIEW_NOTE="$(GRADE_VIEW_NOTE)"
 
 .PHONY: grade-synth grade-place grade-cts grade-route grade-final grade-gds grade-views grade-views-commit \
-	grade-report grade-report-final
+	grade-report grade-report-final grade-picture grade-floorplan-check
 
 # Synthesis at 1.0 ns; the netlist is removed first so that a change of the shared constraints, which the
 # synthesis rule does not list, also remakes it
@@ -51,3 +51,13 @@ grade-views-commit: grade-views
 	@for view in $(VIEW_COMMITTED); do \
 	  cp $(GRADE_VIEWS)/$$view views/1ghz/$$view && echo "grade: copied $$view into views/1ghz/" || exit 1; \
 	done
+
+# Layout picture of the grade for the README
+grade-picture: $(GRADE_BUILD)/synth.stamp
+	@$(GRADE_MAKE) picture PICTURE_FILE=doc/images/pau_1ghz_layout.png
+
+# Floorplan and scan chain check of the grade's placement, with its picture and congestion map
+# Starting utilization is judged on the block's floorplan record: the outline was fixed at the 1.1 freeze's
+# synthesis, and the grade's own synthesis at 1.0 ns only reports its figure beside it.
+grade-floorplan-check: $(GRADE_BUILD)/synth.stamp $(PNR_BUILD)/floorplan.odb
+	@$(GRADE_MAKE) check-floorplan CHECK_START_FIGURES=$(PNR_BUILD)/floorplan.txt

@@ -4,6 +4,8 @@ source flow/config.tcl
 set def_file $::env(CHECK_DEF)
 set chain_file $::env(CHECK_CHAINS)
 set figures_file $::env(CHECK_FIGURES)
+# The outline's own floorplan record, where the layout keeps an outline fixed by another synthesis
+set start_figures_file [env_or CHECK_START_FIGURES $figures_file]
 set failures 0
 
 proc result {item ok detail} {
@@ -16,7 +18,7 @@ proc result {item ok detail} {
 }
 
 # Check that every input is there
-foreach input [list $def_file $chain_file $figures_file] {
+foreach input [list $def_file $chain_file $figures_file $start_figures_file] {
     if {![file readable $input]} {
         puts "check: input FAIL (cannot read $input)"
         exit 1
@@ -50,25 +52,35 @@ $keepout init [expr {[$die xMax] - round($keepout_size * $dbu)}] [expr {[$die yM
     [$die xMax] [$die yMax]
 
 # Check the outline against the floorplan figures
-set figures [dict create]
-set file [open $figures_file]
-foreach line [split [read $file] \n] {
-    if {![string match "#*" $line] && [llength $line] >= 2} {
-        dict set figures [lindex $line 0] [lrange $line 1 end]
+proc read_figures {path} {
+    set figures [dict create]
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {![string match "#*" $line] && [llength $line] >= 2} {
+            dict set figures [lindex $line 0] [lrange $line 1 end]
+        }
     }
+    close $file
+    return $figures
 }
-close $file
+set figures [read_figures $figures_file]
+set start_figures [read_figures $start_figures_file]
 set aspect [expr {$die_width / $die_height}]
 result outline_aspect [expr {abs($aspect - $aspect_ratio) <= 0.02}] [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $aspect]
-if {[dict exists $figures utilization] && [dict exists $figures die_um]} {
-    set start [dict get $figures utilization]
+if {[dict exists $figures utilization] && [dict exists $figures die_um] && [dict exists $start_figures utilization]} {
+    set start [dict get $start_figures utilization]
     result starting_utilization [expr {abs($start - $target_utilization) <= 0.01}] \
-        [format "%.1f%% of the core less the keep-out, target %.0f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
+        [format "%.1f%% of the core less the keep-out, target %.0f%%, from %s" [expr {100 * $start}] \
+        [expr {100 * $target_utilization}] $start_figures_file]
+    if {$start_figures_file ne $figures_file} {
+        puts [format "check: own_starting_utilization %.1f%% from %s, reported and not judged, since the outline is %s's" \
+            [expr {100 * [dict get $figures utilization]}] $figures_file $start_figures_file]
+    }
     lassign [dict get $figures die_um] width height
     result outline_record [expr {abs($width - $die_width) < 0.01 && abs($height - $die_height) < 0.01}] \
         "floorplan record $width x $height um"
 } else {
-    result outline_record 0 "no utilization or die_um in $figures_file"
+    result outline_record 0 "no utilization or die_um in $figures_file or no utilization in $start_figures_file"
 }
 # Check the die against the frozen outline, to within half a site and half a row
 if {[llength $frozen_core] == 2} {
