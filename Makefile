@@ -285,10 +285,12 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Sign-off from a clean checkout: synthesis, layout to GDS, views, then the sign-off command and the project's checks,
-# first of release 1.1 and then of the release 1.2 ECO on its layout
+# first of release 1.1, then of the release 1.2 ECO on its layout, then of the 1.0 GHz grade
 SIGNOFF_OUT := build/signoff/full
 ECO_SIGNOFF_OUT := build/signoff/eco1
 ECO_SIGNOFF_CHECKS := eco-checks
+GRADE_SIGNOFF_OUT := build/signoff/grade
+GRADE_SIGNOFF_CHECKS := grade-floorplan-check grade-checks check-release-defs check-release-defs-case
 
 signoff:
 	@$(MAKE) --no-print-directory synth
@@ -309,6 +311,15 @@ signoff:
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	  done; \
 	else status=1; echo "signoff: the ECO stage FAILED"; fi; \
+	echo "signoff: release 1.3, the 1.0 GHz grade"; \
+	if $(MAKE) --no-print-directory grade-final grade-gds grade-views grade-picture grade-report-final; then \
+	  echo "signoff: $(SIGNOFF) run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT)"; \
+	  $(SIGNOFF) run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	  for check in $(GRADE_SIGNOFF_CHECKS); do \
+	    echo "signoff: make $$check"; \
+	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+	  done; \
+	else status=1; echo "signoff: the grade's layout FAILED"; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: pass"; fi; \
 	exit $$status
 

@@ -61,3 +61,24 @@ grade-picture: $(GRADE_BUILD)/synth.stamp
 # synthesis, and the grade's own synthesis at 1.0 ns only reports its figure beside it.
 grade-floorplan-check: $(GRADE_BUILD)/synth.stamp $(PNR_BUILD)/floorplan.odb
 	@$(GRADE_MAKE) check-floorplan CHECK_START_FIGURES=$(PNR_BUILD)/floorplan.txt
+
+# The grade shares the block's stages and sources, so each build keeps its final layout of the release that
+# signed it off: 1.1 and 1.2 as run r13 built them
+RELEASE_DEFS := runs/release_defs.sha256
+.PHONY: check-release-defs check-release-defs-case
+check-release-defs:
+	@echo "check: the 1.1 and 1.2 final layouts against $(RELEASE_DEFS)"
+	@sha256sum --check --strict $(RELEASE_DEFS)
+
+# Show that the check fails on a layout with one changed line
+check-release-defs-case:
+	@mkdir -p build/checks/release_defs_case/build/pnr build/checks/release_defs_case/build/eco/pnr
+	@echo "check: a 1.1 layout with one changed line must fail"
+	@sed '2s/$$/ /' build/pnr/final.def > build/checks/release_defs_case/build/pnr/final.def
+	@cp build/eco/pnr/final.def build/checks/release_defs_case/build/eco/pnr/final.def
+	@if (cd build/checks/release_defs_case && sha256sum --check --strict $(abspath $(RELEASE_DEFS))) \
+	    > build/checks/release_defs_case/check.log 2>&1; then \
+	  echo "check: the changed layout passed"; exit 1; fi
+	@grep -q '^build/pnr/final.def: FAILED' build/checks/release_defs_case/check.log || \
+	  { echo "check: the changed layout failed for another reason"; cat build/checks/release_defs_case/check.log; exit 1; }
+	@echo "check: the changed layout failed as it must"
