@@ -258,7 +258,7 @@ ci-flow:
 # Each step runs even when one before it failed, and the last line counts them.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pau.toml
-CI_STEPS := function eco-function flow equivalence early floorplan floorplan-case
+CI_STEPS := function eco-function flow equivalence early floorplan floorplan-case grade-function grade-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -273,6 +273,8 @@ ci:
 	    early) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_BUILD)/placed.def --out build/signoff/ci_early ;; \
 	    floorplan) $(MAKE) --no-print-directory check-floorplan ;; \
 	    floorplan-case) $(MAKE) --no-print-directory check-floorplan-case ;; \
+	    grade-function) $(MAKE) --no-print-directory grade-function ;; \
+	    grade-early) $(MAKE) --no-print-directory grade-early ;; \
 	  esac; \
 	  if [ $$? -eq 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; fi; \
@@ -323,3 +325,4 @@ include eco/eco.mk
 
 # Release 1.3: the 1.0 GHz grade
 include grade/grade.mk
+include grade/checks.mk
