@@ -31,6 +31,11 @@ foreach input [list $layout $start_netlist] {
         stop "cannot read '$input' (set CHECK_LAYOUT and CHECK_START_NETLIST)"
     }
 }
+# A layout whose outline was fixed by another synthesis names its own synthesized netlist here, to be reported
+set own_netlist [env_or CHECK_OWN_NETLIST ""]
+if {$own_netlist ne "" && ![file readable $own_netlist]} {
+    stop "cannot read CHECK_OWN_NETLIST '$own_netlist'"
+}
 puts "cells: reading $layout"
 if {[file extension $layout] eq ".odb"} {
     read_db $layout
@@ -56,6 +61,7 @@ set lvt 0
 set hold_cells 0
 set hold_area 0.0
 set hold_masters [dict create]
+set flavour_counts [dict create registers,all 0 registers,SL 0 registers,L 0 other,all 0 other,SL 0 other,L 0]
 set composition [dict create]
 set composition_area [dict create]
 set unknown_flavour {}
@@ -77,6 +83,7 @@ foreach inst [$block getInsts] {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    set flavour ""
     if {![regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour]} {
         lappend unknown_flavour $name
     } elseif {$flavour eq "SL"} {
@@ -107,6 +114,11 @@ foreach inst [$block getInsts] {
     dict incr composition $part
     dict set composition_area $part [expr {[dict exists $composition_area $part] ? [dict get $composition_area $part] + $area : $area}]
 
+    # Count flavours of registers apart from the other cells
+    set group [expr {$part eq "registers" ? "registers" : "other"}]
+    dict incr flavour_counts $group,all
+    dict incr flavour_counts $group,$flavour
+
     if {$part eq "hold_buffers"} {
         incr hold_cells
         set hold_area [expr {$hold_area + $area}]
@@ -130,6 +142,16 @@ result known_flavours [expr {[llength $unknown_flavour] == 0}] \
 set slvt_share [expr {double($slvt) / $cells}]
 result slvt_share [expr {$slvt_share <= $slvt_limit}] [format "%d of %d cells SLVT, %.1f%%, limit %.0f%% (LVT %.1f%%)" \
     $slvt $cells [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}] [expr {100.0 * $lvt / $cells}]]
+
+# Report SLVT and LVT shares of registers and of the other cells
+foreach {group label} {registers "registers" other "other cells"} {
+    set total [dict get $flavour_counts $group,all]
+    set group_slvt [dict get $flavour_counts $group,SL]
+    set group_lvt [dict get $flavour_counts $group,L]
+    set base [expr {max($total, 1)}]
+    puts [format "cells: flavours of %-11s %6d cells, SLVT %6d (%.1f%%), LVT %6d (%.1f%%)" $label $total \
+        $group_slvt [expr {100.0 * $group_slvt / $base}] $group_lvt [expr {100.0 * $group_lvt / $base}]]
+}
 
 # Hold buffer share of standard-cell area
 set hold_share [expr {$hold_area / $cell_area}]
@@ -165,40 +187,54 @@ foreach blockage [$block getBlockages] {
 result keepout_found [expr {$blockages > 0}] [format "%d placement blockages, %.1f um2 inside the core" $blockages $keepout_area]
 set free_area [expr {$core_area - $keepout_area}]
 
-# Starting utilization, from the synthesized netlist's cells on this core
-set start_cell_area 0.0
-set start_macro_area 0.0
-set start_instances 0
-set missing {}
-set file [open $start_netlist]
-while {[gets $file line] >= 0} {
-    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master_name]} {
-        continue
+# Cell and macro area of a synthesized netlist, from the layout's masters
+proc netlist_area {netlist} {
+    set cell_area 0.0
+    set macro_area 0.0
+    set instances 0
+    set missing {}
+    set file [open $netlist]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master_name]} {
+            continue
+        }
+        if {$master_name in {module input output wire assign}} {
+            continue
+        }
+        set master [$::db findMaster $master_name]
+        if {$master eq "NULL"} {
+            lappend missing $master_name
+            continue
+        }
+        incr instances
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + [area_um2 $master]}]
+        } else {
+            set cell_area [expr {$cell_area + [area_um2 $master]}]
+        }
     }
-    if {$master_name in {module input output wire assign}} {
-        continue
+    close $file
+    if {$instances == 0 || [llength $missing] > 0} {
+        stop "$netlist: $instances instances read, no LEF master for [lrange [lsort -unique $missing] 0 3]"
     }
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-        lappend missing $master_name
-        continue
-    }
-    incr start_instances
-    if {[$master isBlock]} {
-        set start_macro_area [expr {$start_macro_area + [area_um2 $master]}]
-    } else {
-        set start_cell_area [expr {$start_cell_area + [area_um2 $master]}]
-    }
+    return [list $cell_area $macro_area]
 }
-close $file
-if {$start_instances == 0 || [llength $missing] > 0} {
-    stop "$start_netlist: $start_instances instances read, no LEF master for [lrange [lsort -unique $missing] 0 3]"
-}
+
+# Starting utilization, from the synthesized netlist that fixed the outline
+lassign [netlist_area $start_netlist] start_cell_area start_macro_area
 set start_share [expr {($start_cell_area + $start_macro_area) / $free_area}]
 result start_utilization [expr {abs($start_share - $start_utilization) <= $start_tolerance}] \
-    [format "synthesized cells %.1f um2 and macros %.1f um2 over %.1f um2 (core %.1f less keep-out %.1f), %.1f%%, plan %.0f%% within %.0f points" \
-        $start_cell_area $start_macro_area $free_area $core_area $keepout_area [expr {100 * $start_share}] \
+    [format "%s: synthesized cells %.1f um2 and macros %.1f um2 over %.1f um2 (core %.1f less keep-out %.1f), %.1f%%, plan %.0f%% within %.0f points" \
+        $start_netlist $start_cell_area $start_macro_area $free_area $core_area $keepout_area [expr {100 * $start_share}] \
         [expr {100 * $start_utilization}] [expr {100 * $start_tolerance}]]
+
+# Utilization of the layout's own synthesis, reported beside the start and not judged
+if {$own_netlist ne ""} {
+    lassign [netlist_area $own_netlist] own_cell_area own_macro_area
+    set own_share [expr {($own_cell_area + $own_macro_area) / $free_area}]
+    puts [format "cells: own synthesis %s: cells %.1f um2 and macros %.1f um2, %.1f%% of the same area, %+.1f points from the start, not judged" \
+        $own_netlist $own_cell_area $own_macro_area [expr {100 * $own_share}] [expr {100 * ($own_share - $start_share)}]]
+}
 
 # Utilization of the layout, reported beside the start
 set layout_share [expr {($cell_area + $macro_area) / $free_area}]

@@ -12,6 +12,9 @@ CLOCK_LAYOUT ?= build/pnr/route.odb
 CLOCK_PARASITICS ?= extract
 CELLS_LAYOUT ?= build/pnr/final.def
 CELLS_START_NETLIST ?= $(SYNTH_NETLIST)
+# Own synthesized netlist of a layout whose outline another synthesis fixed, reported beside the start
+CELLS_OWN_NETLIST ?=
+CELLS_CASE ?= tests/cases/cells_bad
 
 .PHONY: checks checks-cases check-scan check-scan-case check-reset check-reset-case \
 	check-clocks check-clocks-case check-cells check-cells-case
@@ -77,21 +80,28 @@ check-clocks-case:
 # SLVT share, hold buffer share and utilization
 check-cells:
 	@mkdir -p $(CHECKS_BUILD)/cells
-	@CHECK_LAYOUT=$(CELLS_LAYOUT) CHECK_START_NETLIST=$(CELLS_START_NETLIST) \
+	@CHECK_LAYOUT=$(CELLS_LAYOUT) CHECK_START_NETLIST=$(CELLS_START_NETLIST) CHECK_OWN_NETLIST=$(CELLS_OWN_NETLIST) \
 	  $(PNR) scripts/check_cells.tcl > $(CHECKS_BUILD)/cells/check.log 2>&1; \
 	  status=$$?; grep -E '^cells:' $(CHECKS_BUILD)/cells/check.log; \
 	  if [ $$status -ne 0 ] && ! grep -q '^cells: .*FAIL' $(CHECKS_BUILD)/cells/check.log; then \
 	    tail -n 5 $(CHECKS_BUILD)/cells/check.log; fi; \
 	  exit $$status
 
-# Show that the cell check fails on a small layout over every limit
+# Show that the cell check fails on a small layout, on exactly the items that its case lists
+# A case with an own.v also has the own synthesis reported, which must not be judged.
 check-cells-case:
 	@mkdir -p $(CHECKS_BUILD)/cells_case
-	@echo "check: tests/cases/cells_bad must fail"
-	@CHECK_LAYOUT=tests/cases/cells_bad/layout.def CHECK_START_NETLIST=tests/cases/cells_bad/start.v \
+	@echo "check: $(CELLS_CASE) must fail"
+	@own=$(CELLS_CASE)/own.v; [ -r $$own ] || own=; \
+	  CHECK_LAYOUT=$(CELLS_CASE)/layout.def CHECK_START_NETLIST=$(CELLS_CASE)/start.v CHECK_OWN_NETLIST=$$own \
 	  $(PNR) scripts/check_cells.tcl > $(CHECKS_BUILD)/cells_case/check.log 2>&1; \
-	  status=$$?; grep -E '^cells: .*FAIL' $(CHECKS_BUILD)/cells_case/check.log; \
+	  status=$$?; grep -E '^cells: (.*FAIL|own synthesis)' $(CHECKS_BUILD)/cells_case/check.log; \
 	  if [ $$status -eq 0 ]; then echo "check: the bad layout passed"; exit 1; fi; \
 	  if ! grep -q '^cells: [0-9]* checks failed' $(CHECKS_BUILD)/cells_case/check.log; then \
 	    echo "check: the bad layout failed for another reason, see $(CHECKS_BUILD)/cells_case/check.log"; exit 1; fi; \
-	  echo "check: the bad layout failed as it must"
+	  expected=$$(grep -v '^#' $(CELLS_CASE)/expected_failures.txt | sort | tr '\n' ' '); \
+	  failed=$$(sed -n 's/^cells: \([a-z_]*\) FAIL .*/\1/p' $(CHECKS_BUILD)/cells_case/check.log | sort -u | tr '\n' ' '); \
+	  if [ "$$failed" != "$$expected" ]; then echo "check: the bad layout failed on '$$failed', not on '$$expected'"; exit 1; fi; \
+	  if [ -n "$$own" ] && ! grep -q '^cells: own synthesis' $(CHECKS_BUILD)/cells_case/check.log; then \
+	    echo "check: the own synthesis of the bad layout was not reported"; exit 1; fi; \
+	  echo "check: the bad layout failed as it must, on $${failed% }"
