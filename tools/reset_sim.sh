@@ -17,6 +17,25 @@ simulator=${SIM:-poppy}
 command -v "$simulator" > /dev/null || { echo "reset-x: FAIL no $simulator on PATH"; exit 1; }
 mkdir -p "$out"
 
+# Run the bench at the design's clock periods
+# The bench's periods are localparams, so a copy is written with each set from the design file; a grade
+# with another core period then runs at its own.
+timed_bench=$out/$(basename "$bench")
+python3 - "$design" "$bench" "$timed_bench" <<'PYTHON' || { echo "reset-x: FAIL cannot set the clock periods of $bench from $design"; exit 1; }
+import json, re, sys
+design, bench, output = sys.argv[1:]
+periods = {clock["port"]: clock["period_ns"] for clock in json.load(open(design))["clocks"]}
+names = {"core_clk": "CORE_PERIOD_NS", "lnk01_clk": "LINK01_PERIOD_NS", "lnk23_clk": "LINK23_PERIOD_NS", "pclk": "APB_PERIOD_NS"}
+text = open(bench).read()
+for port, name in names.items():
+    pattern = r"(localparam real %s = )[0-9.]+;" % name
+    if port not in periods or len(re.findall(pattern, text)) != 1:
+        sys.exit("no single %s in %s or no %s in %s" % (name, bench, port, design))
+    text = re.sub(pattern, lambda match: "%s%s;" % (match.group(1), periods[port]), text)
+open(output, "w").write(text)
+print("reset-x: periods from %s: %s" % (design, ", ".join("%s %.3f ns" % (port, periods[port]) for port in names)))
+PYTHON
+
 # Cell models that the RTL and the netlist instantiate
 libraries=""
 for model in "$models"/asap7sc7p5t_*.v; do
@@ -50,7 +69,7 @@ for target in $targets; do
       continue
       ;;
   esac
-  echo "$bench" >> "$list"
+  echo "$timed_bench" >> "$list"
 
   # Compile and run at once
   echo "reset-x: $target"
