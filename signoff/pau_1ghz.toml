@@ -8,10 +8,11 @@ def = "build/grade/pnr/final.def"
 gds = "build/grade/pnr/final.gds"
 
 # Functional scan_en pulse over full trackers, then normal traffic
+# Each run moves the core-to-link phase, as the locked bench's crossing runs do in this grade.
 [[extra_bench]]
 top = "pau_scan_enable_tb"
 files = ["build/eco/src/tb/pau_tb_pkg.sv", "tests/bench/pau_scan_enable_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1 +period_ns=0.997", "+seed=2 +period_ns=1.003"]
 timescale = "1ns/1ps"
 
 # Modes
