@@ -464,3 +464,88 @@ through it. Run r13 is the ``make signoff`` of a clean clone that builds
        at the table read address and the C2 line and set registers, before
        and after.
      - ``make eco-timing`` in r13 (``runs/r13_eco1.rst``)
+
+Review of release 1.3
+---------------------
+
+Release 1.3 adds the 1.0 GHz grade, a second layout of the release 1.2
+function in the same outline (see the plan's section on the 1.0 GHz grade).
+One reader, given the requirements and the plan, read it against the bench,
+constraints, checks and run records. The reader found no break in the timing,
+drop or area budgets. Run r15 is the ``make signoff`` of a clean clone that
+builds 1.1, the 1.2 ECO and the grade and signs off all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 23
+     - The sign-off runs every bench run at the first clock's period, which
+       in the grade equals the link period, so every core-to-link phase
+       stays fixed for a whole run and no link cycle holds two core edges.
+       Each synchronizer then shows one latency a run.
+     - serious
+     - ``grade/design.json`` gives every run but the workload a core period
+       of 0.997 or 1.003 ns ahead of the sign-off's own, so the phase moves
+       3 ps a cycle either way. The workload run stays at 1.000 ns for the
+       throughput goals. The extra scan-enable bench runs at 0.997 and
+       1.003 ns as well.
+     - the grade's bench runs in the sign-off of r15, each log naming its
+       core period (list in ``runs/r15_grade_release.rst``)
+   * - 24
+     - The specification gave 16 cycles of every clock as the minimum reset,
+       which is 16.0 ns at 1.0 GHz, while the locked bench applies 17.8 ns,
+       and the reset check ran the core at 1.111 ns.
+     - minor
+     - The minimum is 17.8 ns for every reset in both grades. The reset
+       check takes its clock periods from the design file, so it runs the
+       grade at 1.000 ns.
+     - the locked bench's reset runs on the grade in r15; ``make
+       grade-checks`` (four-state reset of the grade's layout netlist at
+       1.000 ns, and its bad case)
+   * - 25
+     - The cell check held starting utilization to 53% within one point on
+       the level's own synthesis. The grade's synthesis at 1.0 ns gives
+       51.9% in the outline that 1.1 fixed, so the check would fail a
+       rightly frozen outline.
+     - minor
+     - The grade's floorplan and cell checks judge starting utilization on
+       the synthesis of the 1.1 freeze (53.0%) and report the grade's own
+       beside it.
+     - ``make grade-floorplan-check`` and ``make grade-checks`` in r15; the
+       floorplan check judged on the grade's own record failed once (51.9%);
+       the bad case ``tests/cases/cells_start_bad``
+   * - 26
+     - Useful skew cannot close the main path classes. The core tree spreads
+       36 ps of the 80 ps skew target and sits about 42 ps below the
+       insertion budget, ``c2_link`` missed by 84 ps, and the
+       ``present_seq`` paths start and end in one bank.
+     - minor
+     - Useful skew is dropped as a fix. Each class is closed by synthesis at
+       1.0 ns and by the repair's flavours and sizes.
+     - r14 (classes and their paths at 1.0 GHz); the clock check of r15 in
+       every mode and corner, and the worst paths with their classes in
+       ``runs/r15_grade_release.rst``
+   * - 27
+     - The grade keeps the pins but not the clock arrival at the port
+       registers, which moves by several ps with a new layout and comes out
+       of the agent's budget or hold.
+     - minor
+     - The integration notes give the grade's own table of mean arrival at
+       the port registers for each clock and corner. The plan claims the
+       same slot, footprint, pins and function, not the same arrival.
+     - the grade's table in ``integration.rst``, from the sign-off of r15
+   * - 28
+     - Lock and design checks time nothing, so a grade constraint that
+       matches nothing, or an endpoint left unconstrained at 1.0 ns, would
+       first show in ``make signoff``.
+     - minor
+     - CI runs the sign-off's early checks on the grade's synthesized
+       netlist (step ``grade-early``).
+     - CI; one run with a constraint on ``l4_*`` ports, which do not exist,
+       failed the step (``runs/r15_grade_release.rst``)
