@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""Before-and-after table of two signed-off layouts, from their sign-off reports and project checks."""
+
+import argparse
+import json
+import re
+import sys
+
+
+def slack_items(report):
+    """Worst setup and hold slack (ps) by mode and corner from the slack check's items."""
+    values = {}
+    for item in report["checks"]["slack"]["items"]:
+        match = re.match(r"^(setup|hold)/(\w+)/(\w+)$", item["name"])
+        if match:
+            number = re.match(r"^(-?[\d.]+(?:e-?\d+)?) ns", item["text"])
+            if not number:
+                sys.exit(f"table: unparsed slack item {item['name']}: {item['text']}")
+            values[match.groups()] = 1000.0 * float(number.group(1))
+    return values
+
+
+def ir_items(report):
+    """Static drop (%) of each rail from the drop check's items."""
+    values = {}
+    for item in report["checks"]["ir"]["items"]:
+        match = re.match(r"^drop/(\w+)$", item["name"])
+        if match:
+            values[match.group(1)] = float(item["text"].split()[0])
+    return values
+
+
+def cell_lines(path):
+    """SLVT and LVT shares, register flavours and hold-buffer share from a cell check log."""
+    text = open(path).read()
+    values = {}
+    match = re.search(r"slvt_share ok \((\d+) of (\d+) cells SLVT, ([\d.]+)%.*\(LVT ([\d.]+)%\)\)", text)
+    hold = re.search(r"hold_buffer_area ok \((\d+) hold buffers, ([\d.]+) um2, ([\d.]+)% of", text)
+    registers = re.search(r"flavours of registers\s+(\d+) cells, SLVT\s+(\d+) \(([\d.]+)%\), LVT\s+(\d+) \(([\d.]+)%\)", text)
+    if not (match and hold and registers):
+        sys.exit(f"table: {path} lacks the flavour, register or hold-buffer line")
+    values["slvt"] = float(match.group(3))
+    values["lvt"] = float(match.group(4))
+    values["register_slvt"] = float(registers.group(3))
+    values["register_lvt"] = float(registers.group(5))
+    values["hold_buffers"] = int(hold.group(1))
+    values["hold_share"] = float(hold.group(3))
+    return values
+
+
+def clock_rows(path):
+    """Skew and insertion (ps) by mode, corner and clock from a clock check table."""
+    values = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 9 and fields[0] in ("func", "shift") and fields[8] in ("ok", "!"):
+            values[(fields[0], fields[1], fields[2])] = (float(fields[6]), float(fields[7]))
+    if not values:
+        sys.exit(f"table: no clock rows in {path}")
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    for side in ("before", "after"):
+        parser.add_argument(f"--{side}-report", required=True)
+        parser.add_argument(f"--{side}-cells", required=True)
+        parser.add_argument(f"--{side}-clocks", required=True)
+    parser.add_argument("--names", nargs=2, default=["before", "after"])
+    args = parser.parse_args()
+    sides = []
+    for side in ("before", "after"):
+        report = json.load(open(getattr(args, f"{side}_report")))
+        sides.append({"figures": report["figures"], "slack": slack_items(report), "ir": ir_items(report),
+                      "cells": cell_lines(getattr(args, f"{side}_cells")),
+                      "clocks": clock_rows(getattr(args, f"{side}_clocks"))})
+    rows = []
+    for check in ("setup", "hold"):
+        for mode in ("func", "shift"):
+            for corner in ("SS", "TT", "FF"):
+                rows.append((f"{check} {mode} {corner} (ps)",
+                             [f"{side['slack'][(check, mode, corner)]:+.1f}" for side in sides]))
+    power = [side["figures"]["power_mw"] for side in sides]
+    macro = [side["figures"]["macro_power_mw"] for side in sides]
+    rows.append(("power at TT, workload (mW)", [f"{value:.1f}" for value in power]))
+    rows.append(("register files (mW)", [f"{value:.1f}" for value in macro]))
+    rows.append(("standard cells (mW)", [f"{total - part:.1f}" for total, part in zip(power, macro)]))
+    for rail in ("VDD", "VSS"):
+        rows.append((f"static drop {rail} (%)", [f"{side['ir'][rail]:.2f}" for side in sides]))
+    rows.append(("standard-cell area (um2)", [f"{side['figures']['cell_area_um2']:,.1f}" for side in sides]))
+    rows.append(("synthesized cells", [f"{side['figures']['synth_cells']:,}" for side in sides]))
+    rows.append(("placed cells", [f"{side['figures']['placed_cells']:,}" for side in sides]))
+    rows.append(("SLVT share of cells (%)", [f"{side['cells']['slvt']:.1f}" for side in sides]))
+    rows.append(("LVT share of cells (%)", [f"{side['cells']['lvt']:.1f}" for side in sides]))
+    rows.append(("SLVT / LVT share of registers (%)",
+                 [f"{side['cells']['register_slvt']:.1f} / {side['cells']['register_lvt']:.1f}" for side in sides]))
+    rows.append(("hold-buffer share of cell area (%)", [f"{side['cells']['hold_share']:.2f}" for side in sides]))
+    keys = sorted(set(sides[0]["clocks"]) & set(sides[1]["clocks"]),
+                  key=lambda key: (key[0], ["SS", "TT", "FF"].index(key[1]), key[2]))
+    for key in keys:
+        rows.append((f"{key[2]} {key[0]} {key[1]}: insertion / skew (ps)",
+                     [f"{side['clocks'][key][1]:.1f} / {side['clocks'][key][0]:.1f}" for side in sides]))
+    print(".. list-table::\n   :header-rows: 1\n")
+    print(f"   * - Figure\n     - {args.names[0]}\n     - {args.names[1]}")
+    for name, values in rows:
+        print(f"   * - {name}\n     - {values[0]}\n     - {values[1]}")
+
+
+if __name__ == "__main__":
+    main()
