@@ -348,12 +348,13 @@ bounded to 1 ns up to its synchronizers. The worst recovery slack in r10 was
    ==================================  ============================  ==========================================
    Reset                               Minimum length                Alone, it
    ==================================  ============================  ==========================================
-   ``core_rst_n``                      16 ``core_clk`` cycles and    clears the core side and both link pairs.
-                                       16 cycles of each link        The registers keep their values.
-                                       clock (17.8 ns)
-   ``lnk01_rst_n``, ``lnk23_rst_n``    16 cycles of the link clock   clears the pair. Its outstanding requests
-                                       and 16 ``core_clk`` cycles    are released with LINK_DOWN, and the
-                                       (17.8 ns)                     other pair goes on.
+   ``core_rst_n``                      17.8 ns in both grades, at    clears the core side and both link pairs.
+                                       least 16 ``core_clk`` cycles  The registers keep their values.
+                                       and 16 of each link clock
+   ``lnk01_rst_n``, ``lnk23_rst_n``    17.8 ns in both grades, at    clears the pair. Its outstanding requests
+                                       least 16 cycles of the link   are released with LINK_DOWN, and the
+                                       clock and 16 ``core_clk``     other pair goes on.
+                                       cycles
    ``apb_rst_n``                       4 ``pclk`` cycles (40 ns)     sets the registers to their reset values.
                                                                      Traffic goes on.
    ==================================  ============================  ==========================================

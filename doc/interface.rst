@@ -923,15 +923,16 @@ stay closed until the flush handshake below has completed.
      - Minimum length
      - What it does
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles and 16 cycles of each link clock (17.8 ns at
-       the nominal clocks)
+     - 17.8 ns in both grades, which is at least 16 ``core_clk`` cycles and
+       16 cycles of each link clock
      - Clears the core side and both link pairs. Requests, write-back data
        due, snoops and snoop responses of before the reset are dropped, and
        nothing more is returned for them. The registers keep their values, and
        the core side asks for CONTROL again. ``req_ready`` stays 0 until
        CONTROL has arrived and both link pairs have been flushed.
    * - ``lnk01_rst_n``, ``lnk23_rst_n``
-     - 16 cycles of the link clock and 16 ``core_clk`` cycles (17.8 ns)
+     - 17.8 ns in both grades, which is at least 16 cycles of the link
+       clock and 16 ``core_clk`` cycles
      - Clears the pair's link side and the core side's queues for its two
        links. See `Reset of a link pair`_.
    * - ``apb_rst_n``
