@@ -15,6 +15,22 @@ pau,setup_slack_ns,0.057041
 pau,synth_cells,46230
 pau,timed_endpoints,87684
 pau,wire_length_um,565369
+pau_1ghz,bench_random_request_rate,0.5923
+pau_1ghz,bench_request_rate,1
+pau_1ghz,bench_response_line_rate,0.5
+pau_1ghz,cell_area_um2,10145.6
+pau_1ghz,core_area_um2,25124.8
+pau_1ghz,die_area_um2,25817.1
+pau_1ghz,excepted_endpoints,2786
+pau_1ghz,exceptions,20
+pau_1ghz,hold_slack_ns,0.006938
+pau_1ghz,max_delays_ns,1
+pau_1ghz,period_ns,1
+pau_1ghz,power_mw,127.883
+pau_1ghz,setup_slack_ns,0.029973
+pau_1ghz,synth_cells,42088
+pau_1ghz,timed_endpoints,88253
+pau_1ghz,wire_length_um,593096
 pau_eco1,bench_random_request_rate,0.5928
 pau_eco1,bench_request_rate,1
 pau_eco1,bench_response_line_rate,0.5
