@@ -19,18 +19,21 @@ Summary
 
    * - Layout
      - Worst setup at 1.0 GHz (ps)
+     - Total negative slack (ps)
      - Endpoints below +111 ps
      - Below 0 ps
      - Classes (banks)
      - Classes (units)
    * - 1.1 (r13, ``build/pnr``)
      - -54.9
+     - -9,943
      - 1,111
      - 470
      - 123
      - 26
    * - 1.2 (r13, ``build/eco/pnr``)
      - -85.1
+     - -10,136
      - 1,133
      - 470
      - 131
