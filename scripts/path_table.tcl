@@ -8,20 +8,8 @@ set count [env_or PATHS_COUNT 20]
 set mode [env_or PATHS_MODE func]
 set check [env_or PATHS_CHECK setup]
 
-# Load the slow corner for setup, or the fast corner for hold, with the sign-off's parasitics of that corner
-if {$check eq "setup"} {
-    read_libraries
-} elseif {$check eq "hold"} {
-    foreach lib [concat $fast_libs $macro_libs] {
-        read_liberty $lib
-    }
-} else {
-    error "paths: PATHS_CHECK must be setup or hold, not $check"
-}
-read_db $odb
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+source scripts/timed_layout.tcl
+read_timed_layout $check $odb $spef [dict get [list func $func_sdc shift $shift_sdc] $mode]
 
 # Report each endpoint's worst path with clocks and input pins, so that wire and cell delay can be told apart
 # PATHS_SLACK_MAX, in ps, keeps only the endpoints below it

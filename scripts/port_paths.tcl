@@ -5,20 +5,8 @@ set odb $::env(PORTS_ODB)
 set report $::env(PORTS_REPORT)
 set check [env_or PORTS_CHECK setup]
 
-# Load the slow corner for setup, or the fast corner for hold, with the sign-off's parasitics of that corner
-if {$check eq "setup"} {
-    read_libraries
-} elseif {$check eq "hold"} {
-    foreach lib [concat $fast_libs $macro_libs] {
-        read_liberty $lib
-    }
-} else {
-    error "ports: PORTS_CHECK must be setup or hold, not $check"
-}
-read_db $odb
-read_spef $::env(PORTS_SPEF)
-set ::clock_tree_built 1
-read_sdc $func_sdc
+source scripts/timed_layout.tcl
+read_timed_layout $check $odb $::env(PORTS_SPEF) $func_sdc
 
 # Report the worst input and output path of each edge's ports
 # Clock and reset ports are left out: the resets reach only the synchronizers, under their own bound.
