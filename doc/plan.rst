@@ -778,7 +778,13 @@ worst paths and the fix planned for each:
 
 LVT and SLVT registers are allowed where a path's report still calls for
 them after these fixes, since launch flops take about 105 ps from clock to
-output at SS. Useful skew is not a fix for these classes. The core tree
+output at SS. On the grade's layout (run r15) the synthesis at 1.0 ns and
+the repair closed every class: the worst setup is +30.0 ps in func at SS,
+at the ``wb_valid`` port path, and no register needed a faster flavour, so
+every register stays RVT. The synthesis at 1.0 ns and high effort has
+42,108 cells against 46,250 for 1.1 at medium effort and 1,111 ps, and its
+worst paths are shallower (20 cells against 25 on the sequence compare, 18
+against 19 on the link choice behind the fold). Useful skew is not a fix for these classes. The core tree
 already spreads 36 to 40 ps of the 80 ps skew target and its insertion sits
 about 40 ps below the 336 ps that keeps shift within 350 ps, and the
 ``present_seq`` paths start and end in one bank, so delaying a capture flop
@@ -786,7 +792,10 @@ takes the same time from the paths that it launches. Where useful skew is
 ever used, it stays within those limits and off register loops.
 
 The OLT read to hold path of `Budgets`_ comes to about 820 ps of 1,000 with
-LVT and SLVT cells on the compare.
+LVT and SLVT cells on the compare. On the grade's layout of r15 it has
++99.6 ps at SS, from ``u_olt_way1`` to a C2 gate enable: 240 ps of macro
+read, 494 ps of compare and hold logic (12 cells, 10 of them LVT or SLVT) and
+63 ps of enable setup.
 
 Implementation
 ~~~~~~~~~~~~~~
