@@ -582,6 +582,73 @@ layout are in ``runs/r13_eco1.rst``. In func at SS setup is +26.8 ps
 Power at TT on the workload is 119.4 mW, 103.9 mW of it the register files,
 and the static drop is 1.91% on VDD and 1.44% on VSS, as in 1.1.
 
+Release 1.3: the 1.0 GHz grade
+------------------------------
+
+The 1.0 GHz grade (``signoff/pau_1ghz.toml``) is a second layout of the
+release 1.2 function for the accelerator's faster part, with ``core_clk`` at
+1.000 ns. Every other clock, every port budget in ns, the uncertainties and
+the derates are those of the 900 MHz block. It takes the same slot. The
+outline, the pins with their shapes, layers and order, and the supply straps
+are those of 1.1, and the sign-off holds the ports, pins, pin order and
+outline to the 1.1 layout (check ``frozen``). The placement, the clock trees
+and therefore the clock arrival at the port registers are the grade's own,
+so balance the agent's tree and the link controllers to the table below, not
+to the 900 MHz table of `Port budgets`_. The figures are from run r15, the
+``make signoff`` of a clean clone that builds and signs off 1.1, 1.2 and the
+grade (``build/signoff/grade/report.json``).
+
+.. table:: Mean clock arrival at the port registers of the grade (r15, ``build/signoff/grade/report.json``, check ``clocks``)
+
+   =====================  ==========  ===========================  ======================  ======================
+   Clock                  Port        Mean arrival                 Largest distance from   Change from 1.2
+                          registers   SS / TT / FF (ps)            the mean SS / TT / FF   SS / TT / FF (ps)
+                                                                   (ps)
+   =====================  ==========  ===========================  ======================  ======================
+   ``core_clk``           874         270.6 / 197.5 / 157.1        15.2 / 11.6 / 10.4      +4.9 / +3.2 / +2.4
+   ``lnk01_clk``          873         199.0 / 143.6 / 113.0        11.7 / 7.7 / 5.9        -27.0 / -20.5 / -17.0
+   ``lnk23_clk``          873         262.1 / 195.8 / 158.1        15.9 / 10.1 / 8.2       +20.9 / +17.4 / +15.3
+   ``pclk``               18          164.5 / 121.8 / 98.0         0.6 / 0.4 / 0.3         +1.7 / +1.2 / +1.1
+   ``scan_clk`` (shift)   15,575      289.5 / 213.0 / 169.9        20.0 / 17.0 / 15.3      +16.9 / +13.1 / +10.6
+   =====================  ==========  ===========================  ======================  ======================
+
+The link trees moved most: ``lnk01_clk`` arrives 27.0 ps earlier and
+``lnk23_clk`` 20.9 ps later at SS than in 1.2. The grade's own trees differ
+in insertion by about as much (216.0 against 249.5 ps for ``lnk01_clk`` and
+284.1 against 260.5 ps for ``lnk23_clk`` at SS, ``make check-clocks`` in r15
+and r13). A chip built against the 1.2 table loses
+that difference from the 450 ps link budget, or from the hold of the other
+side, as `Port budgets`_ describes. The ``scan_clk`` arrival sets the shift
+budgets of every port in the same way.
+
+Take the grade's LEF and timing models from ``views/1ghz/`` and its GDS,
+netlist, SPEF and constraints from ``build/grade/views/`` of a build of the
+release commit. The LEF has the pins, obstructions and keep-out opening of
+1.1. The functional constraints are ``grade/pau_func.sdc``, which sets the
+core period and reads ``flow/pau_func.sdc``, so the grade has exactly the
+900 MHz block's exceptions. The minimum length of every reset stays 17.8 ns,
+which at 1.0 GHz is more than 16 cycles of every clock.
+
+.. table:: Power and static drop of the grade against 1.2 (r15 and r13, check ``power`` and ``ir``)
+
+   ===============================  ==============  ==============
+   Figure (TT, workload run)        1.2 at 900 MHz  Grade, 1.0 GHz
+   ===============================  ==============  ==============
+   Total power                      119.4 mW        127.9 mW
+   Register files (Liberty views)   103.9 mW        110.4 mW
+   Standard cells                   15.5 mW         17.5 mW
+   Static drop, VDD                 1.91%           1.78%
+   Static drop, VSS                 1.44%           1.54%
+   ===============================  ==============  ==============
+
+The workload run takes 10,151 ns at 1.0 GHz against 11,268 ns at 900 MHz,
+so power rises with the rate while the energy of the run stays about the
+same. The worst VDD drop is 12.5 mV at register file ``u_wbb_l3_lo`` and
+the worst VSS drop 10.8 mV at the clock buffer of ``u_wbb_l1_lo``. The drop
+analysis used the same 68 and 72 feed points as 1.1, so feed the M9 straps
+as for 1.1. Like the 900 MHz figures, these rest on the register files'
+typical-only views.
+
 Rules for the agent and the link controllers
 ---------------------------------------------
 
