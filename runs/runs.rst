@@ -159,3 +159,26 @@ is in the file named in the first column.
      - 0
      - 59,043
      - 10,228
+   * - ``r14_grade_timing``
+     - the r13 layouts of 1.1 and 1.2 timed with ``core_clk`` at 1.000 ns
+     - timing only, on the sign-off parasitics of r13
+     - -54.9 (1.1), -85.1 (1.2), sign-off timer
+     - -9,943 (1.1), -10,136 (1.2) over 470 endpoints each
+     - not timed
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+   * - ``r15_grade_release``
+     - release 1.3: commit 34c0d1a, 1.1, the 1.2 ECO and the 1.0 GHz grade
+       (``grade/``, synthesis at 1.0 ns)
+     - GDS of all three, ``make signoff`` from a clean clone; SIGNOFF PASS
+       on ``pau``, ``pau_eco1`` and ``pau_1ghz``; 1.1 and 1.2 DEF identical
+       to r13's
+     - +30.0 (sign-off, grade, 1.0 GHz)
+     - 0
+     - +6.9 (sign-off, grade)
+     - 208 (placement estimate, grade)
+     - 0
+     - 56,676
+     - 10,146
