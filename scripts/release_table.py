@@ -53,8 +53,12 @@ def clock_rows(path):
     values = {}
     for line in open(path):
         fields = line.split()
-        if len(fields) == 9 and fields[0] in ("func", "shift") and fields[8] in ("ok", "!"):
-            values[(fields[0], fields[1], fields[2])] = (float(fields[6]), float(fields[7]))
+        if not fields or fields[0] not in ("func", "shift") or (len(fields) > 2 and fields[2] == "slew:"):
+            continue
+        if len(fields) != 9 or fields[8] not in ("ok", "FAIL"):
+            sys.exit(f"table: unparsed clock row in {path}: {line.strip()}")
+        # A missed target keeps its row, marked as the clock check marks it
+        values[(fields[0], fields[1], fields[2])] = (fields[6], fields[7])
     if not values:
         sys.exit(f"table: no clock rows in {path}")
     return values
@@ -99,7 +103,7 @@ def main():
                   key=lambda key: (key[0], ["SS", "TT", "FF"].index(key[1]), key[2]))
     for key in keys:
         rows.append((f"{key[2]} {key[0]} {key[1]}: insertion / skew (ps)",
-                     [f"{side['clocks'][key][1]:.1f} / {side['clocks'][key][0]:.1f}" for side in sides]))
+                     [f"{side['clocks'][key][1]} / {side['clocks'][key][0]}" for side in sides]))
     print(".. list-table::\n   :header-rows: 1\n")
     print(f"   * - Figure\n     - {args.names[0]}\n     - {args.names[1]}")
     for name, values in rows:
