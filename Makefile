@@ -293,21 +293,23 @@ ECO_SIGNOFF_OUT := build/signoff/eco1
 ECO_SIGNOFF_CHECKS := eco-checks
 GRADE_SIGNOFF_OUT := build/signoff/grade
 GRADE_SIGNOFF_CHECKS := grade-floorplan-check grade-checks check-release-defs check-release-defs-case
+# Flags for every sign-off run of the recipe, such as --release --record for a release
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory final gds views power-sources picture report-final
 	@status=0; \
-	echo "signoff: $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	echo "signoff: $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	echo "signoff: release 1.2 ECO on the 1.1 layout"; \
 	if $(MAKE) --no-print-directory eco-final eco-views eco-timing eco-picture; then \
-	  echo "signoff: $(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)"; \
-	  $(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	  echo "signoff: $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)"; \
+	  $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	  for check in $(ECO_SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
@@ -315,8 +317,8 @@ signoff:
 	else status=1; echo "signoff: the ECO stage FAILED"; fi; \
 	echo "signoff: release 1.3, the 1.0 GHz grade"; \
 	if $(MAKE) --no-print-directory grade-final grade-gds grade-views grade-picture grade-report-final; then \
-	  echo "signoff: $(SIGNOFF) run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT)"; \
-	  $(SIGNOFF) run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	  echo "signoff: $(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT)"; \
+	  $(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
 	  for check in $(GRADE_SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
