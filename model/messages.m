@@ -33,11 +33,14 @@ const
   HOST_ANSWERS_IN_SNOOP : 0;
 
 type
-  Link : 0..NLINK-1;
-  Line : 0..NLINE-1;
+  -- Links, lines and contexts are scalarsets because no rule or check tells
+  -- one from another, so a run may reduce by symmetry over them.
+  Link : scalarset(NLINK);
+  Line : scalarset(NLINE);
   Slot : 0..NSLOT-1;
   Seq  : 0..2*NSLOT-1;
-  Ctx  : 0..NCTX-1;
+  Ctx  : scalarset(NCTX);
+  SnoopIndex : 0..NLINE-1;
   PendIndex : 0..NPEND-1;
   PendCount : 0..NPEND;
   Kind : enum { RD, DL, WB, BAR };
@@ -118,7 +121,7 @@ var
   hleft    : array [Link] of Seq;
   rspq     : array [Link] of array [Slot] of Seq;
   rspq_count : array [Link] of 0..NSLOT;
-  snpq     : array [Link] of array [Line] of SnoopEntry;
+  snpq     : array [Link] of array [SnoopIndex] of SnoopEntry;
   snpq_count : array [Link] of 0..NLINE;
   ctx      : array [Ctx] of Context;
 
@@ -417,9 +420,10 @@ rule "agent barrier"
 ==>
 begin
   barpend := true;
-  pend_push(BAR, 0, false);
-  undefine pend[pcount - 1].line;
-  undefine pend[pcount - 1].data;
+  pend[pcount].kind := BAR;
+  undefine pend[pcount].line;
+  undefine pend[pcount].data;
+  pcount := pcount + 1;
   for l: Line do
     prebar_rd[l] := rdpend[l];
     prebar_wb[l] := wbpend[l];
@@ -689,7 +693,7 @@ ruleset k: Link do
     end;
     rspq_count[k] := rspq_count[k] - 1;
     undefine rspq[k][rspq_count[k]];
-    for i: Line do
+    for i: SnoopIndex do
       if i < snpq_count[k] then
         if snpq[k][i].wait > 0 then
           snpq[k][i].wait := snpq[k][i].wait - 1;
@@ -778,7 +782,7 @@ ruleset j: Link do
     var l: Line; k: Link; s: Seq;
     begin
       l := snpq[j][0].line;
-      for i: Line do
+      for i: SnoopIndex do
         if i + 1 < snpq_count[j] then
           snpq[j][i] := snpq[j][i + 1];
         end;
@@ -911,7 +915,7 @@ begin
     tail[k] := 0;
     hleft[k] := 0;
     rspq_count[k] := 0;
-    for i: Line do
+    for i: SnoopIndex do
       undefine snpq[k][i];
     end;
     snpq_count[k] := 0;
