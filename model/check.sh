@@ -14,6 +14,9 @@ shift 3
 build=${BUILD:-../build/model}
 threads=${THREADS:-4}
 limit=${LIMIT:-290}
+symmetry=${SYMMETRY:-off}
+capacity=${CAPACITY:-8388608}
+memory=${MEMORY:-}
 mkdir -p "$build"
 source="$build/$name.m"
 cp "$model" "$source"
@@ -30,12 +33,19 @@ for pair in "$@"; do
 done
 
 echo "check: $name: generating verifier"
-rumur --deadlock-detection off --threads "$threads" --output "$build/$name.c" "$source" || exit 1
+rumur --deadlock-detection off --threads "$threads" --symmetry-reduction "$symmetry" \
+  --set-capacity "$capacity" --output "$build/$name.c" "$source" || exit 1
 ${CC:-gcc} -O2 -mcx16 -std=c11 -pthread -o "$build/$name" "$build/$name.c" || exit 1
 
-echo "check: $name: running (limit ${limit} s)"
+echo "check: $name: running (limit ${limit} s${memory:+, memory ${memory} KiB}, symmetry $symmetry)"
 start=$(date +%s)
-timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
+(
+  # cap the address space, so that a run out of memory stops with an error
+  if [ -n "$memory" ]; then
+    ulimit -v "$memory" || exit 1
+  fi
+  exec timeout "$limit" "$build/$name"
+) > "$build/$name.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, .*/\1/p' "$build/$name.log" | tail -1)
