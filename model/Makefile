@@ -8,6 +8,13 @@ comma = ,
 
 # A host that answers requests while its own snoop of the line is open
 ANSWERS = HOST_ANSWERS_IN_SNOOP=1,HOST_SNOOPS=1,NCTX=1
+ANSWERS2 = HOST_ANSWERS_IN_SNOOP=1,HOST_SNOOPS=2,NCTX=2
+
+# Settings of the reduced runs with two open host snoops
+REDUCED_LIMIT ?= 5400
+REDUCED_MEMORY ?= 14680064
+REDUCED = SYMMETRY=exhaustive CAPACITY=1073741824 MEMORY=$(REDUCED_MEMORY) \
+	BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(REDUCED_LIMIT) ./check.sh
 
 MESSAGE_FAULTS = \
 	fault_rsp_count:RSP_COUNT_ORDER=0 \
@@ -32,7 +39,7 @@ PIPELINE_FAULTS = \
 	pfault_same_cycle:SAME_CYCLE_RELEASE=0 \
 	pfault_rebind_admit:REBIND_ON_WRITE=0
 
-.PHONY: all messages contexts answers pipeline faults clean
+.PHONY: all messages contexts answers answers2 pipeline faults clean
 
 all: messages contexts answers pipeline
 
@@ -43,10 +50,16 @@ messages:
 contexts:
 	$(CHECK) messages.m contexts_limit pass NCTX=1 HOST_SNOOPS=1
 
-# Keep one snoop open, and so one context, because with two open snoops this
-# host takes the state space past the time limit.
+# Keep one snoop open, and so one context, to stay within the time limit.
+# answers2 runs two of each.
 answers:
 	$(CHECK) messages.m answers pass $(subst $(comma), ,$(ANSWERS))
+
+# Keep one state of every set of states that differ only in the naming of
+# links, lines or contexts, which no rule or check tells apart. The drain check
+# runs on one thread for about half an hour, so this run is not part of all.
+answers2:
+	$(REDUCED) messages.m answers2 pass $(subst $(comma), ,$(ANSWERS2))
 
 pipeline:
 	$(CHECK) pipeline.m pipeline pass
