@@ -31,6 +31,11 @@ MESSAGE_FAULTS = \
 	fault_keep_answered:KEEP_AFTER_ANSWER=0,$(ANSWERS) \
 	fault_host_grant:HOST_GRANT_ORDER=0,$(ANSWERS)
 
+REDUCED_FAULTS = \
+	fault_keep_answered2:KEEP_AFTER_ANSWER=0 \
+	fault_host_grant2:HOST_GRANT_ORDER=0 \
+	fault_one_context2:NCTX=1
+
 PIPELINE_FAULTS = \
 	pfault_c3_occupies:C3_OCCUPIES=0 \
 	pfault_c3_compare:C3_COMPARE=0 \
@@ -39,7 +44,7 @@ PIPELINE_FAULTS = \
 	pfault_same_cycle:SAME_CYCLE_RELEASE=0 \
 	pfault_rebind_admit:REBIND_ON_WRITE=0
 
-.PHONY: all messages contexts answers answers2 pipeline faults clean
+.PHONY: all messages contexts answers answers2 pipeline faults faults2 clean
 
 all: messages contexts answers pipeline
 
@@ -72,6 +77,14 @@ faults:
 	done; \
 	for run in $(PIPELINE_FAULTS); do \
 	  $(CHECK) pipeline.m $${run%%:*} fail $${run#*:} || status=1; \
+	done; \
+	exit $$status
+
+# Run answers2 with one rule removed, and require every run to fail.
+faults2:
+	@status=0; \
+	for run in $(REDUCED_FAULTS); do \
+	  $(REDUCED) messages.m $${run%%:*} fail $$(echo $(ANSWERS2),$${run#*:} | tr , ' ') || status=1; \
 	done; \
 	exit $$status
 
