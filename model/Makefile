@@ -8,6 +8,13 @@ comma = ,
 
 # A host that answers requests while its own snoop of the line is open
 ANSWERS = HOST_ANSWERS_IN_SNOOP=1,HOST_SNOOPS=1,NCTX=1
+ANSWERS2 = HOST_ANSWERS_IN_SNOOP=1,HOST_SNOOPS=2,NCTX=2
+
+# Settings of the reduced runs with two open host snoops
+REDUCED_LIMIT ?= 5400
+REDUCED_MEMORY ?= 14680064
+REDUCED = SYMMETRY=exhaustive CAPACITY=1073741824 MEMORY=$(REDUCED_MEMORY) \
+	BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(REDUCED_LIMIT) ./check.sh
 
 MESSAGE_FAULTS = \
 	fault_rsp_count:RSP_COUNT_ORDER=0 \
@@ -24,6 +31,11 @@ MESSAGE_FAULTS = \
 	fault_keep_answered:KEEP_AFTER_ANSWER=0,$(ANSWERS) \
 	fault_host_grant:HOST_GRANT_ORDER=0,$(ANSWERS)
 
+REDUCED_FAULTS = \
+	fault_keep_answered2:KEEP_AFTER_ANSWER=0 \
+	fault_host_grant2:HOST_GRANT_ORDER=0 \
+	fault_one_context2:NCTX=1
+
 PIPELINE_FAULTS = \
 	pfault_c3_occupies:C3_OCCUPIES=0 \
 	pfault_c3_compare:C3_COMPARE=0 \
@@ -32,7 +44,7 @@ PIPELINE_FAULTS = \
 	pfault_same_cycle:SAME_CYCLE_RELEASE=0 \
 	pfault_rebind_admit:REBIND_ON_WRITE=0
 
-.PHONY: all messages contexts answers pipeline faults clean
+.PHONY: all messages contexts answers answers2 pipeline faults faults2 clean
 
 all: messages contexts answers pipeline
 
@@ -43,10 +55,16 @@ messages:
 contexts:
 	$(CHECK) messages.m contexts_limit pass NCTX=1 HOST_SNOOPS=1
 
-# Keep one snoop open, and so one context, because with two open snoops this
-# host takes the state space past the time limit.
+# Keep one snoop open, and so one context, to stay within the time limit.
+# answers2 runs two of each.
 answers:
 	$(CHECK) messages.m answers pass $(subst $(comma), ,$(ANSWERS))
+
+# Keep one state of every set of states that differ only in the naming of
+# links, lines or contexts, which no rule or check tells apart. The drain check
+# runs on one thread for about half an hour, so this run is not part of all.
+answers2:
+	$(REDUCED) messages.m answers2 pass $(subst $(comma), ,$(ANSWERS2))
 
 pipeline:
 	$(CHECK) pipeline.m pipeline pass
@@ -59,6 +77,14 @@ faults:
 	done; \
 	for run in $(PIPELINE_FAULTS); do \
 	  $(CHECK) pipeline.m $${run%%:*} fail $${run#*:} || status=1; \
+	done; \
+	exit $$status
+
+# Run answers2 with one rule removed, and require every run to fail.
+faults2:
+	@status=0; \
+	for run in $(REDUCED_FAULTS); do \
+	  $(REDUCED) messages.m $${run%%:*} fail $$(echo $(ANSWERS2),$${run#*:} | tr , ' ') || status=1; \
 	done; \
 	exit $$status
 
