@@ -1697,6 +1697,153 @@ module pau_tb;
     expect_read(12'h000, ID_VALUE, 1'b0, "ID after register reset");
   endtask
 
+  // Minimum resets at spread phases of every clock
+
+  localparam realtime RESET_EDGE_MARGIN_NS = 0.02;
+  localparam string RESET_PORT_NAMES [4] = '{"core_rst_n", "lnk01_rst_n", "lnk23_rst_n", "apb_rst_n"};
+  localparam string CLOCK_NAMES [4] = '{"core_clk", "lnk01_clk", "lnk23_clk", "pclk"};
+
+  function automatic realtime clock_period(int clock);
+    case (clock)
+      0: return core_period;
+      1: return link01_period;
+      2: return link23_period;
+      default: return 10.0;
+    endcase
+  endfunction
+
+  // Distance from a moment to the nearest rising edge of any clock
+  function automatic realtime clock_edge_distance(realtime moment);
+    realtime nearest;
+    nearest = 1.0e9;
+    for (int clock = 0; clock < 4; clock++) begin
+      realtime period;
+      realtime offset;
+      period = clock_period(clock);
+      offset = moment - last_rise[clock];
+      offset = offset - period * $floor(offset / period);
+      if (offset < nearest) begin
+        nearest = offset;
+      end
+      if (period - offset < nearest) begin
+        nearest = period - offset;
+      end
+    end
+    return nearest;
+  endfunction
+
+  task automatic wait_clock_rise(int clock);
+    case (clock)
+      0: @(posedge core_clk);
+      1: @(posedge lnk01_clk);
+      2: @(posedge lnk23_clk);
+      default: @(posedge pclk);
+    endcase
+  endtask
+
+  // Assert one reset for exactly its minimum length, in one quarter of a clock's period
+  // The assertion starts at the middle of the quarter and moves within it, or to a later cycle, until both of
+  // the reset's edges are 20 ps or more from every rising clock edge. The length itself is never adjusted.
+  task automatic reset_in_quarter(int reset, int clock, int quarter);
+    realtime length;
+    realtime period;
+    realtime rise;
+    realtime start;
+    realtime held;
+    bit found;
+    length = (reset == 3) ? APB_RESET_MIN_NS : ((reset == 0) ? CORE_RESET_MIN_NS : LINK_RESET_MIN_NS);
+    period = clock_period(clock);
+    found = 0;
+
+    // find a clear instant in the quarter
+    for (int cycle = 0; cycle < 200 && !found; cycle++) begin
+      wait_clock_rise(clock);
+      rise = $realtime;
+      for (int step = 0; step < 64 && !found; step++) begin
+        realtime nudge;
+        nudge = real'((step + 1) / 2) * period / 512.0 * ((step % 2 == 0) ? 1.0 : -1.0);
+        start = rise + period * (real'(quarter) + 0.5) / 4.0 + nudge;
+        if (clock_edge_distance(start) >= RESET_EDGE_MARGIN_NS &&
+            clock_edge_distance(start + length) >= RESET_EDGE_MARGIN_NS) begin
+          found = 1;
+        end
+      end
+    end
+    if (!found) begin
+      u_ref.fail($sformatf("no clear instant for %s in quarter %0d of %s", RESET_PORT_NAMES[reset], quarter,
+                           CLOCK_NAMES[clock]));
+      return;
+    end
+
+    // assert at that instant and release exactly one minimum length later
+    #(start - $realtime);
+    start = $realtime;
+    case (reset)
+      0: begin
+        core_rst_n = 1'b0;
+        u_ref.on_core_reset();
+      end
+      1: begin
+        lnk01_rst_n = 1'b0;
+        u_ref.on_pair_reset(0);
+      end
+      2: begin
+        lnk23_rst_n = 1'b0;
+        u_ref.on_pair_reset(1);
+      end
+      default: begin
+        apb_rst_n = 1'b0;
+        u_ref.control_change(u_ref.cycle, u_ref.OPEN_WINDOW, CONTROL_RESET, 1);
+        control_value = CONTROL_RESET;
+      end
+    endcase
+    #(length);
+    core_rst_n = 1'b1;
+    lnk01_rst_n = 1'b1;
+    lnk23_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    held = $realtime - start;
+    $display("Reset phase: %s held %0.3f ns from %0.3f ns after a rise of %s (period %0.3f ns, quarter %0d), released %0.3f ns after one",
+             RESET_PORT_NAMES[reset], held, start - rise, CLOCK_NAMES[clock], period, quarter,
+             (start - rise + held) - period * $floor((start - rise + held) / period));
+    if (held < length - 0.0005 || held > length + 0.0005) begin
+      u_ref.fail($sformatf("%s was held %0.4f ns instead of %0.3f ns", RESET_PORT_NAMES[reset], held, length));
+    end
+    if (reset == 3) begin
+      wait_registers_ready();
+    end
+  endtask
+
+  // Each reset at its minimum length in every quarter of every clock's period, with traffic on all four links
+  task automatic minimum_resets_at_phases();
+    int count;
+    count = 0;
+    for (int reset = 0; reset < 4; reset++) begin
+      for (int clock = 0; clock < 4; clock++) begin
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          // requests outstanding on every link when the reset asserts
+          for (int link = 0; link < 4; link++) begin
+            send_request(line_on_link(46'h0950_0000 + line_t'(count * 256 + link * 16), link, control_value),
+                         (link % 2 == 0) ? 4'h1 : 4'h6);
+          end
+          wait_sent(400);
+          reset_in_quarter(reset, clock, quarter);
+          wait_open(4000);
+
+          // traffic on every link after the release
+          for (int link = 0; link < 4; link++) begin
+            send_request(line_on_link(46'h0960_0000 + line_t'(count * 256 + link * 16), link, control_value),
+                         (link % 2 == 0) ? 4'h2 : 4'hA);
+          end
+          wait_sent(1000);
+          settle(3000);
+          count++;
+        end
+      end
+      progress($sformatf("%s at its minimum in four quarters of every clock done", RESET_PORT_NAMES[reset]));
+    end
+  endtask
+
   task automatic test_reset_minimum();
     line_t line;
     int index;
@@ -1807,6 +1954,7 @@ module pau_tb;
       settle(3000);
     end
     progress("resets during the flush handshake done");
+    minimum_resets_at_phases();
     drain(20000);
   endtask
 
