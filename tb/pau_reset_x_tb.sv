@@ -14,6 +14,9 @@ module pau_reset_x_tb;
   localparam int SETTLE_CYCLES = 4;
   localparam int JUDGE_APB_CYCLES = 6;
   localparam int CONTROL_COUNT = 51;
+  localparam real RESET_MIN_NS = 17.8;
+  localparam real APB_RESET_MIN_NS = 40.0;
+  localparam real RESET_EDGE_MARGIN_NS = 0.025;
 
   // Clocks and resets
   logic core_clk;
@@ -302,7 +305,10 @@ module pau_reset_x_tb;
 
   bit judging;
   int unknowns;
+  int case_unknowns;
   int judged_edges;
+  int failed_cases;
+  int length_errors;
   string phase;
 
   // Report every control output that is X or Z on a falling edge of any clock
@@ -314,6 +320,7 @@ module pau_reset_x_tb;
     for (int bit_index = 0; bit_index < CONTROL_COUNT; bit_index++) begin
       if ($isunknown(control[bit_index])) begin
         unknowns++;
+        case_unknowns++;
         if (unknowns <= 20) begin
           $display("reset-x: %0.2f ns FAIL %s is %b after %s", $realtime, control_names[CONTROL_COUNT - 1 - bit_index],
                    control[bit_index], phase);
@@ -350,12 +357,17 @@ module pau_reset_x_tb;
       apb_edges(SETTLE_CYCLES);
     join
     phase = name;
+    case_unknowns = 0;
     judging = 1'b1;
     $display("reset-x: %0.2f ns judging after %s", $realtime, name);
     apb_edges(JUDGE_APB_CYCLES);
     judging = 1'b0;
     $display("reset-x: %0.2f ns req_ready %b, flush_req %b%b, apb_pready %b, link ready %b%b%b%b", $realtime,
              req_ready, lnk01_flush_req, lnk23_flush_req, apb_pready, l0_rx_ready, l1_rx_ready, l2_rx_ready, l3_rx_ready);
+    if (case_unknowns != 0) begin
+      failed_cases++;
+      $display("reset-x: %0.2f ns FAIL %0d unknown control outputs after %s", $realtime, case_unknowns, name);
+    end
   endtask
 
   // Hold a core or link pair reset for 16 core and 16 link cycles
@@ -368,10 +380,118 @@ module pau_reset_x_tb;
     #0.05;
   endtask
 
+  // Rising edges of every clock, in the order core_clk, lnk01_clk, lnk23_clk, pclk
+  realtime last_rise [4] = '{0.0, 0.0, 0.0, 0.0};
+  realtime clock_period [4] = '{CORE_PERIOD_NS, LINK01_PERIOD_NS, LINK23_PERIOD_NS, APB_PERIOD_NS};
+  string reset_names [4] = '{"core_rst_n", "lnk01_rst_n", "lnk23_rst_n", "apb_rst_n"};
+  string clock_names [4] = '{"core_clk", "lnk01_clk", "lnk23_clk", "pclk"};
+
+  // Measure each period from the edges, because the simulator rounds every half period to its precision
+  task automatic note_rise(int clock);
+    if (last_rise[clock] > 0.0) begin
+      clock_period[clock] = $realtime - last_rise[clock];
+    end
+    last_rise[clock] = $realtime;
+  endtask
+
+  always @(posedge core_clk) note_rise(0);
+  always @(posedge lnk01_clk) note_rise(1);
+  always @(posedge lnk23_clk) note_rise(2);
+  always @(posedge pclk) note_rise(3);
+
+  // Distance from a moment to the nearest rising edge of any clock
+  function automatic real clock_edge_distance(real moment);
+    real nearest;
+    nearest = 1.0e9;
+    for (int clock = 0; clock < 4; clock++) begin
+      real offset;
+      offset = moment - last_rise[clock];
+      offset = offset - clock_period[clock] * $floor(offset / clock_period[clock]);
+      if (offset < nearest) begin
+        nearest = offset;
+      end
+      if (clock_period[clock] - offset < nearest) begin
+        nearest = clock_period[clock] - offset;
+      end
+    end
+    return nearest;
+  endfunction
+
+  task automatic clock_rise(int clock);
+    case (clock)
+      0: @(posedge core_clk);
+      1: @(posedge lnk01_clk);
+      2: @(posedge lnk23_clk);
+      default: @(posedge pclk);
+    endcase
+  endtask
+
+  // Assert one reset for exactly its minimum length in one quarter of a clock's period
+  // The assertion starts at the middle of the quarter and moves within it, or to a later cycle, until both of
+  // the reset's edges are 25 ps or more from every rising clock edge. The length itself is never adjusted.
+  task automatic reset_in_quarter(int reset, int clock, int quarter);
+    real length;
+    real period;
+    real rise;
+    real start;
+    real held;
+    bit found;
+    length = (reset == 3) ? APB_RESET_MIN_NS : RESET_MIN_NS;
+    found = 1'b0;
+
+    // find a clear instant in the quarter
+    for (int cycle = 0; cycle < 200 && !found; cycle++) begin
+      clock_rise(clock);
+      rise = $realtime;
+      period = clock_period[clock];
+      for (int step = 0; step < 64 && !found; step++) begin
+        real nudge;
+        nudge = real'((step + 1) / 2) * period / 512.0 * ((step % 2 == 0) ? 1.0 : -1.0);
+        start = rise + period * (real'(quarter) + 0.5) / 4.0 + nudge;
+        if (clock_edge_distance(start) >= RESET_EDGE_MARGIN_NS &&
+            clock_edge_distance(start + length) >= RESET_EDGE_MARGIN_NS) begin
+          found = 1'b1;
+        end
+      end
+    end
+    if (!found) begin
+      length_errors++;
+      $display("reset-x: FAIL no clear instant for %s in quarter %0d of %s", reset_names[reset], quarter,
+               clock_names[clock]);
+      return;
+    end
+
+    // assert at that instant and release exactly one minimum length later
+    #(start - $realtime);
+    start = $realtime;
+    case (reset)
+      0: core_rst_n = 1'b0;
+      1: lnk01_rst_n = 1'b0;
+      2: lnk23_rst_n = 1'b0;
+      default: apb_rst_n = 1'b0;
+    endcase
+    #(length);
+    core_rst_n = 1'b1;
+    lnk01_rst_n = 1'b1;
+    lnk23_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    held = $realtime - start;
+    $display("reset-x: %s held %0.3f ns from %0.3f ns after a rise of %s (period %0.3f ns, quarter %0d), released %0.3f ns after one",
+             reset_names[reset], held, start - rise, clock_names[clock], period, quarter,
+             (start - rise + held) - period * $floor((start - rise + held) / period));
+    if (held < length - 0.0005 || held > length + 0.0005) begin
+      length_errors++;
+      $display("reset-x: FAIL %s was held %0.4f ns instead of %0.3f ns", reset_names[reset], held, length);
+    end
+  endtask
+
   initial begin
     judging = 1'b0;
     unknowns = 0;
+    case_unknowns = 0;
     judged_edges = 0;
+    failed_cases = 0;
+    length_errors = 0;
     phase = "";
 
     // Hold the test controls off and every input idle
@@ -493,13 +613,29 @@ module pau_reset_x_tb;
     #0.05 apb_rst_n = 1'b1;
     settle_and_judge("apb_rst_n alone");
 
+    // Apply each reset for exactly its minimum length in every quarter of every clock's period
+    for (int reset = 0; reset < 4; reset++) begin
+      for (int clock = 0; clock < 4; clock++) begin
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          reset_in_quarter(reset, clock, quarter);
+          settle_and_judge($sformatf("%s for %0.1f ns in quarter %0d of %s", reset_names[reset],
+                                     (reset == 3) ? APB_RESET_MIN_NS : RESET_MIN_NS, quarter, clock_names[clock]));
+        end
+      end
+    end
+
     // Give the verdict
     if (judged_edges == 0) begin
       $display("RESET X FAIL: nothing was judged");
       $fatal(1);
     end
+    if (length_errors != 0) begin
+      $display("RESET X FAIL: %0d resets not applied at their minimum length", length_errors);
+      $fatal(1);
+    end
     if (unknowns != 0) begin
-      $display("RESET X FAIL: %0d unknown control outputs over %0d judged edges", unknowns, judged_edges);
+      $display("RESET X FAIL: %0d unknown control outputs over %0d judged edges, in %0d cases", unknowns,
+               judged_edges, failed_cases);
       $fatal(1);
     end
     $display("RESET X PASS: %0d control outputs known on %0d judged edges", CONTROL_COUNT, judged_edges);
