@@ -181,25 +181,42 @@ module pau_reset_x_tb;
   pau dut (.*);
 
   // Clocks at unrelated phases
+  // The high phase is rounded to the 1 ps precision and the low phase takes the rest, so that each period is exact.
+  function automatic real high_phase(real period);
+    return real'($rtoi(period * 500.0 + 0.5)) / 1000.0;
+  endfunction
+
   initial begin
     core_clk = 1'b0;
     #0.13;
-    forever #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
+    forever begin
+      #(CORE_PERIOD_NS - high_phase(CORE_PERIOD_NS)) core_clk = 1'b1;
+      #(high_phase(CORE_PERIOD_NS)) core_clk = 1'b0;
+    end
   end
   initial begin
     lnk01_clk = 1'b0;
     #0.31;
-    forever #(LINK01_PERIOD_NS / 2) lnk01_clk = ~lnk01_clk;
+    forever begin
+      #(LINK01_PERIOD_NS - high_phase(LINK01_PERIOD_NS)) lnk01_clk = 1'b1;
+      #(high_phase(LINK01_PERIOD_NS)) lnk01_clk = 1'b0;
+    end
   end
   initial begin
     lnk23_clk = 1'b0;
     #0.47;
-    forever #(LINK23_PERIOD_NS / 2) lnk23_clk = ~lnk23_clk;
+    forever begin
+      #(LINK23_PERIOD_NS - high_phase(LINK23_PERIOD_NS)) lnk23_clk = 1'b1;
+      #(high_phase(LINK23_PERIOD_NS)) lnk23_clk = 1'b0;
+    end
   end
   initial begin
     pclk = 1'b0;
     #2.9;
-    forever #(APB_PERIOD_NS / 2) pclk = ~pclk;
+    forever begin
+      #(APB_PERIOD_NS - high_phase(APB_PERIOD_NS)) pclk = 1'b1;
+      #(high_phase(APB_PERIOD_NS)) pclk = 1'b0;
+    end
   end
 
   // Link controllers acknowledge each flush request
