@@ -45,7 +45,8 @@ check-scan-case:
 check-reset:
 	@RESET_NETLIST=$(RESET_NETLIST) RESET_DESIGN=$(RESET_DESIGN) RESET_BENCH=$(RESET_BENCH) RESET_OUT=$(CHECKS_BUILD)/reset SIM="$(SIM)" tools/reset_sim.sh
 
-# Show that the reset check fails on a netlist whose core reset synchronizer ignores its reset
+# Show that the reset check fails on a netlist whose core reset synchronizer ignores its reset, also after the
+# resets held for exactly their minimum length
 check-reset-case:
 	@mkdir -p $(CHECKS_BUILD)/reset_case
 	@echo "check: a netlist with the core reset synchronizer tied off must fail"
@@ -57,6 +58,9 @@ check-reset-case:
 	  if [ $$status -eq 0 ]; then echo "check: the tied-off synchronizer passed"; exit 1; fi; \
 	  if ! grep -q '^RESET X FAIL: [0-9]* unknown' $(CHECKS_BUILD)/reset_case/check.log; then \
 	    echo "check: the tied-off synchronizer failed for another reason, see $(CHECKS_BUILD)/reset_case/check.log"; exit 1; fi; \
+	  minimum=$$(grep -c '^reset-x: [0-9.]* ns FAIL [0-9]* unknown control outputs after .* for 17.8 ns' $(CHECKS_BUILD)/reset_case/check.log); \
+	  echo "check: $$minimum of the resets held for the 17.8 ns minimum failed"; \
+	  if [ $$minimum -eq 0 ]; then echo "check: no reset held for the 17.8 ns minimum failed"; exit 1; fi; \
 	  echo "check: the tied-off synchronizer failed as it must"
 
 # Clock skew, insertion delay and clock-path slew at every mode and corner
