@@ -403,7 +403,7 @@ module pau_reset_x_tb;
   string reset_names [4] = '{"core_rst_n", "lnk01_rst_n", "lnk23_rst_n", "apb_rst_n"};
   string clock_names [4] = '{"core_clk", "lnk01_clk", "lnk23_clk", "pclk"};
 
-  // Measure each period from the edges, because the simulator rounds every half period to its precision
+  // Measure each period from its edges
   task automatic note_rise(int clock);
     if (last_rise[clock] > 0.0) begin
       clock_period[clock] = $realtime - last_rise[clock];
