@@ -65,6 +65,122 @@ A last phase sends 300 requests, one every two core cycles, over a pool of
 run prints how many of these requests went to another link than the
 previous request for the same line (36 at seed 5).
 
+Fold passes
+-----------
+
+The steering run, after its five passes, and both mixed runs, after their
+eight steps, run the fold passes before their final drain. They take every
+``hash_sel`` value from 4 to 7 under five masks, every link enabled (0xF)
+and each link disabled alone (0xE, 0xD, 0xB, 0x7). For each of these 20
+CONTROL values the passes write CONTROL, read it back, wait 30 core cycles
+and take five steps: one without a reset, then one with a reset of each
+domain in the order core, links 0-1, links 2-3 and APB.
+
+Every step sends eight check lines whose links the headers alone must show.
+Under the page fold these are lines of pages 0 to 3 and of pages with one
+random bit set (two even and two odd bits), each at a random page offset.
+After the APB reset they are lines of random pages, whose links come from
+the 1.1 reference hash 0 with every link enabled. Each line is drawn again
+until the other likely setting would send it to another link. That setting
+is ``hash_sel`` 0 under the same mask for the page fold, and the CONTROL
+value held before the reset for the APB reset. A unit that steers by that
+setting after the release therefore moves every check line.
+
+A reset step first sends 16 requests, to pages 0 to 3 and to 12 random pages.
+The lowest enabled link that the reset clears holds its answers from the
+start of this burst until the release, while the other links answer as usual.
+The core and APB resets count every link as cleared. The step waits until
+the burst has been accepted and two requests are open on the cleared links,
+for 150 cycles at most, and then queues the check lines behind a hold of the
+agent. It asserts the reset at a random phase of its clock, for 17.8 ns plus
+0 to 4 ns (core and link pairs) or 40 ns plus 0 to 19 ns (APB). The check
+lines go out once both pairs are open. After the APB reset they also wait
+until its steering window has closed, 24 + 19 core cycles after
+``apb_pready`` rises. CONTROL is then read, and the link of each check line
+is checked once its header has left. The scoreboard checks every request
+against the reference, as in every run.
+
+The step expects CONTROL after each reset as the specification gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - CONTROL read after the release
+     - Steering of the check lines
+   * - ``core_rst_n``
+     - the value held before the reset, because the registers keep their
+       values and the core side asks for CONTROL again
+     - the held value, from the first request accepted after the reset
+   * - ``lnk01_rst_n``, ``lnk23_rst_n``
+     - the value held before the reset, because neither the registers nor
+       the core side are reset
+     - the held value
+   * - ``apb_rst_n``
+     - 0x0000_0F00
+     - ``hash_sel`` 0 with every link enabled
+
+Coverage
+--------
+
+At the end of the fold passes each run prints a table of passes per bin and
+the line ``COVER fold: 100 of 100 bins hit``. A bin is the ``hash_sel``
+value and the mask held when the step starts, by reset domain, where
+``none`` is the step without a reset. A reset step counts only if at least
+one request was headed on a cleared link and not yet answered when the
+reset task started, with that link holding its answers. The run fails with
+one error for each bin that was not hit. At seeds 5, 11 and 12 every reset
+step found 2 to 22 such requests.
+
+The specification allows all 100 bins of the cross. Every mask in it
+enables a link, so requests are accepted and steered before and after
+each reset, and every reset may be asserted alone, in any phase, with traffic
+going on. These bins are left out:
+
+* ``hash_sel`` 0 to 3, the 1.1 values, which the 1.1 reset runs hold
+  across their resets (0x0602 and 0x0903 in ``reset_core``, 0x0B01 and
+  0x0700 to 0x0703 in ``reset_apb``, 0x0C02 and 0x0301 in
+  ``reset_minimum``).
+* ``link_enable`` 0. With no link enabled the specification holds
+  ``req_ready`` at 0, so no request is steered under it before or after a
+  core or pair reset. The steering run covers it with ``hash_sel`` 1.
+* Masks with two or three links disabled. The specification allows them
+  and remaps the same way for every value, but the fold passes do not run
+  them. The random CONTROL writes of the steering and mixed runs use them
+  with values 0 to 3.
+
+The cross counts the value held at the reset. After the APB reset every bin
+reads 0x0F00, as the specification requires, so a cross on the value after
+the release would have a single APB bin.
+
+Seeds
+-----
+
+The fold passes run at three seeds in each configuration. The run lists of
+``eco/design.json`` and ``grade/design.json`` are unchanged, because the
+patch adds the passes to the mixed test, and the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Period in ``eco/design.json`` (ns)
+     - Period in ``grade/design.json`` (ns)
+   * - steering
+     - 5
+     - 1.111
+     - 1.003
+   * - mixed
+     - 11
+     - 1.111
+     - 1.003
+   * - mixed
+     - 12
+     - 1.111
+     - 0.997
+
+
 Running it
 ----------
 
@@ -73,14 +189,55 @@ To repeat the steering run alone after a build, use::
 
    build/eco/tb/obj/pau_tb_sim +verilator+seed+1 +test=steering +seed=5 +period_ns=1.111
 
-The steering run goes from 5,059 to 10,220 core cycles (11.35 us of
-simulated time). Its wall time went from 0.39 s to 0.82 s in the runs
-below, against the 40 s that sign-off allows a run.
+The patch takes the steering run from 5,059 to 20,247 core cycles at seed 5
+(10,220 before the fold passes), and each mixed run from 6,805 to 17,022
+(seed 11) and 17,433 (seed 12) core cycles. The log of the workload run is
+the same line for line as with the 1.1 bench, with the same FIGURE lines and
+the same end at cycle 10,133.
 
 Results
 -------
 
-``make eco-bench`` with the patch gives 12 passed, 0 failed.
+All twelve runs pass in the three configurations: the 1.1 bench on
+``rtl/`` (``tb/run_bench.sh``, which the patch leaves unchanged), the patched
+bench on the patched RTL (``make eco-bench``) and the grade's bench
+(``signoff run signoff/pau_1ghz.toml --only design,bench``). The wall times
+below are those that ``tb/run_bench.sh`` prints, on the same machine with
+other jobs running. The sign-off allows the twelve runs 40 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.1 bench (s)
+     - Patched bench before (s)
+     - Patched bench after (s)
+   * - steering, seed 5
+     - 0.37
+     - 0.72
+     - 1.39
+   * - mixed, seed 11
+     - 0.54
+     - 0.50
+     - 1.30
+   * - mixed, seed 12
+     - 0.51
+     - 0.53
+     - 1.26
+   * - all twelve runs
+     - 6.3
+     - 7.0
+     - 9.1
+
+The grade's bench check passed 19 of 19 items before and after the change
+(``--out build/signoff/g_bench_before`` with the previous patch, then
+``build/signoff/g_bench``), and its three fold runs print
+``COVER fold: 100 of 100 bins hit``. Its figure ``rtl_simulation_s`` went
+from 5.78 s to 5.32 s. The sign-off runs the bench runs side by side, so
+their wall times follow the load of the machine (the unchanged conflicts run
+took 0.97 s before and 0.49 s after) and are no measure of the change. The
+steering and mixed runs took 0.71, 0.34 and 0.44 s before and 0.87, 0.83
+and 0.76 s after there.
 
 Each failure below was shown once at seed 5. The scratch copies were made
 outside the repository: ``rtl/``, ``tb/`` and ``tests/cases`` copied, the
@@ -130,25 +287,114 @@ its own ``BENCH_BUILD``. In every case the other eleven runs passed.
 The mutated RTL patches were kept in the scratch folder and are not part of
 the repository. The sign-off command's own mutant step was not run here.
 
+Faults shown to the fold passes
+-------------------------------
+
+The fold passes were shown failing on a scratch copy of the patched RTL,
+outside the repository. Two faults were added to it, each switched on by a
+plusarg of its own, so that one build served both:
+
+* ``+scratch_keep_bit2``: the register reset of ``pau_regs`` clears
+  ``hash_sel`` bits 1:0 only and keeps bit 2, so CONTROL keeps bit 2 set
+  across an APB reset;
+* ``+scratch_fold_as_zero``: ``pau_steer`` steers values 5 to 7 by the fold
+  of ``hash_sel`` 0, and value 4 by the page fold.
+
+With neither plusarg the scratch build passed all twelve runs. Each fault was
+run as follows, where ``obj`` is the scratch build of the patched bench::
+
+   obj/pau_tb_sim +verilator+seed+1 +test=mixed +seed=11 +scratch_keep_bit2 +period_ns=1.111
+   obj/pau_tb_sim +verilator+seed+1 +test=mixed +seed=11 +scratch_fold_as_zero +period_ns=1.111
+
+Both runs end with BENCH FAIL, as do the steering runs at seed 5. The
+scoreboard finds the first wrong header at once, and the run stops at 12
+errors. A second scratch build that stops only at the watchdog shows which
+checks fail in the rest of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Fault
+     - Failing messages (mixed, seed 11)
+   * - ``+scratch_keep_bit2``
+     - First, at the APB step under 0x0F04: link 2: header for line
+       0a427a690e10 opcode 1 matches no request (the reference allows link 1
+       only, under 0x0F00), then APB read of CONTROL after the APB reset
+       under CONTROL 00000f04 gave 00000f04, expected 00000f00. Without the
+       stop, the same two fail in the APB step of every one of the 20 values,
+       and every APB step reports a check line that was not sent to a link.
+       The no-reset, core and link pair steps pass.
+   * - ``+scratch_fold_as_zero``
+     - First, at the step without a reset under 0x0F05: link 2: header for
+       line 00000000267e opcode 1 matches no request (link 0 allowed). Without
+       the stop, the steps without a reset and after the core, links 0-1 and
+       links 2-3 resets report check lines not sent to a link under every
+       value from 0x0F05 to 0x0B06, where the watchdog ended the run. The
+       values with ``hash_sel`` 4 pass, and the APB steps fail from 0x0F06
+       on, once earlier errors have left requests open. The steering run at
+       seed 5 fails first in its 1.2 pass with CONTROL 0x0E05.
+
+The check lines are reported as not sent to a link rather than as sent to
+the wrong one, because the scoreboard takes no header that matches no
+request.
+
+The coverage check was seen to fail on an earlier version of the passes, in
+which no link held its answers before the reset. Its mixed run at seed 11
+ended with BENCH FAIL and ``fold coverage: hash_sel 7, link_enable 1101,
+reset links 0-1 not hit``, because every request of that burst on link 0 had
+been answered before the reset.
+
+Finding at other seeds
+----------------------
+
+The mixed run fails at seeds 19 and 20 on the patched bench, which are not
+in the run lists. Seeds 13 to 18, 21 and 22 of the mixed run and seeds 6 to 9
+of the steering run pass. In both failures a snoop response leaves on a link
+of the pair that was just reset, for a line whose request had been accepted
+before the pair reset and whose header the link never saw::
+
+   link 3: response of snoop 1693 (link 1 id 174, line 00000001c58c) left on
+   a link other than those of the requests it follows (snoop arrived
+   17648.140 ns, offered in cycle 15893, answered in cycle 15928); request
+   3255 (tag 32c, opcode 1, line 00000001c58c) accepted in cycle 15832,
+   link -1, header 0.000 ns
+
+This breaks two rules of the specification: a bound response leaves on the
+link of its request only after that request's header has left (Snoops), and
+a bound response not yet sent when its link's pair is reset leaves on its
+origin link (Reset of a link pair). The fault appears to be in the design,
+which decides whether the header has left from the link's header sequence,
+but this was not confirmed on a waveform. No fold logic is involved. The
+fold passes find it because they reset a pair while the agent's answers to
+snoops are held behind requests that have not yet left.
+
 Limits of the change
 --------------------
 
-* Only seed 5 at the nominal clock period was run with the new cases.
-* Values 5 to 7 are run only with one link disabled, and value 4 is the
-  only one run with every link enabled.
-* No reset meets a CONTROL value with bit 2 set. The reset runs, the
-  register reset back to 0 from 4, a reset in each cycle of a crossing that
-  carries bit 2, and the kept setting while every link is disabled were not
-  extended, so these rely on the crossing being unchanged apart from its
-  width.
-* The random pages are checked against the reference fold and for one link
-  per page, but their link numbers are not checked apart from the reference.
+* The five passes of 187 lines each run only in the steering run, at seed 5.
+  The fold passes send eight check lines per step and run at seeds 5, 11
+  and 12.
+* ``hash_sel`` 4 to 7 are not run with ``link_enable`` 0 or with two or three
+  links disabled (see `Coverage`_).
+* The resets of the fold passes are applied one at a time, at their minimum
+  length plus up to 4 ns (19 ns for APB). Resets together, and a reset in each
+  cycle of a CONTROL crossing that carries bit 2, are not run under the page
+  fold. The register reset back to 0 from a value with bit 2 set is run, in
+  every APB step.
+* CONTROL is read after the check lines have been queued, not in the first
+  cycle after the release.
+* The setting that the core side keeps while every link is disabled is not
+  run with bit 2 set.
+* The random pages are checked against the reference fold and, in the five
+  passes, for one link per page, but their link numbers are not checked apart
+  from the reference.
 * The hash change phase counts lines that moved to another link, but does
   not check that the line was still outstanding on its old link when the
   new request arrived. The same-line order is checked by the scoreboard as
   in every run.
-* The 1.1 random hash changes at the start of the steering run still draw
-  values 0 to 3 only, so that their random sequence is unchanged.
+* The 1.1 random hash changes at the start of the steering and mixed runs
+  still draw values 0 to 3 only, so that their random sequence is unchanged.
 
 Notes on the simulator
 ----------------------
@@ -161,3 +407,9 @@ about 5 minutes for the 1.1 bench. The simulator also flattens a nested
 concatenation assigned to a queue into separate elements and mixes up the
 queues of an unpacked array of queues, so the run builds its line lists
 with ``push_back`` and plain queues.
+
+The steering and mixed tests start the fold passes through an event, and a
+process of their own runs them. Called from both tests, the passes would be
+built twice. The patched bench took 5.9 minutes to build with the passes,
+against 5.3 minutes before them and 4.1 minutes for the 1.1 bench, with four
+compile jobs.
