@@ -220,7 +220,7 @@
 +
 +  // Run the fold passes in a process of their own
 +  // Two runs start them, and the simulator would otherwise build a copy of
-+  // every task below for each caller, which doubles the bench build time.
++  // every task below into each caller.
 +  event fold_start;
 +  event fold_end;
 +

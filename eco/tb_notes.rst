@@ -15,7 +15,8 @@ What the patch changes
 The reference hash in ``pau_tb_pkg.sv`` takes the three bits of
 ``hash_sel``, and the copy of CONTROL that the scoreboard steers by keeps
 bit 2. The register check at the start of the steering run now expects
-0x0F07 after writing ones. Every other run is unchanged and keeps its
+0x0F07 after writing ones. The steering run and both mixed runs gain the
+fold passes described below. Every other run is unchanged and keeps its
 meaning, since none of them writes bit 2.
 
 The steering run gains five passes of the page fold after its 1.1 cases.
@@ -59,17 +60,18 @@ and that every line of a page reaches the link of the page's line at
 offset 0. These checks do not use the reference fold, so a reference that
 split a page or moved a page bit would not hide the same fault in the RTL.
 
-A last phase sends 300 requests, one every two core cycles, over a pool of
-256 lines at random page numbers with 1% snoops, and changes CONTROL from
-0x0F04 to 0x0F00 after 150 cycles and back to 0x0F04 200 cycles later. The
-run prints how many of these requests went to another link than the
-previous request for the same line (36 at seed 5).
+After the fold passes, a last phase sends 300 requests, one every two core
+cycles, over a pool of 256 lines at random page numbers with 1% snoops, and
+changes CONTROL from 0x0F04 to 0x0F00 after 150 cycles and back to 0x0F04
+200 cycles later. The run prints how many of these requests went to another
+link than the previous request for the same line (28 at seed 5, and 36
+before the fold passes moved the random sequence).
 
 Fold passes
 -----------
 
-The steering run, after its five passes, and both mixed runs, after their
-eight steps, run the fold passes before their final drain. They take every
+The steering run, between its five passes and its last phase, and both
+mixed runs, after their eight steps, run the fold passes. They take every
 ``hash_sel`` value from 4 to 7 under five masks, every link enabled (0xF)
 and each link disabled alone (0xE, 0xD, 0xB, 0x7). For each of these 20
 CONTROL values the passes write CONTROL, read it back, wait 30 core cycles
@@ -89,15 +91,15 @@ setting after the release therefore moves every check line.
 A reset step first sends 16 requests, to pages 0 to 3 and to 12 random pages.
 The lowest enabled link that the reset clears holds its answers from the
 start of this burst until the release, while the other links answer as usual.
-The core and APB resets count every link as cleared. The step waits until
-the burst has been accepted and two requests are open on the cleared links,
+For the core and APB resets every link counts. The step waits until the
+burst has been accepted and two requests are open on those links,
 for 150 cycles at most, and then queues the check lines behind a hold of the
 agent. It asserts the reset at a random phase of its clock, for 17.8 ns plus
 0 to 4 ns (core and link pairs) or 40 ns plus 0 to 19 ns (APB). The check
 lines go out once both pairs are open. After the APB reset they also wait
 until its steering window has closed, 24 + 19 core cycles after
-``apb_pready`` rises. CONTROL is then read, and the link of each check line
-is checked once its header has left. The scoreboard checks every request
+``apb_pready`` rises. CONTROL is read while they go out, and the link of
+each check line is checked once its header has left. The scoreboard checks every request
 against the reference, as in every run.
 
 The step expects CONTROL after each reset as the specification gives it:
@@ -127,10 +129,11 @@ At the end of the fold passes each run prints a table of passes per bin and
 the line ``COVER fold: 100 of 100 bins hit``. A bin is the ``hash_sel``
 value and the mask held when the step starts, by reset domain, where
 ``none`` is the step without a reset. A reset step counts only if at least
-one request was headed on a cleared link and not yet answered when the
-reset task started, with that link holding its answers. The run fails with
-one error for each bin that was not hit. At seeds 5, 11 and 12 every reset
-step found 2 to 22 such requests.
+one request was headed on a link that the reset clears (any link for the
+core and APB resets) and not yet answered when the reset task started, with
+one such link holding its answers. The run fails with
+one error for each bin that was not hit. In the three fold runs of both
+1.2 configurations every reset step found 2 to 25 such requests.
 
 The specification allows all 100 bins of the cross. Every mask in it
 enables a link, so requests are accepted and steered before and after
@@ -139,7 +142,7 @@ going on. These bins are left out:
 
 * ``hash_sel`` 0 to 3, the 1.1 values, which the 1.1 reset runs hold
   across their resets (0x0602 and 0x0903 in ``reset_core``, 0x0B01 and
-  0x0700 to 0x0703 in ``reset_apb``, 0x0C02 and 0x0301 in
+  0x0700 to 0x0702 in ``reset_apb``, 0x0C02 and 0x0301 in
   ``reset_minimum``).
 * ``link_enable`` 0. With no link enabled the specification holds
   ``req_ready`` at 0, so no request is steered under it before or after a
@@ -239,7 +242,8 @@ took 0.97 s before and 0.49 s after) and are no measure of the change. The
 steering and mixed runs took 0.71, 0.34 and 0.44 s before and 0.87, 0.83
 and 0.76 s after there.
 
-Each failure below was shown once at seed 5. The scratch copies were made
+Each failure below was shown once at seed 5, with the patch as it was
+before the fold passes. The scratch copies were made
 outside the repository: ``rtl/``, ``tb/`` and ``tests/cases`` copied, the
 named patches applied with ``patch -p1``, then ``tb/run_bench.sh`` run with
 its own ``BENCH_BUILD``. In every case the other eleven runs passed.
