@@ -206,7 +206,9 @@ All twelve runs pass in the three configurations: the 1.1 bench on
 bench on the patched RTL (``make eco-bench``) and the grade's bench
 (``signoff run signoff/pau_1ghz.toml --only design,bench``). The wall times
 below are those that ``tb/run_bench.sh`` prints, on the same machine with
-other jobs running. The sign-off allows the twelve runs 40 s together.
+other jobs running. The sign-off allows the twelve runs 40 s together. The
+1.1 bench took 6.3 s before and 7.0 s after, with ``tb/`` unchanged, which
+shows how far the load moves these times.
 
 .. list-table::
    :header-rows: 1
