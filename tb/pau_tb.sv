@@ -1218,6 +1218,7 @@ module pau_tb;
     u_agent.barrier_percent = 8;
     wait_cycles(1500);
     progress("random barriers done");
+    pipeline_races();
     drain(20000);
   endtask
 
@@ -1370,6 +1371,7 @@ module pau_tb;
     u_agent.snp_ready_percent = 100;
     `PAU_TB_ALL_LINKS(snoop_open_limit, 0)
     progress("snoops waiting for their turn done");
+    snoop_races();
     drain(20000);
   endtask
 
@@ -2067,6 +2069,697 @@ module pau_tb;
     end
     same_set_stream();
     drain(20000);
+  endtask
+
+  // Race cycles of the design review, counted from the ports
+  //
+  // A request accepted while every earlier one has sent its header, with a
+  // free way in its set and no older request of its line outstanding, spends
+  // one cycle in each of C1 to C4. Its C2 ends 2 edges and its row write 3
+  // edges after its acceptance. A snoop whose lookup finds nothing to wait
+  // for, offered to an idle snp_* port with no other snoop in the unit, is
+  // seen on snp_* 4 edges after the edge that reads its row of the snoop copy
+  // (lookup stages L0 to L2, the dispatch register and the port register).
+  localparam int RACE_OFFER_EDGES = 4;
+  localparam int RACE_ADMIT_EDGES = 2;
+  localparam int RACE_WRITE_EDGES = 3;
+
+  int race_count [string];
+  bit race_watch = 0;
+  bit race_flows [int];
+  bit race_set_empty [int];
+  int race_seen_requests = 0;
+  bit race_offered = 0;
+  bit [1:0] race_snp_history = 2'b00;
+
+  function automatic void race_note(string name);
+    if (!race_count.exists(name)) begin
+      race_count[name] = 0;
+    end
+    race_count[name]++;
+  endfunction
+
+  // Tell whether the pipeline ahead of a request just accepted was empty and
+  // nothing can hold it in C2
+  function automatic bit race_request_flows(int index);
+    int previous;
+    int barrier;
+    previous = u_ref.requests[index].previous_same_line;
+    barrier = u_ref.requests[index].barrier_before;
+    if (u_ref.requests[index].kind == CLASS_BARRIER) begin
+      return 0;
+    end
+    if (u_ref.pending_header.size() != 1 || u_ref.pending_header[0] != index) begin
+      return 0;
+    end
+    if (barrier >= 0 && !u_ref.requests[barrier].released && !u_ref.requests[barrier].void_request) begin
+      return 0;
+    end
+    if (previous >= 0 && !u_ref.requests[previous].released && !u_ref.requests[previous].void_request) begin
+      return 0;
+    end
+    if (u_ref.set_accepted[line_set(u_ref.requests[index].line)] > 2) begin
+      return 0;
+    end
+    for (int link = 0; link < 4; link++) begin
+      if (u_ref.link_headed[link].size() > 30) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Count the requests of other lines of a set, accepted ahead of a request
+  // and not released before a cycle. Two of them keep it out of the set.
+  function automatic int race_set_holders(int index, int until_cycle);
+    int count;
+    logic [6:0] set;
+    count = 0;
+    set = line_set(u_ref.requests[index].line);
+    for (int other = u_ref.released_prefix; other < index; other++) begin
+      if (u_ref.requests[other].kind != CLASS_BARRIER && !u_ref.requests[other].void_request
+          && line_set(u_ref.requests[other].line) == set && u_ref.requests[other].line != u_ref.requests[index].line
+          && (!u_ref.requests[other].released || u_ref.requests[other].release_cycle >= until_cycle)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Judge a snoop offered to an idle port
+  function automatic void race_offer(int snoop, int offer_cycle);
+    int lookup_cycle;
+    int request;
+    line_t line;
+    line = u_ref.snoops[snoop].line;
+    lookup_cycle = offer_cycle - RACE_OFFER_EDGES;
+
+    // a request of the line released on the edge that reads the snoop copy
+    request = u_ref.line_newest.exists(line) ? u_ref.line_newest[line] : -1;
+    for (int step = 0; step < 4 && request >= 0; step++) begin
+      if (u_ref.requests[request].released && u_ref.requests[request].release_cycle == lookup_cycle
+          && u_ref.requests[request].headed && u_ref.requests[request].header_time < u_ref.snoops[snoop].arrival_time) begin
+        race_note("release_lookup_race");
+      end
+
+      // a request of the line admitted at the end of the lookup cycle
+      if (race_flows.exists(request) && race_flows[request]
+          && u_ref.requests[request].accept_cycle + RACE_ADMIT_EDGES == lookup_cycle + 1) begin
+        race_note("admit_lookup_race");
+      end
+      request = u_ref.requests[request].previous_same_line;
+    end
+
+    // the row of another line of the set written on the edge that reads the snoop copy
+    for (int index = u_ref.request_count - 1; index >= 0 && index >= u_ref.request_count - 64; index--) begin
+      if (u_ref.requests[index].accept_cycle + RACE_WRITE_EDGES < lookup_cycle) begin
+        break;
+      end
+      if (u_ref.requests[index].accept_cycle + RACE_WRITE_EDGES == lookup_cycle && race_flows.exists(index)
+          && race_flows[index] && u_ref.requests[index].line != line
+          && line_set(u_ref.requests[index].line) == line_set(line)) begin
+        race_note("written_row_race");
+      end
+    end
+
+    // a request of the line accepted before the lookup and held in C2 by a full set past it
+    request = u_ref.line_newest.exists(line) ? u_ref.line_newest[line] : -1;
+    if (request >= 0 && !u_ref.requests[request].void_request && !u_ref.requests[request].headed
+        && u_ref.requests[request].accept_cycle <= lookup_cycle
+        && race_set_holders(request, lookup_cycle + 1) >= 2) begin
+      int previous;
+      previous = u_ref.requests[request].previous_same_line;
+      if (previous < 0 || (u_ref.requests[previous].released
+                           && u_ref.requests[previous].release_time < u_ref.snoops[snoop].arrival_time)) begin
+        race_note("unadmitted_lookup_race");
+      end
+    end
+  endfunction
+
+  // Judge an answer that the agent gave one edge after the release of the
+  // request that its snoop was bound to, with a write-back of the line sent
+  // after that release and no later than the answer
+  function automatic void race_answer(int snoop, int answer_cycle);
+    int request;
+    int bound;
+    bit write_back;
+    line_t line;
+    line = u_ref.snoops[snoop].line;
+    bound = -1;
+    write_back = 0;
+    request = u_ref.line_newest.exists(line) ? u_ref.line_newest[line] : -1;
+    for (int step = 0; step < 4 && request >= 0; step++) begin
+      if (u_ref.requests[request].released && u_ref.requests[request].release_cycle + 1 == answer_cycle
+          && u_ref.requests[request].headed && u_ref.requests[request].header_time < u_ref.snoops[snoop].arrival_time
+          && u_ref.requests[request].release_cycle > u_ref.snoops[snoop].offer_cycle) begin
+        bound = request;
+      end
+      request = u_ref.requests[request].previous_same_line;
+    end
+    if (bound < 0) begin
+      return;
+    end
+    for (int index = bound + 1; index < u_ref.request_count; index++) begin
+      if (u_ref.requests[index].line == line && u_ref.requests[index].kind == CLASS_WRITE_BACK
+          && u_ref.requests[index].accept_cycle > u_ref.requests[bound].release_cycle
+          && u_ref.requests[index].accept_cycle <= answer_cycle) begin
+        write_back = 1;
+      end
+    end
+    if (write_back) begin
+      race_note("unbind_answer_race");
+    end
+  endfunction
+
+  // Watch acceptances, snoop offers and answers, judged just after the edge so
+  // that the agent has noted the transfers of the edge first
+  always @(posedge core_clk) begin
+    bit offer;
+    bit idle;
+    bit answer;
+    logic [4:0] answer_id;
+    line_t offer_line;
+    int edge_cycle;
+    if (race_watch && core_rst_n) begin
+      edge_cycle = u_ref.cycle;
+      offer = snp_valid && !race_offered;
+      offer_line = snp_addr;
+      idle = race_snp_history == 2'b00;
+      answer = snp_rsp_valid && snp_rsp_ready;
+      answer_id = snp_rsp_id;
+      race_offered = snp_valid && !snp_ready;
+      race_snp_history = {race_snp_history[0], snp_valid};
+      #(0.05);
+
+      // pairs of lines of one empty set accepted on consecutive edges
+      for (int index = race_seen_requests; index < u_ref.request_count; index++) begin
+        race_flows[index] = race_request_flows(index);
+        race_set_empty[index] = u_ref.set_accepted[line_set(u_ref.requests[index].line)] == 1;
+        if (index > 0 && u_ref.requests[index].kind != CLASS_BARRIER
+            && u_ref.requests[index - 1].accept_cycle + 1 == u_ref.requests[index].accept_cycle
+            && race_flows.exists(index - 1) && race_flows[index - 1] && race_set_empty[index - 1]
+            && line_set(u_ref.requests[index].line) == line_set(u_ref.requests[index - 1].line)
+            && u_ref.requests[index].line != u_ref.requests[index - 1].line) begin
+          race_note("c3_way_race");
+        end
+      end
+      race_seen_requests = u_ref.request_count;
+
+      if (offer && idle) begin
+        int snoop;
+        bit alone;
+        snoop = -1;
+        alone = 1;
+        for (int other = u_ref.snoop_count - 1; other >= 0 && other >= u_ref.snoop_count - 64; other--) begin
+          if (u_ref.snoops[other].offered && u_ref.snoops[other].offer_cycle == edge_cycle
+              && u_ref.snoops[other].line == offer_line) begin
+            snoop = other;
+          end else if (!u_ref.snoops[other].offered && !u_ref.snoops[other].done && !u_ref.snoops[other].void_snoop) begin
+            alone = 0;
+          end
+        end
+        if (snoop >= 0 && alone) begin
+          race_offer(snoop, edge_cycle);
+        end
+      end
+      if (answer) begin
+        int snoop;
+        snoop = u_ref.context_snoop[answer_id];
+        if (snoop >= 0 && u_ref.snoops[snoop].answered && u_ref.snoops[snoop].answer_cycle == edge_cycle) begin
+          race_answer(snoop, edge_cycle);
+        end
+      end
+    end
+  end
+
+  // Print a race count, and fail the run when the race never happened
+  task automatic report_race(string name);
+    int count;
+    count = race_count.exists(name) ? race_count[name] : 0;
+    $display("COVER %s %0d", name, count);
+    if (count == 0) begin
+      u_ref.fail($sformatf("race %s never happened", name));
+    end
+  endtask
+
+  // Step a number of core edges and move just past the last one
+  task automatic race_edges(int count);
+    repeat (count) @(posedge core_clk);
+    #(0.1);
+  endtask
+
+  // Queue a snoop just after a core edge, at a phase where the order of the
+  // link and core edges is clear, and return how many core edges from the
+  // queueing edge come before the first one that can see it in the unit. The
+  // link offers the snoop at its next edge and the unit takes it one link
+  // cycle later. It enters the snoop FIFO one more link cycle later, and the
+  // first core edge after that write starts the pointer synchronizer.
+  task automatic queue_race_snoop(int link, line_t line, int least, output int edges);
+    int clock;
+    realtime link_period;
+    realtime write_time;
+    realtime ratio;
+    realtime left;
+    clock = (link < 2) ? 1 : 2;
+    link_period = (link < 2) ? link01_period : link23_period;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      @(posedge core_clk);
+      #(0.1);
+      write_time = next_rise[clock] + 2.0 * link_period;
+      ratio = (write_time - last_rise[0]) / core_period;
+      edges = $rtoi(ratio) + 1;
+      left = (ratio - real'($rtoi(ratio))) * core_period;
+      if (edges >= least && left > 0.03 && core_period - left > 0.03) begin
+        queue_snoop(link, line);
+        return;
+      end
+    end
+    u_ref.fail($sformatf("no clear phase to send a snoop on link %0d", link));
+    edges = least;
+    queue_snoop(link, line);
+  endtask
+
+  // A line that the current CONTROL value steers to a link, outside a set
+  function automatic line_t line_off_set(line_t start, int link, int set);
+    line_t line;
+    line = start;
+    for (int step = 0; step < 256; step++) begin
+      if (steer(line, control_value) == link && line_set(line) != 7'(set)) begin
+        return line;
+      end
+      line = line + 1;
+    end
+    u_ref.fail($sformatf("no line near %h goes to link %0d outside set %0d", start, link, set));
+    return start;
+  endfunction
+
+  // Return the newest snoop of a line, or -1
+  function automatic int newest_snoop(line_t line);
+    for (int index = u_ref.snoop_count - 1; index >= 0 && index >= u_ref.snoop_count - 256; index--) begin
+      if (u_ref.snoops[index].line == line) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_snoop_sent(line_t line, int limit);
+    int waited;
+    waited = 0;
+    while (newest_snoop(line) < 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      u_ref.fail($sformatf("no snoop of line %h left its link within %0d cycles", line, limit));
+    end
+  endtask
+
+  task automatic wait_snoop_offered(line_t line, int limit, string text);
+    int waited;
+    waited = 0;
+    while ((newest_snoop(line) < 0 || !u_ref.snoops[newest_snoop(line)].offered) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      u_ref.fail($sformatf("snoop of line %h not offered within %0d cycles %s", line, limit, text));
+    end
+  endtask
+
+  // Two lines of one empty set accepted on consecutive edges, so that the
+  // second is in C2 while the first is in C3 and has not yet set its valid
+  // flop. Both must be admitted into different ways: after the second line
+  // is released, the first must still hold back a new request of its line.
+  task automatic c3_way_race_case();
+    int sets [4];
+    sets = '{3, 58, 96, 121};
+    for (int trial = 0; trial < 4; trial++) begin
+      line_t base;
+      line_t first;
+      line_t second;
+      int link;
+      int first_index;
+      int second_index;
+      int again_index;
+      base = 46'h1800_0000 + (line_t'(trial) << 20);
+      link = steer(line_in_set(base, sets[trial]), control_value);
+      first = set_line_on_link(base, sets[trial], link);
+      second = set_line_on_link(base + (line_t'(1) << 16), sets[trial], link ^ 3);
+      `PAU_TB_ONE_LINK(link, hold_answers, 1)
+      `PAU_TB_ONE_LINK(link ^ 3, hold_answers, 1)
+      send_request(first, 4'h5);
+      send_request(second, 4'h1);
+      wait_sent(200);
+      second_index = newest_request(second);
+      first_index = newest_request(first);
+      wait_headed(first_index, 200);
+      wait_headed(second_index, 200);
+
+      // release the second line, then ask for the first again
+      `PAU_TB_ONE_LINK(link ^ 3, hold_answers, 0)
+      wait_released(second_index, 400);
+      send_request(first, 4'h9);
+      wait_sent(200);
+      again_index = newest_request(first);
+      wait_cycles(80);
+      if (u_ref.requests[again_index].headed) begin
+        u_ref.fail($sformatf("%s left while %s of its line was outstanding, after %s of the same set was released",
+                             u_ref.request_text(again_index), u_ref.request_text(first_index),
+                             u_ref.request_text(second_index)));
+      end
+      `PAU_TB_ONE_LINK(link, hold_answers, 0)
+      settle(3000);
+    end
+    progress("lines of one empty set on consecutive edges done");
+  endtask
+
+  // A snoop that hits a request whose response waits in the unit, with the
+  // release of that request on edges around the one that reads the snoop
+  // copy. A hit on a request released in the lookup cycle is a miss, so the
+  // snoop must be offered soon after the release in every trial.
+  task automatic release_lookup_case();
+    for (int trial = 0; trial < 8; trial++) begin
+      int shift;
+      int link;
+      int edges;
+      int index;
+      line_t line;
+      shift = trial % 4 - 1;
+      link = trial % 4;
+      line = line_on_link(46'h1810_0000 + line_t'(trial * 64), link, control_value);
+      u_agent.hold_cpl = 1;
+      send_request(line, 4'h5);
+      wait_sent(200);
+      index = newest_request(line);
+      wait_answered(index, 400);
+      wait_cycles(30);
+
+      // release on the lookup edge plus the shift: cpl_ready rises one edge
+      // before the transfer and follows hold_cpl one edge later
+      queue_race_snoop(link, line, 2, edges);
+      race_edges(edges + 3 + shift - 2);
+      u_agent.hold_cpl = 0;
+      wait_released(index, 50);
+      wait_snoop_offered(line, 60, $sformatf("after the release of %s", u_ref.request_text(index)));
+      settle(2000);
+    end
+    progress("releases in the lookup cycle done");
+  endtask
+
+  // The snoop copy row of a line is written on the edge that reads it for a
+  // snoop of another line of the set. The row still holds the snoop's line
+  // from an earlier request, and the slot of that request is held by a read
+  // whose response waits in the unit, so a hit on the old row would park the
+  // snoop behind an unrelated read.
+  task automatic written_row_case();
+    for (int trial = 0; trial < 3; trial++) begin
+      int shift;
+      int link;
+      int set;
+      int edges;
+      int old_index;
+      int read_index;
+      int fillers;
+      line_t base;
+      line_t line;
+      line_t writer;
+      line_t reader;
+      shift = trial - 1;
+      set = 17 + trial * 40;
+      base = 46'h1820_0000 + (line_t'(trial) << 20);
+      link = steer(line_in_set(base, set), control_value);
+      line = set_line_on_link(base, set, link);
+      writer = set_line_on_link(base + (line_t'(1) << 16), set, link ^ 3);
+
+      // leave the snoop's line in way 0 of the set, then bring its slot round again
+      send_request(line, 4'h4);
+      wait_sent(200);
+      old_index = newest_request(line);
+      wait_released(old_index, 400);
+      fillers = (u_ref.requests[old_index].slot - u_ref.expected_slot[link] + 32) % 32;
+      for (int count = 0; count < fillers; count++) begin
+        send_request(line_off_set(base + (line_t'(2 + count) << 16), link, set), 4'h6);
+      end
+      wait_sent(400);
+      settle(2000);
+      u_agent.hold_rsp = 1;
+      reader = line_off_set(base + (line_t'(40) << 16), link, set);
+      send_request(reader, 4'h1);
+      wait_sent(200);
+      read_index = newest_request(reader);
+      wait_answered(read_index, 400);
+      if (u_ref.requests[read_index].slot != u_ref.requests[old_index].slot) begin
+        u_ref.fail($sformatf("written-row case: %s has slot %0d, expected that of %s", u_ref.request_text(read_index),
+                             u_ref.requests[read_index].slot, u_ref.request_text(old_index)));
+      end
+      wait_cycles(30);
+
+      // accept the writer so that its row lands on the read edge plus the shift
+      queue_race_snoop(link, line, 2 - shift, edges);
+      race_edges(edges + 3 - 3 + shift - 2);
+      send_request(writer, 4'h5);
+      wait_snoop_offered(line, 150, $sformatf("while %s of another line held the slot of %s",
+                                              u_ref.request_text(read_index), u_ref.request_text(old_index)));
+      u_agent.hold_rsp = 0;
+      settle(3000);
+    end
+    progress("rows written on the lookup edge done");
+  endtask
+
+  // A request admitted around the lookup of a snoop of its line from another
+  // link, with its answer held at its link. The snoop must be bound to it,
+  // so that the response leaves on the request's link after its header.
+  task automatic admit_lookup_case();
+    for (int trial = 0; trial < 8; trial++) begin
+      int shift;
+      int link;
+      int edges;
+      int index;
+      line_t line;
+      shift = trial % 4 - 2;
+      link = trial % 4;
+      line = line_on_link(46'h1830_0000 + line_t'(trial * 64), link, control_value);
+      `PAU_TB_ONE_LINK(link, hold_answers, 1)
+      queue_race_snoop(link ^ 1, line, -shift, edges);
+      race_edges(edges + 3 - 1 + shift - 2);
+      send_request(line, (trial < 4) ? 4'h1 : 4'h9);
+      wait_sent(200);
+      index = newest_request(line);
+      wait_snoop_offered(line, 200, "");
+      wait_cycles(60);
+      `PAU_TB_ONE_LINK(link, hold_answers, 0)
+      settle(3000);
+    end
+    progress("admissions in the lookup cycle done");
+  endtask
+
+  // Replays of the pipeline races of the design review
+  task automatic pipeline_races();
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    u_agent.barrier_percent = 0;
+    settle(20000);
+    set_link_latency(4, 12);
+    race_watch = 1;
+    c3_way_race_case();
+    release_lookup_case();
+    written_row_case();
+    admit_lookup_case();
+    report_race("c3_way_race");
+    report_race("release_lookup_race");
+    report_race("written_row_race");
+    report_race("admit_lookup_race");
+  endtask
+
+  task automatic wait_snoop_answered(line_t line, int limit);
+    int waited;
+    waited = 0;
+    while ((newest_snoop(line) < 0 || !u_ref.snoops[newest_snoop(line)].answered) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      u_ref.fail($sformatf("snoop of line %h not answered within %0d cycles", line, limit));
+    end
+  endtask
+
+  // Check that a snoop's response has not left yet, and later that it left
+  // after the header of a write-back of its line
+  task automatic expect_response_held(line_t line, int write_back, string text);
+    int snoop;
+    snoop = newest_snoop(line);
+    if (snoop >= 0 && u_ref.snoops[snoop].done) begin
+      u_ref.fail($sformatf("response of %s left %s, before the header of %s", u_ref.snoop_text(snoop), text,
+                           u_ref.request_text(write_back)));
+    end
+  endtask
+
+  task automatic expect_response_after(line_t line, int write_back);
+    int snoop;
+    snoop = newest_snoop(line);
+    if (snoop < 0 || !u_ref.snoops[snoop].done || !u_ref.requests[write_back].headed
+        || u_ref.snoops[snoop].out_time <= u_ref.requests[write_back].header_time) begin
+      u_ref.fail($sformatf("response of snoop of line %h did not follow the header of %s, which the agent sent before its answer",
+                           line, u_ref.request_text(write_back)));
+    end
+  endtask
+
+  // A snoop looked up while a write-back of its line waits in C2 behind a
+  // full set, after the read of the line was released. In trial 0 the agent
+  // answers while the write-back still waits. In trial 1 the write-back is
+  // admitted after the lookup and before the answer, with its header held at
+  // the link.
+  task automatic unadmitted_lookup_case();
+    for (int trial = 0; trial < 2; trial++) begin
+      int set;
+      int link;
+      int other;
+      int read_index;
+      int write_back;
+      line_t base;
+      line_t line;
+      line_t holder [2];
+      set = 9 + trial * 50;
+      base = 46'h1900_0000 + (line_t'(trial) << 20);
+      link = steer(line_in_set(base, set), control_value);
+      other = link ^ 3;
+      line = set_line_on_link(base, set, link);
+      holder[0] = set_line_on_link(base + (line_t'(1) << 16), set, other);
+      holder[1] = set_line_on_link(base + (line_t'(2) << 16), set, other);
+
+      // read the line, then fill its set and send the write-back
+      `PAU_TB_ONE_LINK(other, hold_answers, 1)
+      send_request(line, 4'h1);
+      send_request(holder[0], 4'h5);
+      wait_sent(200);
+      read_index = newest_request(line);
+      wait_released(read_index, 400);
+      wait_headed(newest_request(holder[0]), 200);
+      send_request(holder[1], 4'h6);
+      send_request(line, 4'h9);
+      wait_sent(200);
+      write_back = newest_request(line);
+      wait_cycles(20);
+      if (u_ref.requests[write_back].headed) begin
+        u_ref.fail($sformatf("%s left as a third line of set %0d", u_ref.request_text(write_back), set));
+      end
+
+      // snoop the line on the link that answered the read
+      if (trial == 1) begin
+        u_agent.hold_answers = 1;
+        `PAU_TB_ONE_LINK(link, hold_tx, 1)
+      end
+      queue_snoop(link, line);
+      wait_snoop_offered(line, 200, "");
+      if (trial == 0) begin
+        wait_snoop_answered(line, 100);
+        wait_cycles(40);
+        expect_response_held(line, write_back, "while the write-back waited in C2");
+        `PAU_TB_ONE_LINK(other, hold_answers, 0)
+      end else begin
+        wait_cycles(20);
+        `PAU_TB_ONE_LINK(other, hold_answers, 0)
+        wait_released(newest_request(holder[0]), 400);
+        wait_cycles(40);
+        u_agent.hold_answers = 0;
+        wait_snoop_answered(line, 100);
+        wait_cycles(40);
+        expect_response_held(line, write_back, $sformatf("while l%0d_tx_ready held the write-back's header", link));
+        `PAU_TB_ONE_LINK(link, hold_tx, 0)
+      end
+      settle(3000);
+      expect_response_after(line, write_back);
+    end
+    progress("lookups while a write-back waits done");
+  endtask
+
+  // A snoop bound to a read of its line that is released before the agent
+  // answers. The agent sends a write-back of the line after the release and
+  // answers after it or with it, so the response must follow the write-back's
+  // header, which the link holds back. Trial 0 is the order of the message
+  // model, with the snoop parked behind the read. In trials 1 and 2 the read
+  // is released one and two edges before the answer.
+  task automatic unbind_answer_case();
+    for (int trial = 0; trial < 3; trial++) begin
+      int link;
+      int read_index;
+      int write_back;
+      int shift;
+      line_t line;
+      link = trial + 1;
+      shift = trial - 1;
+      line = line_on_link(46'h1910_0000 + line_t'(trial * 64), link, control_value);
+      if (trial == 0) begin
+        u_agent.hold_rsp = 1;
+        send_request(line, 4'h1);
+        wait_sent(200);
+        read_index = newest_request(line);
+        wait_answered(read_index, 400);
+        wait_cycles(30);
+        queue_snoop(link, line);
+        wait_snoop_sent(line, 200);
+        wait_cycles(40);
+        if (u_ref.snoops[newest_snoop(line)].offered) begin
+          u_ref.fail($sformatf("snoop of line %h offered before the release of %s, whose response was in the unit",
+                               line, u_ref.request_text(read_index)));
+        end
+        `PAU_TB_ONE_LINK(link, hold_tx, 1)
+        u_agent.hold_answers = 1;
+        u_agent.hold_rsp = 0;
+        wait_released(read_index, 50);
+        send_request(line, 4'hA);
+        wait_sent(200);
+        write_back = newest_request(line);
+        wait_snoop_offered(line, 100, "after the release");
+        wait_cycles(10);
+        u_agent.hold_answers = 0;
+      end else begin
+        `PAU_TB_ONE_LINK(link, hold_answers, 1)
+        u_agent.hold_answers = 1;
+        send_request(line, 4'h1);
+        wait_sent(200);
+        read_index = newest_request(line);
+        wait_headed(read_index, 200);
+        queue_snoop(link, line);
+        wait_snoop_offered(line, 200, "");
+        wait_cycles(10);
+        u_agent.hold_rsp = 1;
+        `PAU_TB_ONE_LINK(link, hold_answers, 0)
+        wait_answered(read_index, 400);
+        wait_cycles(30);
+        `PAU_TB_ONE_LINK(link, hold_tx, 1)
+
+        // release the read two edges after rsp_ready rises, then answer and
+        // send the write-back one edge after the release plus the shift
+        race_edges(1);
+        u_agent.hold_rsp = 0;
+        race_edges(2 + shift);
+        u_agent.hold_answers = 0;
+        send_request(line, 4'hA);
+        wait_sent(200);
+        write_back = newest_request(line);
+      end
+      wait_snoop_answered(line, 100);
+      wait_cycles(40);
+      expect_response_held(line, write_back, $sformatf("while l%0d_tx_ready held the write-back's header", link));
+      `PAU_TB_ONE_LINK(link, hold_tx, 0)
+      settle(3000);
+      expect_response_after(line, write_back);
+    end
+    progress("releases before the answer done");
+  endtask
+
+  // Replays of the snoop races of the design review
+  task automatic snoop_races();
+    settle(20000);
+    set_link_latency(4, 12);
+    u_agent.answer_low = 1;
+    u_agent.answer_high = 3;
+    race_watch = 1;
+    unadmitted_lookup_case();
+    unbind_answer_case();
+    report_race("unadmitted_lookup_race");
+    report_race("unbind_answer_race");
   endtask
 
   // A stream of pairs of lines, each pair in a set of its own. The second line
