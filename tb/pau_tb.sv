@@ -2080,7 +2080,11 @@ module pau_tb;
   // for, offered to an idle snp_* port with no other snoop in the unit, is
   // seen on snp_* 4 edges after the edge that reads its row of the snoop copy
   // (lookup stages L0 to L2, the dispatch register and the port register).
+  // A snoop that waits for nothing reads that row 3 edges after the first core
+  // edge that follows its write into the snoop FIFO, one link cycle after its
+  // transfer (two synchronizer flops and the arbiter).
   localparam int RACE_OFFER_EDGES = 4;
+  localparam int RACE_READ_EDGES = 3;
   localparam int RACE_ADMIT_EDGES = 2;
   localparam int RACE_WRITE_EDGES = 3;
 
@@ -2147,17 +2151,24 @@ module pau_tb;
   endfunction
 
   // Judge a snoop offered to an idle port
-  function automatic void race_offer(int snoop, int offer_cycle);
+  function automatic void race_offer(int snoop, int offer_cycle, realtime offer_time);
     int lookup_cycle;
     int request;
+    int fifo_edges;
+    realtime write_time;
     line_t line;
     line = u_ref.snoops[snoop].line;
     lookup_cycle = offer_cycle - RACE_OFFER_EDGES;
+    write_time = u_ref.snoops[snoop].arrival_time + ((u_ref.snoops[snoop].origin < 2) ? link01_period : link23_period);
+    fifo_edges = $rtoi($ceil((offer_time - write_time) / core_period)) - 1;
 
-    // a request of the line released on the edge that reads the snoop copy
+    // a request of the line released on the edge that reads the snoop copy or
+    // on the next, by a snoop that waited for nothing
     request = u_ref.line_newest.exists(line) ? u_ref.line_newest[line] : -1;
     for (int step = 0; step < 4 && request >= 0; step++) begin
-      if (u_ref.requests[request].released && u_ref.requests[request].release_cycle == lookup_cycle
+      if (u_ref.requests[request].released && fifo_edges == RACE_READ_EDGES + RACE_OFFER_EDGES
+          && (u_ref.requests[request].release_cycle == lookup_cycle
+              || u_ref.requests[request].release_cycle == lookup_cycle + 1)
           && u_ref.requests[request].headed && u_ref.requests[request].header_time < u_ref.snoops[snoop].arrival_time) begin
         race_note("release_lookup_race");
       end
@@ -2240,8 +2251,10 @@ module pau_tb;
     logic [4:0] answer_id;
     line_t offer_line;
     int edge_cycle;
+    realtime edge_time;
     if (race_watch && core_rst_n) begin
       edge_cycle = u_ref.cycle;
+      edge_time = $realtime;
       offer = snp_valid && !race_offered;
       offer_line = snp_addr;
       idle = race_snp_history == 2'b00;
@@ -2279,7 +2292,7 @@ module pau_tb;
           end
         end
         if (snoop >= 0 && alone) begin
-          race_offer(snoop, edge_cycle);
+          race_offer(snoop, edge_cycle, edge_time);
         end
       end
       if (answer) begin
@@ -2436,8 +2449,8 @@ module pau_tb;
 
   // A snoop that hits a request whose response waits in the unit, with the
   // release of that request on edges around the one that reads the snoop
-  // copy. A hit on a request released in the lookup cycle is a miss, so the
-  // snoop must be offered soon after the release in every trial.
+  // copy. A hit on a request released in the lookup cycle or in the next is a
+  // miss, so the snoop must be offered soon after the release in every trial.
   task automatic release_lookup_case();
     for (int trial = 0; trial < 8; trial++) begin
       int shift;
