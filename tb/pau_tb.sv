@@ -2450,18 +2450,22 @@ module pau_tb;
   // A snoop that hits a request whose response waits in the unit, with the
   // release of that request on edges around the one that reads the snoop
   // copy. A hit on a request released in the lookup cycle or in the next is a
-  // miss, so the snoop must be offered soon after the release in every trial.
+  // miss, so the snoop must be offered soon after the release in every trial,
+  // unbound. The agent then sends a write-back of the line before its
+  // answer, and the response must follow the write-back's header.
   task automatic release_lookup_case();
     for (int trial = 0; trial < 8; trial++) begin
       int shift;
       int link;
       int edges;
       int index;
+      int write_back;
       line_t line;
       shift = trial % 4 - 1;
       link = trial % 4;
       line = line_on_link(46'h1810_0000 + line_t'(trial * 64), link, control_value);
       u_agent.hold_cpl = 1;
+      u_agent.hold_answers = 1;
       send_request(line, 4'h5);
       wait_sent(200);
       index = newest_request(line);
@@ -2475,7 +2479,17 @@ module pau_tb;
       u_agent.hold_cpl = 0;
       wait_released(index, 50);
       wait_snoop_offered(line, 60, $sformatf("after the release of %s", u_ref.request_text(index)));
+      `PAU_TB_ONE_LINK(link, hold_tx, 1)
+      send_request(line, 4'h9);
+      wait_sent(200);
+      write_back = newest_request(line);
+      u_agent.hold_answers = 0;
+      wait_snoop_answered(line, 100);
+      wait_cycles(40);
+      expect_response_held(line, write_back, $sformatf("while l%0d_tx_ready held the write-back's header", link));
+      `PAU_TB_ONE_LINK(link, hold_tx, 0)
       settle(2000);
+      expect_response_after(line, write_back);
     end
     progress("releases in the lookup cycle done");
   endtask
