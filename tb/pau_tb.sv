@@ -2472,10 +2472,10 @@ module pau_tb;
       wait_answered(index, 400);
       wait_cycles(30);
 
-      // release on the lookup edge plus the shift: cpl_ready rises one edge
-      // before the transfer and follows hold_cpl one edge later
+      // release on the read edge plus the shift: cpl_ready follows hold_cpl
+      // at the next edge, and the completion transfers at the edge after
       queue_race_snoop(link, line, 2, edges);
-      race_edges(edges + 3 + shift - 2);
+      race_edges(edges + RACE_READ_EDGES + shift - 2);
       u_agent.hold_cpl = 0;
       wait_released(index, 50);
       wait_snoop_offered(line, 60, $sformatf("after the release of %s", u_ref.request_text(index)));
@@ -2542,9 +2542,11 @@ module pau_tb;
       end
       wait_cycles(30);
 
-      // accept the writer so that its row lands on the read edge plus the shift
+      // accept the writer so that its row lands on the read edge plus the
+      // shift: the agent offers a queued request at the next edge, and the
+      // unit takes it at the edge after
       queue_race_snoop(link, line, 2 - shift, edges);
-      race_edges(edges + 3 - 3 + shift - 2);
+      race_edges(edges + RACE_READ_EDGES - RACE_WRITE_EDGES + shift - 2);
       send_request(writer, 4'h5);
       wait_snoop_offered(line, 150, $sformatf("while %s of another line held the slot of %s",
                                               u_ref.request_text(read_index), u_ref.request_text(old_index)));
@@ -2562,17 +2564,17 @@ module pau_tb;
       int shift;
       int link;
       int edges;
-      int index;
       line_t line;
       shift = trial % 4 - 2;
       link = trial % 4;
       line = line_on_link(46'h1830_0000 + line_t'(trial * 64), link, control_value);
       `PAU_TB_ONE_LINK(link, hold_answers, 1)
+
+      // admit the request on the edge after the read edge, plus the shift
       queue_race_snoop(link ^ 1, line, -shift, edges);
-      race_edges(edges + 3 - 1 + shift - 2);
+      race_edges(edges + RACE_READ_EDGES + 1 - RACE_ADMIT_EDGES + shift - 2);
       send_request(line, (trial < 4) ? 4'h1 : 4'h9);
       wait_sent(200);
-      index = newest_request(line);
       wait_snoop_offered(line, 200, "");
       wait_cycles(60);
       `PAU_TB_ONE_LINK(link, hold_answers, 0)
@@ -2587,6 +2589,7 @@ module pau_tb;
     u_agent.barrier_percent = 0;
     settle(20000);
     set_link_latency(4, 12);
+    race_seen_requests = u_ref.request_count;
     race_watch = 1;
     c3_way_race_case();
     release_lookup_case();
@@ -2782,6 +2785,7 @@ module pau_tb;
     set_link_latency(4, 12);
     u_agent.answer_low = 1;
     u_agent.answer_high = 3;
+    race_seen_requests = u_ref.request_count;
     race_watch = 1;
     unadmitted_lookup_case();
     unbind_answer_case();
