@@ -1095,6 +1095,8 @@ module pau_tb;
     `PAU_TB_ALL_LINKS(rx_gap_percent, 20)
     wait_cycles(3000);
     progress("collision phase done");
+    barriers_naming_snooped_lines();
+    rebinds_in_every_context();
     drain(20000);
   endtask
 
@@ -1952,6 +1954,103 @@ module pau_tb;
     if (waited >= limit) begin
       u_ref.fail($sformatf("request %0d was not released within %0d cycles", index, limit));
     end
+  endtask
+
+  // Barriers whose address field names a snooped line, held in the intake
+  // behind a barrier that waits for a read whose answer its link holds back.
+  // A barrier carries no line, so the snoop's response must leave meanwhile.
+  task automatic barriers_naming_snooped_lines();
+    line_t held;
+    line_t snooped;
+    int done_before;
+    int waited;
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    settle(10000);
+    for (int trial = 0; trial < 4; trial++) begin
+      held = line_on_link(46'h0D00_0000 + line_t'(trial * 64), trial, control_value);
+      snooped = 46'h0D10_0000 + line_t'(trial * 64 + 5);
+
+      // hold a read on its link, then three barriers that name the snooped line
+      `PAU_TB_ONE_LINK(trial, hold_answers, 1)
+      send_request(held, 4'h1);
+      wait_sent(200);
+      wait_headed(newest_request(held), 400);
+      for (int count = 0; count < 3; count++) begin
+        send_request(snooped, 4'hF);
+      end
+      wait_sent(200);
+
+      // snoop the line from another link and wait for its response
+      done_before = u_ref.snoop_done_count;
+      queue_snoop((trial + 1) % 4, snooped);
+      waited = 0;
+      while (u_ref.snoop_done_count == done_before && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (u_ref.snoop_done_count == done_before) begin
+        u_ref.fail($sformatf("response to the snoop of line %h not sent after %0d cycles, with only barriers naming the line waiting",
+                             snooped, waited));
+      end
+      `PAU_TB_ONE_LINK(trial, hold_answers, 0)
+      wait_sent(1000);
+      settle(3000);
+    end
+    progress("barriers naming snooped lines done");
+  endtask
+
+  // A snoop of an idle line in each of the 32 contexts, with the answers held
+  // until a request of each line has been admitted on another link than the
+  // snoop's. Those links hold their answers, so every response must follow
+  // its rebinding request.
+  task automatic rebinds_in_every_context();
+    line_t lines [32];
+    logic [3:0] kinds [3];
+    int taken;
+    int waited;
+    kinds[0] = 4'h1;
+    kinds[1] = 4'h5;
+    kinds[2] = 4'h9;
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    settle(10000);
+
+    // take a snoop into every context, each line in a set of its own and
+    // steered away from the snoop's link
+    u_agent.hold_answers = 1;
+    taken = u_agent.snoop_count;
+    for (int count = 0; count < 32; count++) begin
+      lines[count] = line_in_set(46'h0D20_0000, count * 4);
+      if (steer(lines[count], control_value) == count % 4) begin
+        lines[count] = set_line_on_link(46'h0D20_0000, count * 4, (count % 4) ^ 3);
+      end
+      queue_snoop(count % 4, lines[count]);
+    end
+    wait_snoops_taken(taken + 32, 2000);
+
+    // admit a request of each line while the links hold their answers
+    `PAU_TB_ALL_LINKS(hold_answers, 1)
+    for (int count = 0; count < 32; count++) begin
+      send_request(lines[count], kinds[count % 3]);
+    end
+    wait_sent(1000);
+    for (int count = 0; count < 32; count++) begin
+      wait_headed(newest_request(lines[count]), 400);
+    end
+    wait_cycles(20);
+
+    // answer every snoop and wait for the responses
+    u_agent.hold_answers = 0;
+    waited = 0;
+    while (u_ref.open_snoops() != 0 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_ref.open_snoops() != 0) begin
+      u_ref.fail($sformatf("%0d snoop responses not sent %0d cycles after the answers", u_ref.open_snoops(), waited));
+    end
+    `PAU_TB_ALL_LINKS(hold_answers, 0)
+    settle(4000);
+    progress("rebinds in every context done");
   endtask
 
   // Two lines of one set back to back, then the first line again while its
