@@ -1606,6 +1606,7 @@ module pau_tb;
     progress("core reset after CONTROL done");
     drain(20000);
     scan_mode_traffic();
+    scan_enable_over_full_trackers();
     drain(20000);
   endtask
 
@@ -2051,6 +2052,86 @@ module pau_tb;
     `PAU_TB_ALL_LINKS(hold_answers, 0)
     settle(4000);
     progress("rebinds in every context done");
+  endtask
+
+  // Pulse scan_en over one core_clk edge while every tracker slot of every
+  // link holds a read and the request port still shows the last one. Every
+  // read must return once, with its own data and that request's tag. The
+  // unit is reset afterwards, because the releases free the conflict-table
+  // entry of that request and not their own.
+  task automatic scan_enable_over_full_trackers();
+    int headers [4];
+    int taken;
+    int last;
+    int waited;
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    set_snoops(0, 24);
+    settle(10000);
+
+    // fill every slot with a read, one line of each set and 32 on each link
+    `PAU_TB_ALL_LINKS(hold_answers, 1)
+    for (int link = 0; link < 4; link++) begin
+      headers[link] = u_ref.header_count[link];
+    end
+    for (int count = 0; count < 128; count++) begin
+      send_request(46'h0D40_0000 | line_t'((count * 45) % 128), 4'h2);
+    end
+    wait_sent(3000);
+    last = u_ref.request_count - 1;
+    waited = 0;
+    taken = 0;
+    while (taken < 128 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+      taken = 0;
+      for (int link = 0; link < 4; link++) begin
+        taken += u_ref.header_count[link] - headers[link];
+      end
+    end
+    wait_cycles(20);
+    for (int link = 0; link < 4; link++) begin
+      if (u_ref.header_count[link] - headers[link] != 32) begin
+        u_ref.fail($sformatf("link %0d took %0d headers of the block, expected 32", link,
+                             u_ref.header_count[link] - headers[link]));
+      end
+    end
+    if (req_ready !== 1'b1) begin
+      u_ref.fail("req_ready is 0 with every slot taken and no request waiting");
+    end
+
+    // raise scan_en over exactly one core_clk edge
+    @(posedge core_clk);
+    #(0.2);
+    scan_en = 1'b1;
+    @(posedge core_clk);
+    #(0.2);
+    scan_en = 1'b0;
+    u_ref.retag_outstanding_reads(u_ref.requests[last].tag);
+    progress($sformatf("scan_en pulsed with tag %0h on the request port", u_ref.requests[last].tag));
+
+    // let the links answer
+    wait_cycles(20);
+    `PAU_TB_ALL_LINKS(hold_answers, 0)
+    waited = 0;
+    while (u_ref.retag_tag >= 0 && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_ref.retag_tag >= 0) begin
+      u_ref.fail($sformatf("%0d reads outstanding at the scan_en pulse not returned after %0d cycles",
+                           u_ref.retag_waiting.num(), waited));
+    end
+    wait_cycles(20);
+
+    // reset, then normal traffic
+    pulse_core_reset(CORE_RESET_MIN_NS, 0.4);
+    wait_open(4000);
+    for (int count = 0; count < 24; count++) begin
+      send_request(46'h0D50_0000 + line_t'(count * 7), 4'(count % 15));
+    end
+    wait_sent(2000);
+    settle(3000);
+    progress("scan_en over full trackers done");
   endtask
 
   // Two lines of one set back to back, then the first line again while its
