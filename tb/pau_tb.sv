@@ -1648,6 +1648,7 @@ module pau_tb;
       u_agent.hold_answers = 0;
       settle(4000);
     end
+    origin_reset_across_responses();
     drain(20000);
   endtask
 
@@ -2052,6 +2053,54 @@ module pau_tb;
     `PAU_TB_ALL_LINKS(hold_answers, 0)
     settle(4000);
     progress("rebinds in every context done");
+  endtask
+
+  // Eight answered snoops from one pair, each bound to a read on the other
+  // pair whose header is held. The headers are let go together and the
+  // snoops' pair is reset a little later in each step, so that the reset
+  // meets the responses of different contexts as they are sent. Each
+  // response must either leave within 12 ns of the assertion or be dropped.
+  task automatic origin_reset_across_responses();
+    line_t lines [8];
+    int pair;
+    int taken;
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    set_snoops(0, 24);
+    settle(10000);
+    u_agent.answer_low = 1;
+    u_agent.answer_high = 2;
+    for (int step = 0; step < 32; step++) begin
+      pair = step % 2;
+
+      // bind answered snoops to reads whose headers are held
+      `PAU_TB_ONE_LINK(2 - pair * 2, hold_tx, 1)
+      `PAU_TB_ONE_LINK(3 - pair * 2, hold_tx, 1)
+      for (int count = 0; count < 8; count++) begin
+        lines[count] = line_on_link(46'h0D60_0000 + line_t'((step * 8 + count) * 64), 2 - pair * 2 + count % 2,
+                                    control_value);
+        send_request(lines[count], 4'h1);
+      end
+      wait_sent(200);
+      wait_cycles(10);
+      taken = u_agent.snoop_count;
+      for (int count = 0; count < 8; count++) begin
+        queue_snoop(pair * 2 + count % 2, lines[count]);
+      end
+      wait_snoops_taken(taken + 8, 500);
+      wait_cycles(20);
+
+      // let the headers go, then reset the snoops' pair
+      `PAU_TB_ONE_LINK(2 - pair * 2, hold_tx, 0)
+      `PAU_TB_ONE_LINK(3 - pair * 2, hold_tx, 0)
+      wait_headed(newest_request(lines[0]), 200);
+      if (step > 1) begin
+        #(real'(step / 2) * 0.9);
+      end
+      assert_resets_now(0, pair == 0, pair == 1, 0, LINK_RESET_MIN_NS);
+      wait_open(4000);
+      settle(3000);
+    end
+    progress("origin pair resets across responses done");
   endtask
 
   // Pulse scan_en over one core_clk edge while every tracker slot of every
