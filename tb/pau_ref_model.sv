@@ -124,11 +124,6 @@ module pau_ref_model
   int snoop_most_passed = 0;
   int header_count [4];
 
-  // Reads outstanding at a scan_en pulse, which all return with one tag
-  int retag_tag = -1;
-  bit retag_waiting [int];
-  int retag_current = -1;
-
   // Count core cycles
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -556,47 +551,11 @@ module pau_ref_model
 
   // Response beats and completions
 
-  // Expect every read outstanding now to return with one tag and its own data
-  function automatic void retag_outstanding_reads(logic [9:0] tag);
-    retag_tag = int'(tag);
-    retag_current = -1;
-    retag_waiting.delete();
-    for (int index = released_prefix; index < request_count; index++) begin
-      if (!requests[index].released && !requests[index].void_request && requests[index].kind == CLASS_READ) begin
-        retag_waiting[index] = 1;
-      end
-    end
-  endfunction
-
-  // Find the read of a retagged beat by its data, since every read now carries one tag
-  function automatic int retagged_request(logic [9:0] tag, logic [255:0] data);
-    if (tag != 10'(retag_tag)) begin
-      fail($sformatf("response beat with tag %0h, but every read outstanding at the scan_en pulse returns with tag %0h",
-                     tag, retag_tag));
-    end
-    if (retag_current >= 0) begin
-      return retag_current;
-    end
-    foreach (retag_waiting[index]) begin
-      if (data === {host_flit(requests[index].line, index, 1), host_flit(requests[index].line, index, 0)}) begin
-        retag_waiting.delete(index);
-        retag_current = index;
-        return index;
-      end
-    end
-    fail($sformatf("response beat with tag %0h has data %h of no read outstanding at the scan_en pulse", tag, data));
-    return -1;
-  endfunction
-
   function automatic int on_response_beat(logic [9:0] tag, logic [1:0] status, logic [255:0] data, logic last);
     int index;
     int beat;
     logic [255:0] expected;
-    if (retag_tag >= 0) begin
-      index = retagged_request(tag, data);
-    end else begin
-      index = request_of_tag(tag, "response beat");
-    end
+    index = request_of_tag(tag, "response beat");
     if (index < 0) begin
       return -1;
     end
@@ -623,12 +582,6 @@ module pau_ref_model
     end
     requests[index].release_status = status;
     requests[index].beats++;
-    if (beat == 1 && retag_tag >= 0) begin
-      retag_current = -1;
-      if (retag_waiting.num() == 0) begin
-        retag_tag = -1;
-      end
-    end
     return (beat == 1) ? index : -1;
   endfunction
 
@@ -708,9 +661,6 @@ module pau_ref_model
   // Drop everything of before a core reset
   function automatic void on_core_reset();
     core_epoch++;
-    retag_tag = -1;
-    retag_current = -1;
-    retag_waiting.delete();
     core_reset_running = 1;
     on_pair_reset(0);
     on_pair_reset(1);

@@ -2104,15 +2104,16 @@ module pau_tb;
   endtask
 
   // Pulse scan_en over one core_clk edge while every tracker slot of every
-  // link holds a read and the request port still shows the last one. Every
-  // read must return once, with its own data and that request's tag. The
-  // unit is reset afterwards, because the releases free the conflict-table
-  // entry of that request and not their own.
+  // link holds a read, then reset every domain before the next edge of any
+  // clock. In the laid-out block scan_en also selects the scan input of every
+  // register, so the pulse loses the unit's state, and only the reset that
+  // follows and the traffic after it are judged.
   task automatic scan_enable_over_full_trackers();
     int headers [4];
     int taken;
-    int last;
     int waited;
+    realtime pulse_edge;
+    bit clear;
     u_agent.source = u_agent.SOURCE_QUEUE;
     set_snoops(0, 24);
     settle(10000);
@@ -2126,7 +2127,6 @@ module pau_tb;
       send_request(46'h0D40_0000 | line_t'((count * 45) % 128), 4'h2);
     end
     wait_sent(3000);
-    last = u_ref.request_count - 1;
     waited = 0;
     taken = 0;
     while (taken < 128 && waited < 2000) begin
@@ -2148,33 +2148,33 @@ module pau_tb;
       u_ref.fail("req_ready is 0 with every slot taken and no request waiting");
     end
 
-    // raise scan_en over exactly one core_clk edge
-    @(posedge core_clk);
-    #(0.2);
+    // find a core_clk edge with no edge of another clock within 0.3 ns
+    clear = 0;
+    for (int attempt = 0; attempt < 200 && !clear; attempt++) begin
+      @(posedge core_clk);
+      pulse_edge = next_rise[0];
+      clear = 1;
+      for (int clock = 1; clock < 4; clock++) begin
+        if (next_rise[clock] > pulse_edge - 0.3 && next_rise[clock] < pulse_edge + 0.3) begin
+          clear = 0;
+        end
+      end
+    end
+    if (!clear) begin
+      u_ref.fail("no core_clk edge clear of the other clocks for the scan_en pulse");
+    end
+
+    // raise scan_en over that edge alone, then reset every domain
+    #(pulse_edge - $realtime - 0.15);
     scan_en = 1'b1;
-    @(posedge core_clk);
-    #(0.2);
+    #(0.3);
     scan_en = 1'b0;
-    u_ref.retag_outstanding_reads(u_ref.requests[last].tag);
-    progress($sformatf("scan_en pulsed with tag %0h on the request port", u_ref.requests[last].tag));
-
-    // let the links answer
-    wait_cycles(20);
+    progress("scan_en pulsed over one core_clk edge with every tracker slot taken");
+    assert_resets_now(1, 1, 1, 1, CORE_RESET_MIN_NS);
     `PAU_TB_ALL_LINKS(hold_answers, 0)
-    waited = 0;
-    while (u_ref.retag_tag >= 0 && waited < 4000) begin
-      wait_cycles(1);
-      waited++;
-    end
-    if (u_ref.retag_tag >= 0) begin
-      u_ref.fail($sformatf("%0d reads outstanding at the scan_en pulse not returned after %0d cycles",
-                           u_ref.retag_waiting.num(), waited));
-    end
-    wait_cycles(20);
-
-    // reset, then normal traffic
-    pulse_core_reset(CORE_RESET_MIN_NS, 0.4);
     wait_open(4000);
+
+    // normal traffic after the reset
     for (int count = 0; count < 24; count++) begin
       send_request(46'h0D50_0000 + line_t'(count * 7), 4'(count % 15));
     end
