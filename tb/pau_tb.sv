@@ -1095,6 +1095,8 @@ module pau_tb;
     `PAU_TB_ALL_LINKS(rx_gap_percent, 20)
     wait_cycles(3000);
     progress("collision phase done");
+    barriers_naming_snooped_lines();
+    rebinds_in_every_context();
     drain(20000);
   endtask
 
@@ -1606,6 +1608,7 @@ module pau_tb;
     progress("core reset after CONTROL done");
     drain(20000);
     scan_mode_traffic();
+    scan_enable_over_full_trackers();
     drain(20000);
   endtask
 
@@ -1647,6 +1650,7 @@ module pau_tb;
       u_agent.hold_answers = 0;
       settle(4000);
     end
+    origin_reset_across_responses();
     drain(20000);
   endtask
 
@@ -2102,6 +2106,231 @@ module pau_tb;
     if (waited >= limit) begin
       u_ref.fail($sformatf("request %0d was not released within %0d cycles", index, limit));
     end
+  endtask
+
+  // Barriers whose address field names a snooped line, held in the intake
+  // behind a barrier that waits for a read whose answer its link holds back.
+  // A barrier carries no line, so the snoop's response must leave meanwhile.
+  task automatic barriers_naming_snooped_lines();
+    line_t held;
+    line_t snooped;
+    int done_before;
+    int waited;
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    settle(10000);
+    for (int trial = 0; trial < 4; trial++) begin
+      held = line_on_link(46'h0D00_0000 + line_t'(trial * 64), trial, control_value);
+      snooped = 46'h0D10_0000 + line_t'(trial * 64 + 5);
+
+      // hold a read on its link, then three barriers that name the snooped line
+      `PAU_TB_ONE_LINK(trial, hold_answers, 1)
+      send_request(held, 4'h1);
+      wait_sent(200);
+      wait_headed(newest_request(held), 400);
+      for (int count = 0; count < 3; count++) begin
+        send_request(snooped, 4'hF);
+      end
+      wait_sent(200);
+
+      // snoop the line from another link and wait for its response
+      done_before = u_ref.snoop_done_count;
+      queue_snoop((trial + 1) % 4, snooped);
+      waited = 0;
+      while (u_ref.snoop_done_count == done_before && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (u_ref.snoop_done_count == done_before) begin
+        u_ref.fail($sformatf("response to the snoop of line %h not sent after %0d cycles, with only barriers naming the line waiting",
+                             snooped, waited));
+      end
+      `PAU_TB_ONE_LINK(trial, hold_answers, 0)
+      wait_sent(1000);
+      settle(3000);
+    end
+    progress("barriers naming snooped lines done");
+  endtask
+
+  // A snoop of an idle line in each of the 32 contexts, with the answers held
+  // until a request of each line has been admitted on another link than the
+  // snoop's. Those links hold their answers, so every response must follow
+  // its rebinding request.
+  task automatic rebinds_in_every_context();
+    line_t lines [32];
+    logic [3:0] kinds [3];
+    int taken;
+    int waited;
+    kinds[0] = 4'h1;
+    kinds[1] = 4'h5;
+    kinds[2] = 4'h9;
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    settle(10000);
+
+    // take a snoop into every context, each line in a set of its own and
+    // steered away from the snoop's link
+    u_agent.hold_answers = 1;
+    taken = u_agent.snoop_count;
+    for (int count = 0; count < 32; count++) begin
+      lines[count] = line_in_set(46'h0D20_0000, count * 4);
+      if (steer(lines[count], control_value) == count % 4) begin
+        lines[count] = set_line_on_link(46'h0D20_0000, count * 4, (count % 4) ^ 3);
+      end
+      queue_snoop(count % 4, lines[count]);
+    end
+    wait_snoops_taken(taken + 32, 2000);
+
+    // admit a request of each line while the links hold their answers
+    `PAU_TB_ALL_LINKS(hold_answers, 1)
+    for (int count = 0; count < 32; count++) begin
+      send_request(lines[count], kinds[count % 3]);
+    end
+    wait_sent(1000);
+    for (int count = 0; count < 32; count++) begin
+      wait_headed(newest_request(lines[count]), 400);
+    end
+    wait_cycles(20);
+
+    // answer every snoop and wait for the responses
+    u_agent.hold_answers = 0;
+    waited = 0;
+    while (u_ref.open_snoops() != 0 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_ref.open_snoops() != 0) begin
+      u_ref.fail($sformatf("%0d snoop responses not sent %0d cycles after the answers", u_ref.open_snoops(), waited));
+    end
+    `PAU_TB_ALL_LINKS(hold_answers, 0)
+    settle(4000);
+    progress("rebinds in every context done");
+  endtask
+
+  // Eight answered snoops from one pair, each bound to a read on the other
+  // pair whose header is held. The headers are let go together and the
+  // snoops' pair is reset a little later in each step, so that the reset
+  // meets the responses of different contexts as they are sent. Each
+  // response must either leave within 12 ns of the assertion or be dropped.
+  task automatic origin_reset_across_responses();
+    line_t lines [8];
+    int pair;
+    int taken;
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    set_snoops(0, 24);
+    settle(10000);
+    u_agent.answer_low = 1;
+    u_agent.answer_high = 2;
+    for (int step = 0; step < 32; step++) begin
+      pair = step % 2;
+
+      // bind answered snoops to reads whose headers are held
+      `PAU_TB_ONE_LINK(2 - pair * 2, hold_tx, 1)
+      `PAU_TB_ONE_LINK(3 - pair * 2, hold_tx, 1)
+      for (int count = 0; count < 8; count++) begin
+        lines[count] = line_on_link(46'h0D60_0000 + line_t'((step * 8 + count) * 64), 2 - pair * 2 + count % 2,
+                                    control_value);
+        send_request(lines[count], 4'h1);
+      end
+      wait_sent(200);
+      wait_cycles(10);
+      taken = u_agent.snoop_count;
+      for (int count = 0; count < 8; count++) begin
+        queue_snoop(pair * 2 + count % 2, lines[count]);
+      end
+      wait_snoops_taken(taken + 8, 500);
+      wait_cycles(20);
+
+      // let the headers go, then reset the snoops' pair
+      `PAU_TB_ONE_LINK(2 - pair * 2, hold_tx, 0)
+      `PAU_TB_ONE_LINK(3 - pair * 2, hold_tx, 0)
+      wait_headed(newest_request(lines[0]), 200);
+      if (step > 1) begin
+        #(real'(step / 2) * 0.9);
+      end
+      assert_resets_now(0, pair == 0, pair == 1, 0, LINK_RESET_MIN_NS);
+      wait_open(4000);
+      settle(3000);
+    end
+    progress("origin pair resets across responses done");
+  endtask
+
+  // Pulse scan_en over one core_clk edge while every tracker slot of every
+  // link holds a read, then reset every domain before the next edge of any
+  // clock. In the laid-out block scan_en also selects the scan input of every
+  // register, so the pulse loses the unit's state, and only the reset that
+  // follows and the traffic after it are judged.
+  task automatic scan_enable_over_full_trackers();
+    int headers [4];
+    int taken;
+    int waited;
+    realtime pulse_edge;
+    bit clear;
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    set_snoops(0, 24);
+    settle(10000);
+
+    // fill every slot with a read, one line of each set and 32 on each link
+    `PAU_TB_ALL_LINKS(hold_answers, 1)
+    for (int link = 0; link < 4; link++) begin
+      headers[link] = u_ref.header_count[link];
+    end
+    for (int count = 0; count < 128; count++) begin
+      send_request(46'h0D40_0000 | line_t'((count * 45) % 128), 4'h2);
+    end
+    wait_sent(3000);
+    waited = 0;
+    taken = 0;
+    while (taken < 128 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+      taken = 0;
+      for (int link = 0; link < 4; link++) begin
+        taken += u_ref.header_count[link] - headers[link];
+      end
+    end
+    wait_cycles(20);
+    for (int link = 0; link < 4; link++) begin
+      if (u_ref.header_count[link] - headers[link] != 32) begin
+        u_ref.fail($sformatf("link %0d took %0d headers of the block, expected 32", link,
+                             u_ref.header_count[link] - headers[link]));
+      end
+    end
+    if (req_ready !== 1'b1) begin
+      u_ref.fail("req_ready is 0 with every slot taken and no request waiting");
+    end
+
+    // find a core_clk edge with no edge of another clock within 0.3 ns
+    clear = 0;
+    for (int attempt = 0; attempt < 200 && !clear; attempt++) begin
+      @(posedge core_clk);
+      pulse_edge = next_rise[0];
+      clear = 1;
+      for (int clock = 1; clock < 4; clock++) begin
+        if (next_rise[clock] > pulse_edge - 0.3 && next_rise[clock] < pulse_edge + 0.3) begin
+          clear = 0;
+        end
+      end
+    end
+    if (!clear) begin
+      u_ref.fail("no core_clk edge clear of the other clocks for the scan_en pulse");
+    end
+
+    // raise scan_en over that edge alone, then reset every domain
+    #(pulse_edge - $realtime - 0.15);
+    scan_en = 1'b1;
+    #(0.3);
+    scan_en = 1'b0;
+    progress("scan_en pulsed over one core_clk edge with every tracker slot taken");
+    assert_resets_now(1, 1, 1, 1, CORE_RESET_MIN_NS);
+    `PAU_TB_ALL_LINKS(hold_answers, 0)
+    wait_open(4000);
+
+    // normal traffic after the reset
+    for (int count = 0; count < 24; count++) begin
+      send_request(46'h0D50_0000 + line_t'(count * 7), 4'(count % 15));
+    end
+    wait_sent(2000);
+    settle(3000);
+    progress("scan_en over full trackers done");
   endtask
 
   // Two lines of one set back to back, then the first line again while its
