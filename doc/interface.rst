@@ -43,18 +43,14 @@ edge of that clock.
 The four functional clocks are asynchronous to each other. Hold
 ``scan_mode`` at 0 in functional operation.
 
-``scan_en`` must be 0 in functional operation too, because while it is 1 every
-clock-gated register bank loads at every edge of its clock, as scan shift
-needs. One ``core_clk`` edge with ``scan_en`` at 1 therefore overwrites the
-stored fields of every outstanding request. Every tracker slot of every link
-takes the tag, set, way and read class of the request in the unit's admission
-stage. With no request waiting in the unit and ``req_ready`` at 1, that stage
-holds the ``req_addr``, ``req_opcode`` and ``req_tag`` sampled at the third
-``core_clk`` edge before, whether ``req_valid`` was 1 or not. If you leave the
-port unchanged after your last request, a read, every read outstanding at the
-edge is answered with that request's tag and its own data. Reset the unit
-before further traffic, because the releases that follow free the
-conflict-table entry of that request and not their own.
+``scan_en`` must be 0 in functional operation too. In the laid-out block it
+selects the scan input of every register, so one rising edge of a clock with
+``scan_en`` at 1 shifts every scan chain of that clock and the state of the
+unit is lost. Reset every domain after such an edge, before further traffic.
+An RTL simulation has no scan chains and shows another effect: every
+clock-gated register bank loads at every edge while ``scan_en`` is 1, so every
+tracker slot of every link takes the tag, set, way and read class of the
+request in the unit's admission stage. Neither effect is part of the function.
 
 With ``scan_mode`` at 1 and ``scan_en`` at 0, every clock domain runs on
 ``scan_clk`` whatever the levels of the four functional clocks, and the ports
