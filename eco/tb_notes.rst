@@ -354,11 +354,27 @@ been answered before the reset.
 Finding at other seeds
 ----------------------
 
-The mixed run fails at seeds 19 and 20 on the patched bench, which are not
-in the run lists. Seeds 13 to 18, 21 and 22 of the mixed run and seeds 6 to 9
-of the steering run pass. In both failures a snoop response leaves on a link
-of the pair that was just reset, for a line whose request had been accepted
-before the pair reset and whose header the link never saw::
+The mixed run was run at seeds 11 to 40 at each of 1.111, 1.0, 0.997 and
+1.003 ns. Seeds 11 and 12 pass at every period. These fail, none of them in
+the run lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period (ns)
+     - Failing seeds
+   * - 1.111
+     - 19, 20, 33
+   * - 1.0
+     - 30
+   * - 0.997
+     - none
+   * - 1.003
+     - 19, 32
+
+Every failure is the same. A snoop response leaves on a link of the pair that
+was just reset, for a line whose request was accepted before the reset and
+never reached the link::
 
    link 3: response of snoop 1693 (link 1 id 174, line 00000001c58c) left on
    a link other than those of the requests it follows (snoop arrived
@@ -366,14 +382,72 @@ before the pair reset and whose header the link never saw::
    3255 (tag 32c, opcode 1, line 00000001c58c) accepted in cycle 15832,
    link -1, header 0.000 ns
 
-This breaks two rules of the specification: a bound response leaves on the
-link of its request only after that request's header has left (Snoops), and
-a bound response not yet sent when its link's pair is reset leaves on its
-origin link (Reset of a link pair). The fault appears to be in the design,
-which decides whether the header has left from the link's header sequence,
-but this was not confirmed on a waveform. No fold logic is involved. The
-fold passes find it because they reset a pair while the agent's answers to
-snoops are held behind requests that have not yet left.
+The fault is in the design, and the fold logic plays no part in it. A scratch
+copy of the patched bench whose fold passes write ``hash_sel`` 0 to 3 fails
+the same way on the 1.1 RTL, at seed 35 in the links 2-3 step under CONTROL
+0x0D00.
+
+The failing request waits in C2 across the pair reset, because its set is
+full and the link that holds its answers keeps the set full. C2 marks it down
+when the reset is asserted and keeps the mark after the release, so that the
+header is dropped together with any write-back data. Once the LINK_DOWN
+releases free a way, which can be well after the pair has reopened, the
+request is admitted as dropped and completed with LINK_DOWN, and no header is
+written. On its way through C4 it still moves the link's written sequence
+past its slot. In the rebind stage it binds the snoop context of its line,
+whose answer was held for it, because a rebind tests only that the link is up
+in that cycle. The send stage then finds the header distance at 1, takes the
+header as gone, and the response leaves on the reset link.
+
+The cycles below are from a traced build of seed 20, whose changed start state
+moved the failure to request 3153 of the same line in the same step
+(links 2-3 reset under CONTROL 0x0D07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Core cycle
+     - Event
+   * - 15633
+     - Request 3153 (line 0x1c58c, read) accepted, steered to link 3. It waits
+       in C2 from 15636 with ``way_free`` at 0 (set 0x66).
+   * - 15781
+     - ``lnk23_rst_n`` asserted, ``rst_core23_n`` falls, ``c2_down`` rises.
+   * - 15791, 15806
+     - The snoop from link 0 (id 130) is offered in context 5, unbound, and
+       answered. ``line_busy`` holds the response.
+   * - 15798
+     - ``rst_core23_n`` rises. ``lnk23_flush_req`` is high from 15799 to
+       15804.
+   * - 15811
+     - A LINK_DOWN release on link 2 frees a way, and C2 admits the request
+       with ``admit_down`` at 1.
+   * - 15813
+     - C4 holds it with link 3, slot 7 and ``c4_drop`` at 1.
+       ``reqq_wr_valid[3]`` stays 0.
+   * - 15814
+     - ``written_seq[3]`` goes from 7 to 8. The rebind stage matches
+       context 5, which is bound to link 3, slot 7, from 15815.
+   * - 15816
+     - ``header_distance`` is 1, so ``send_ok`` is 1 with target link 3.
+   * - 15820
+     - The response leaves on link 3 with id 130. The request's LINK_DOWN
+       line is released in the same cycle.
+
+The specification requires the response to leave on its origin link. Under
+Snoops, "A bound response leaves on the link of its request, after that
+request's header has left", and under Reset of a link pair, "A snoop response
+bound to one of those links, and not yet sent, leaves on its origin link
+instead." The header never left, and the reset met the request before it
+was admitted, so the bench expects the origin link, as these rules give it.
+
+A fix would carry the drop flag of C4 into the rebind stage and into a spare
+bit of the table row, and bind a context only to a request that was not
+dropped. A scratch copy of the patched RTL with that change passed the mixed
+run at seeds 11 to 40 at all four periods, and the twelve runs. The same
+change on the 1.1 RTL removed the failure of the scratch bench above at
+seed 35. Because ``rtl/`` is locked, the fault stays open.
 
 Limits of the change
 --------------------
