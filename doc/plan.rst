@@ -1156,10 +1156,29 @@ finds an error, so each rule is shown to be needed.
        entries, one snoop in flight, 1 context
      - 1.72 M
      - 109 s
+   * - ``answers2``
+     - as ``answers`` with at most 2 host snoops and 2 contexts, reduced by
+       symmetry over links, lines and contexts
+     - 18.3 M
+     - 1623 s
 
-The times are those of one ``make -C model`` run with 4 threads on a shared
-15-core machine. Each checks its invariants and that the system can
-drain to an idle state from every reachable state.
+The times of the first four runs are those of one ``make -C model`` run with
+4 threads on a shared 15-core machine. Each run checks its invariants and
+that the system can drain to an idle state from every reachable state.
+
+``answers2`` is not part of ``make -C model`` because of its time; run it
+with ``make -C model answers2``. Its figures come from one run with 8
+threads: the search took 195 s and the drain check, which runs on one
+thread, the rest, in 1.3 GB. Links, lines and contexts are declared as
+scalarsets, and the run keeps one state for each set of states that differ
+only in the naming of these. No rule or check of the model tells two links,
+two lines or two contexts apart, and the model checker rejects any operation
+that would, so the reduction loses no behaviour. It is exact, with no hash
+compaction. ``make -C model faults2`` runs the same reduced size without the
+binding kept after the answer, without the host's order for grants, and with
+one context, and each run must fail. The first two fail on the directory
+invariant, and the third in the drain check (13.4 M states, 901 s with 4
+threads).
 
 The message model has the agent, the unit (the pipeline collapsed into one
 admission step) and a host with independent channels for each link. The agent
@@ -1254,10 +1273,7 @@ rule rests on reasoning backed by the small case. The models leave out:
 * in the message model, the pipeline timing, and in the pipeline model,
   barriers, links, per-link release order and more than one snoop in flight,
 * sizes above those in the table, in particular 6-bit sequence numbers (the
-  model uses 2 bits with the same compare) and deeper FIFOs,
-* in the ``answers`` run, a second open host snoop: its states were explored
-  without a failure (127.4 M states, 9.2 GB), but the drain check had not
-  finished after 50 minutes, so draining at that size is unchecked.
+  model uses 2 bits with the same compare) and deeper FIFOs.
 
 Each counterexample is a stimulus order that a directed case of the
 testbench can replay, in the ``snoops`` run for the snoop rules and in the
