@@ -310,6 +310,7 @@ module pau_agent
         snoop_answer_t answer;
         snoop_count++;
         snoop_presented = 0;
+        pau_tb.u_ref.on_snoop_take();
         answer.context_index = snp_id;
         answer.opcode = 3'(random_source.below(8));
         answer.due_cycle = agent_cycle + longint'(random_source.range(answer_low, answer_high));

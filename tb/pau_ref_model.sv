@@ -12,6 +12,7 @@ module pau_ref_model
   localparam int MAX_REQUESTS = 131072;
   localparam int MAX_SNOOPS = 32768;
   localparam int MAX_ERRORS = 12;
+  localparam int SNOOP_WAIT_LIMIT = 33;
   localparam int CONTROL_APPLY_CYCLES = 24;
   localparam realtime RESET_SETTLE_NS = 12.0;
   localparam int OPEN_WINDOW = 32'h7FFF_FFFF;
@@ -69,6 +70,10 @@ module pau_ref_model
     int         overtaker;
     bit [31:0]  passed_contexts;
     int         passed_count;
+    bit         looked_up;
+    int         lookup_cycle;
+    int         ready_cycle;
+    int         wait_count;
   } snoop_t;
 
   typedef struct {
@@ -122,6 +127,9 @@ module pau_ref_model
   int snoop_held_count = 0;
   int snoop_overtaken_count = 0;
   int snoop_most_passed = 0;
+  int snoop_waiting [$];
+  int snoop_wait_worst = 0;
+  int snoop_wait_measured = 0;
   int header_count [4];
 
   // Count core cycles
@@ -844,6 +852,87 @@ module pau_ref_model
     snoops[index].offer_cycle = cycle;
     context_snoop[context_index] = index;
     check_snoop_turn(index);
+    note_snoop_wait(index);
+  endfunction
+
+  // Count the snoops taken on snp_* while an earlier snoop is ready and waits
+  // A snoop is known to be looked up once a later snoop of its link is
+  // offered, since the unit looks up the snoops of one link in order. It is
+  // ready from then on, or from the cycle after the release of every request
+  // of its line accepted up to then, whose response it may have found in the
+  // unit. Both points are no earlier than the true one, so the count never
+  // exceeds the true wait.
+  function automatic void note_snoop_wait(int index);
+    foreach (snoop_waiting[position]) begin
+      if (snoop_waiting[position] == index) begin
+        snoop_waiting.delete(position);
+        if (snoops[index].ready_cycle < 0) begin
+          snoops[index].ready_cycle = snoop_ready_cycle(index);
+        end
+        if (snoops[index].ready_cycle >= 0 && snoops[index].ready_cycle <= cycle) begin
+          snoop_wait_measured++;
+          if (snoops[index].wait_count > snoop_wait_worst) begin
+            snoop_wait_worst = snoops[index].wait_count;
+          end
+        end
+        break;
+      end
+    end
+
+    // mark the older snoops of the offered snoop's link as looked up
+    for (int other = snoop_count - 1; other >= 0 && other >= snoop_count - 1024; other--) begin
+      if (snoops[other].origin == snoops[index].origin && snoops[other].arrival_time < snoops[index].arrival_time
+          && !snoops[other].offered && !snoops[other].done && !snoops[other].void_snoop
+          && snoops[other].origin_reset_time < 0.0 && !snoops[other].looked_up) begin
+        snoops[other].looked_up = 1;
+        snoops[other].lookup_cycle = cycle;
+        snoops[other].ready_cycle = -1;
+        snoops[other].wait_count = 0;
+        snoop_waiting.push_back(other);
+      end
+    end
+  endfunction
+
+  function automatic int snoop_ready_cycle(int index);
+    int request;
+    int ready;
+    ready = snoops[index].lookup_cycle;
+    request = line_newest.exists(snoops[index].line) ? line_newest[snoops[index].line] : -1;
+    for (int step = 0; step < 64 && request >= 0; step++) begin
+      if (!requests[request].void_request && requests[request].accept_cycle <= snoops[index].lookup_cycle) begin
+        if (!requests[request].released) begin
+          return -1;
+        end
+        if (requests[request].release_cycle + 1 > ready) begin
+          ready = requests[request].release_cycle + 1;
+        end
+      end
+      request = requests[request].previous_same_line;
+    end
+    return ready;
+  endfunction
+
+  // Called for every snoop that the agent takes, after its offer was noted
+  function automatic void on_snoop_take();
+    for (int position = snoop_waiting.size() - 1; position >= 0; position--) begin
+      int index;
+      index = snoop_waiting[position];
+      if (snoops[index].offered || snoops[index].done || snoops[index].void_snoop
+          || snoops[index].origin_reset_time >= 0.0) begin
+        snoop_waiting.delete(position);
+        continue;
+      end
+      if (snoops[index].ready_cycle < 0) begin
+        snoops[index].ready_cycle = snoop_ready_cycle(index);
+      end
+      if (snoops[index].ready_cycle >= 0 && snoops[index].ready_cycle <= cycle) begin
+        snoops[index].wait_count++;
+        if (snoops[index].wait_count == SNOOP_WAIT_LIMIT + 1) begin
+          fail($sformatf("%s has waited while %0d other snoops were taken on snp_*, since core cycle %0d",
+                         snoop_text(index), snoops[index].wait_count, snoops[index].ready_cycle));
+        end
+      end
+    end
   endfunction
 
   // Check the wait of snoops that a later snoop of their own link has overtaken

@@ -542,15 +542,23 @@ module pau_tb;
     logic link_clk;
     int waited = 0;
     int longest = 0;
+    int waits = 0;
+    int at_limit = 0;
     assign link_clk = (link < 2) ? lnk01_clk : lnk23_clk;
 
     always @(posedge link_clk) begin
       if (pair_closed[link / 2] || txd_valid[link] || !u_ref.data_line_due(link)) begin
+        if (!pair_closed[link / 2] && txd_valid[link] && waited > 0) begin
+          waits <= waits + 1;
+        end
         waited <= 0;
       end else begin
         waited <= waited + 1;
         if (waited + 1 > longest) begin
           longest <= waited + 1;
+        end
+        if (waited + 1 == DATA_OFFER_CYCLES) begin
+          at_limit <= at_limit + 1;
         end
         if (waited == DATA_OFFER_CYCLES) begin
           u_ref.fail($sformatf("l%0d_txd_valid is still 0 %0d link cycles after a write-back line was due (l%0d_txd_ready %b): %s",
@@ -854,6 +862,13 @@ module pau_tb;
     wait_cycles(50);
   endtask
 
+  function automatic int max_of_four(int first, int second, int third, int fourth);
+    int most;
+    most = (first > second) ? first : second;
+    most = (third > most) ? third : most;
+    return (fourth > most) ? fourth : most;
+  endfunction
+
   task automatic finish_run();
     if (finished) begin
       return;
@@ -873,6 +888,13 @@ module pau_tb;
              u_link3.answered_count);
     $display("Write-back data: longest wait for a due line %0d %0d %0d %0d link cycles", g_data_offer[0].longest,
              g_data_offer[1].longest, g_data_offer[2].longest, g_data_offer[3].longest);
+    $display("BOUND data_offer worst %0d limit %0d reached %0d waits %0d",
+             max_of_four(g_data_offer[0].longest, g_data_offer[1].longest, g_data_offer[2].longest,
+                         g_data_offer[3].longest), DATA_OFFER_CYCLES,
+             g_data_offer[0].at_limit + g_data_offer[1].at_limit + g_data_offer[2].at_limit + g_data_offer[3].at_limit,
+             g_data_offer[0].waits + g_data_offer[1].waits + g_data_offer[2].waits + g_data_offer[3].waits);
+    $display("BOUND snoop_wait worst %0d limit %0d measured %0d", u_ref.snoop_wait_worst, u_ref.SNOOP_WAIT_LIMIT,
+             u_ref.snoop_wait_measured);
     if (u_ref.error_count == 0) begin
       $display("BENCH PASS");
     end else begin
