@@ -1492,7 +1492,67 @@ module pau_tb;
       wait_cycles(200);
       progress($sformatf("hold %0d released", channel));
     end
+    snoop_wait_case();
     drain(20000);
+  endtask
+
+  // Hold 32 snoops of modified lines at the unit, the most that the host
+  // may keep outstanding. The first waits for the release of a read that the
+  // agent holds, so it turns ready only after the port and skid registers
+  // have been filled and 29 other contexts are ready ahead of it.
+  task automatic snoop_wait_case();
+    line_t parked_line;
+    line_t lines [$];
+    int taken;
+
+    // let the unit empty
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    set_all_links_free();
+    set_agent_readiness(100);
+    settle(20000);
+    `PAU_TB_ALL_LINKS(hold_for_own_snoop, 1)
+
+    // answer a read on link 0 and hold its response
+    parked_line = line_on_link(46'h1300_0000, 0, control_value);
+    u_agent.hold_rsp = 1;
+    u_agent.hold_answers = 1;
+    u_agent.hold_snp = 1;
+    send_request(parked_line, 4'h0);
+    wait_sent(200);
+    wait_answered(newest_request(parked_line), 400);
+    wait_cycles(20);
+    taken = u_agent.snoop_count;
+
+    // snoop the read's line on its link, then 31 idle lines
+    queue_snoop(0, parked_line);
+    lines.push_back(parked_line);
+    wait_cycles(30);
+    queue_snoop(0, 46'h1300_1000);
+    lines.push_back(46'h1300_1000);
+    wait_cycles(30);
+    for (int count = 1; count < 31; count++) begin
+      queue_snoop(count % 4, 46'h1300_1000 + line_t'(count));
+      lines.push_back(46'h1300_1000 + line_t'(count));
+    end
+    wait_cycles(200);
+
+    // release the read, then take every snoop
+    u_agent.hold_rsp = 0;
+    wait_cycles(10);
+    u_agent.hold_snp = 0;
+    wait_snoops_taken(taken + 32, 2000);
+
+    // write each line back before its answer
+    foreach (lines[position]) begin
+      send_request(lines[position], 4'h8);
+    end
+    wait_sent(4000);
+    wait_cycles(20);
+    u_agent.hold_answers = 0;
+    settle(8000);
+    `PAU_TB_ALL_LINKS(hold_for_own_snoop, 0)
+    set_agent_readiness(60);
+    progress("snoops at the host's limit done");
   endtask
 
   // Traffic for the reset runs, with offers standing on every channel
