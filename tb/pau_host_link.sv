@@ -93,6 +93,7 @@ module pau_host_link
   int flush_delay = 0;
   int answered_count = 0;
   int snoop_sent_count = 0;
+  int hold_reported = -1;
 
   initial begin
     int seed;
@@ -129,11 +130,21 @@ module pau_host_link
   // home agent may
   function automatic bit held_for_snoop(int request);
     line_t line;
+    bit held;
     if (!hold_for_own_snoop) begin
       return 0;
     end
     line = pau_tb.u_ref.requests[request].line;
-    return (snooping && snoop_line == line) || pau_tb.u_ref.own_snoop_open(LINK, line);
+    held = (snooping && snoop_line == line) || pau_tb.u_ref.own_snoop_open(LINK, line);
+
+    // check that a held request waits only for a snoop already sent
+    if (held && !pau_tb.host_snoop_sent(line) && !(snooping && snoop_line == line && snp_valid && snp_ready)
+        && request != hold_reported) begin
+      hold_reported = request;
+      pau_tb.u_ref.fail($sformatf("host rule: link %0d holds the answer of %s for a snoop of its line not yet sent",
+                                  LINK, pau_tb.u_ref.request_text(request)));
+    end
+    return held;
   endfunction
 
   // Choose the next response, out of order among those that are due

@@ -569,6 +569,98 @@ module pau_tb;
     end
   end
 
+  // Check the host's own rules at the link ports
+  // After answering a request for a line, the host snoops that line only on
+  // the answering link until it sends another request of the line. It keeps at
+  // most 32 snoops outstanding at the unit, from the transfer on lN_snp_* to
+  // the response on any link or a reset of the snoop's link.
+  localparam int HOST_SNOOP_LIMIT = 32;
+  line_t host_slot_line [4][32];
+  int host_answer_link [line_t];
+  bit host_snoop_open [4][256];
+  line_t host_snoop_line [4][256];
+  int host_line_open [line_t];
+  realtime host_line_closed_time [line_t];
+  int host_snoops_open = 0;
+  int host_snoops_most = 0;
+
+  function automatic void host_close_snoop(int link, int id);
+    line_t line;
+    host_snoop_open[link][id] = 0;
+    host_snoops_open--;
+    line = host_snoop_line[link][id];
+    host_line_closed_time[line] = $realtime;
+    if (host_line_open.exists(line)) begin
+      host_line_open[line]--;
+      if (host_line_open[line] <= 0) begin
+        host_line_open.delete(line);
+      end
+    end
+  endfunction
+
+  // Tell whether a snoop of a line has been sent and was still open before this edge
+  function automatic bit host_snoop_sent(line_t line);
+    return host_line_open.exists(line)
+        || (host_line_closed_time.exists(line) && host_line_closed_time[line] == $realtime);
+  endfunction
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_host_rules
+    logic pair_clk;
+    assign pair_clk = (pair == 0) ? lnk01_clk : lnk23_clk;
+
+    always @(posedge pair_clk) begin
+      if (!pair_reset_n[pair]) begin
+        for (int link = pair * 2; link < pair * 2 + 2; link++) begin
+          for (int id = 0; id < 256; id++) begin
+            if (host_snoop_open[link][id]) begin
+              host_close_snoop(link, id);
+            end
+          end
+        end
+      end else begin
+        // note headers and answers, then judge the snoops of this edge
+        for (int link = pair * 2; link < pair * 2 + 2; link++) begin
+          if (tx_valid[link] && tx_ready[link]) begin
+            host_slot_line[link][tx_slot[link]] = tx_addr[link];
+            host_answer_link.delete(tx_addr[link]);
+          end
+          if (rx_valid[link] && rx_ready[link] && rx_last[link]) begin
+            host_answer_link[host_slot_line[link][rx_slot[link]]] = link;
+          end
+          if (snp_rsp_out_valid[link] && snp_rsp_out_ready[link]
+              && host_snoop_open[snp_rsp_out_origin[link]][snp_rsp_out_id[link]]) begin
+            host_close_snoop(snp_rsp_out_origin[link], snp_rsp_out_id[link]);
+          end
+        end
+        for (int link = pair * 2; link < pair * 2 + 2; link++) begin
+          if (snp_in_valid[link] && snp_in_ready[link]) begin
+            if (host_answer_link.exists(snp_in_addr[link]) && host_answer_link[snp_in_addr[link]] != link) begin
+              u_ref.fail($sformatf("host rule: l%0d_snp sends line %h, whose last request was answered on link %0d with no request since",
+                                   link, snp_in_addr[link], host_answer_link[snp_in_addr[link]]));
+            end
+            if (!host_snoop_open[link][snp_in_id[link]]) begin
+              host_snoop_open[link][snp_in_id[link]] = 1;
+              host_snoop_line[link][snp_in_id[link]] = snp_in_addr[link];
+              host_snoops_open++;
+              if (host_line_open.exists(snp_in_addr[link])) begin
+                host_line_open[snp_in_addr[link]]++;
+              end else begin
+                host_line_open[snp_in_addr[link]] = 1;
+              end
+            end
+            if (host_snoops_open > host_snoops_most) begin
+              host_snoops_most = host_snoops_open;
+            end
+            if (host_snoops_open > HOST_SNOOP_LIMIT) begin
+              u_ref.fail($sformatf("host rule: l%0d_snp sends line %h with %0d snoops already outstanding at the unit",
+                                   link, snp_in_addr[link], host_snoops_open - 1));
+            end
+          end
+        end
+      end
+    end
+  end
+
   // Clock generators
 
   realtime last_rise [4] = '{0.0, 0.0, 0.0, 0.0};
@@ -895,6 +987,7 @@ module pau_tb;
              g_data_offer[0].waits + g_data_offer[1].waits + g_data_offer[2].waits + g_data_offer[3].waits);
     $display("BOUND snoop_wait worst %0d limit %0d measured %0d", u_ref.snoop_wait_worst, u_ref.SNOOP_WAIT_LIMIT,
              u_ref.snoop_wait_measured);
+    $display("BOUND host_snoops worst %0d limit %0d", host_snoops_most, HOST_SNOOP_LIMIT);
     if (u_ref.error_count == 0) begin
       $display("BENCH PASS");
     end else begin
