@@ -52,6 +52,11 @@ module pau_host_link
     longint     due_cycle;
   } answer_t;
 
+  typedef struct {
+    line_t      line;
+    logic [2:0] opcode;
+  } passed_snoop_t;
+
   // Settings that the test changes while running
   int  tx_ready_percent = 100;
   int  txd_ready_percent = 100;
@@ -76,6 +81,7 @@ module pau_host_link
   bit  keep_offers_in_reset = 1;
   bit  snoop_after_flush = 1;
   line_t snoop_queue [$];
+  passed_snoop_t snoop_passed [$];
 
   pau_random random_source;
   answer_t waiting [$];
@@ -124,6 +130,14 @@ module pau_host_link
     end
     snooping = 0;
     snoop_queue.delete();
+    snoop_passed.delete();
+  endfunction
+
+  function automatic void take_passed_snoop(line_t line, logic [2:0] opcode);
+    passed_snoop_t passed;
+    passed.line = line;
+    passed.opcode = opcode;
+    snoop_passed.push_back(passed);
   endfunction
 
   // Hold a request while this link's own snoop of its line is open, as a
@@ -145,6 +159,24 @@ module pau_host_link
                                   LINK, pau_tb.u_ref.request_text(request)));
     end
     return held;
+  endfunction
+
+  // Tell whether this link may finish an answer of a line within a few
+  // cycles, or at any time unless it holds its answers
+  function automatic bit answer_soon(line_t line, bit any_time);
+    if (sending && pau_tb.u_ref.requests[current.request].line == line) begin
+      return 1;
+    end
+    if (hold_answers) begin
+      return 0;
+    end
+    foreach (waiting[position]) begin
+      if (pau_tb.u_ref.requests[waiting[position].request].line == line
+          && (any_time || waiting[position].due_cycle <= link_cycle + 8)) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // Choose the next response, out of order among those that are due
@@ -184,14 +216,32 @@ module pau_host_link
     rx_last <= (current_flit == current.flits - 1);
   endfunction
 
-  // Choose a line to snoop, recent lines first
+  // Choose a line to snoop, passed and queued lines first, then recent lines
   function automatic bit pick_snoop();
     line_t line;
+    logic [2:0] opcode;
+    bit passed;
+    int link;
     int id;
     if (snoop_open_limit > 0 && pau_tb.u_ref.snoop_lines_open() >= snoop_open_limit) begin
       return 0;
     end
-    if (snoop_queue.size() > 0) begin
+
+    // keep at most 32 snoops outstanding at the unit
+    if (!pau_tb.snoop_room()) begin
+      return 0;
+    end
+
+    passed = 0;
+    if (snoop_passed.size() > 0) begin
+      line = snoop_passed[0].line;
+      opcode = snoop_passed[0].opcode;
+      if (!pau_tb.u_ref.snoop_line_free(line)) begin
+        return 0;
+      end
+      void'(snoop_passed.pop_front());
+      passed = 1;
+    end else if (snoop_queue.size() > 0) begin
       line = snoop_queue[0];
       if (!pau_tb.u_ref.snoop_line_free(line)) begin
         return 0;
@@ -205,17 +255,37 @@ module pau_host_link
       if (random_source.chance(10)) begin
         line = line ^ 46'(random_source.range(1, 3));
       end
+
+      // skip a line already snooped, as its reservation would fail
+      if (!pau_tb.u_ref.snoop_line_free(line)) begin
+        return 0;
+      end
     end
+
+    // send the snoop on the link that the line's answer binds it to, with
+    // the opcode drawn here, so that no other draw moves
+    link = pau_tb.snoop_link(LINK, line, snp_ready);
+    if (link != LINK) begin
+      if (!passed) begin
+        opcode = 3'(random_source.below(8));
+      end
+      pau_tb.pass_snoop(link, line, opcode);
+      return 0;
+    end
+
     id = pau_tb.u_ref.snoop_reserve(LINK, line);
     if (id < 0) begin
       return 0;
+    end
+    if (!passed) begin
+      opcode = 3'(random_source.below(8));
     end
     snoop_line = line;
     snoop_host_id = id;
     snooping = 1;
     snp_valid <= 1'b1;
     snp_addr <= line;
-    snp_opcode <= 3'(random_source.below(8));
+    snp_opcode <= opcode;
     snp_id <= 8'(id);
     return 1;
   endfunction
@@ -228,6 +298,7 @@ module pau_host_link
       if (!in_reset) begin
         in_reset = 1;
         waiting.delete();
+        pau_tb.u_ref.host_link_reset(LINK);
         if (!keep_offers_in_reset) begin
           rx_valid <= 1'b0;
           if (snooping) begin
@@ -284,6 +355,7 @@ module pau_host_link
         int request;
         answer_t answer;
         request = pau_tb.u_ref.on_header(LINK, tx_addr, tx_opcode, tx_slot);
+        pau_tb.u_ref.host_line_request(LINK, tx_addr);
         if (request >= 0) begin
           answer.request = request;
           answer.slot = tx_slot;
@@ -301,6 +373,7 @@ module pau_host_link
       // Take snoop responses
       if (snp_rsp_valid && snp_rsp_ready) begin
         pau_tb.u_ref.on_snoop_response(LINK, snp_rsp_id, snp_rsp_opcode, snp_rsp_origin);
+        pau_tb.u_ref.host_snoop_back(int'(snp_rsp_origin), snp_rsp_id);
       end
 
       // Send responses
@@ -308,6 +381,7 @@ module pau_host_link
         current_flit++;
         if (current_flit == current.flits) begin
           pau_tb.u_ref.on_host_answer(current.request, current_status);
+          pau_tb.u_ref.host_line_answer(LINK, pau_tb.u_ref.requests[current.request].line);
 
           // snoop the line at once, so that the snoop follows its response closely
           if (random_source.chance(snoop_after_answer_percent)) begin
@@ -336,6 +410,7 @@ module pau_host_link
       // Send snoops
       if (snp_valid && snp_ready) begin
         pau_tb.u_ref.on_host_snoop(LINK, snp_id, snp_addr, snp_opcode);
+        pau_tb.u_ref.host_snoop_out(LINK, snp_id);
         snoop_sent_count++;
         snooping = 0;
         snp_valid <= 1'b0;
@@ -343,7 +418,7 @@ module pau_host_link
       end else if (!snooping && !hold_snoops) begin
         if (snoop_delay > 0) begin
           snoop_delay--;
-        end else if (snoop_queue.size() > 0 || random_source.chance(snoop_percent)) begin
+        end else if (snoop_passed.size() > 0 || snoop_queue.size() > 0 || random_source.chance(snoop_percent)) begin
           void'(pick_snoop());
         end
       end
@@ -362,7 +437,7 @@ module pau_host_link
   end
 
   function automatic bit idle();
-    return waiting.size() == 0 && !sending && !snooping && snoop_queue.size() == 0;
+    return waiting.size() == 0 && !sending && !snooping && snoop_queue.size() == 0 && snoop_passed.size() == 0;
   endfunction
 
 endmodule

@@ -113,6 +113,12 @@ module pau_ref_model
   bit host_id_busy [4][256];
   int next_host_id [4];
 
+  // Host side of each line and of the snoops outstanding at the unit
+  int host_line_link [line_t];
+  bit host_line_answered [line_t];
+  bit host_outstanding [4][256];
+  int host_outstanding_count = 0;
+
   int cycle = 0;
   int error_count = 0;
   bit stop_request = 0;
@@ -153,6 +159,7 @@ module pau_ref_model
       end
       for (int id = 0; id < 256; id++) begin
         host_id_busy[link][id] = 0;
+        host_outstanding[link][id] = 0;
       end
     end
     for (int set = 0; set < 128; set++) begin
@@ -750,6 +757,40 @@ module pau_ref_model
     host_id_busy[link][id] = 0;
     if (line_snoop.exists(line) && line_snoop[line] == -2) begin
       line_snoop.delete(line);
+    end
+  endfunction
+
+  // Note the link of a line's last request at the host, and its answer
+  function automatic void host_line_request(int link, line_t line);
+    host_line_link[line] = link;
+    host_line_answered[line] = 0;
+  endfunction
+
+  function automatic void host_line_answer(int link, line_t line);
+    if (host_line_link.exists(line) && host_line_link[line] == link) begin
+      host_line_answered[line] = 1;
+    end
+  endfunction
+
+  // Count a host snoop from its transfer to its response on any link or the
+  // first reset edge of its own link
+  function automatic void host_snoop_out(int link, logic [7:0] id);
+    if (!host_outstanding[link][id]) begin
+      host_outstanding[link][id] = 1;
+      host_outstanding_count++;
+    end
+  endfunction
+
+  function automatic void host_snoop_back(int origin, logic [7:0] id);
+    if (host_outstanding[origin][id]) begin
+      host_outstanding[origin][id] = 0;
+      host_outstanding_count--;
+    end
+  endfunction
+
+  function automatic void host_link_reset(int link);
+    for (int id = 0; id < 256; id++) begin
+      host_snoop_back(link, 8'(id));
     end
   endfunction
 

@@ -794,6 +794,47 @@ module pau_tb;
     endcase
   endtask
 
+  // Pick the link for a host snoop of a line. A line answered on a link is
+  // snooped there until its next request. A snoop of a line whose answer is
+  // under way or due soon on another link goes to that link too, and so does
+  // one that may wait for lN_snp_ready, because the answer could otherwise
+  // complete before the snoop is taken.
+  function automatic int snoop_link(int origin, line_t line, logic origin_ready);
+    int link;
+    bit soon;
+    if (!u_ref.host_line_link.exists(line)) begin
+      return origin;
+    end
+    link = u_ref.host_line_link[line];
+    if (u_ref.host_line_answered[line] || link == origin) begin
+      return link;
+    end
+    case (link)
+      0: soon = u_link0.answer_soon(line, !origin_ready);
+      1: soon = u_link1.answer_soon(line, !origin_ready);
+      2: soon = u_link2.answer_soon(line, !origin_ready);
+      default: soon = u_link3.answer_soon(line, !origin_ready);
+    endcase
+    return soon ? link : origin;
+  endfunction
+
+  // Hand a snoop that one link picked to the link that must send it
+  function automatic void pass_snoop(int link, line_t line, logic [2:0] opcode);
+    case (link)
+      0: u_link0.take_passed_snoop(line, opcode);
+      1: u_link1.take_passed_snoop(line, opcode);
+      2: u_link2.take_passed_snoop(line, opcode);
+      default: u_link3.take_passed_snoop(line, opcode);
+    endcase
+  endfunction
+
+  // Tell whether the host may offer one more snoop, counting those sent and those on offer
+  function automatic bit snoop_room();
+    int offers;
+    offers = int'(u_link0.snooping) + int'(u_link1.snooping) + int'(u_link2.snooping) + int'(u_link3.snooping);
+    return u_ref.host_outstanding_count + offers < 32;
+  endfunction
+
   task automatic set_agent_readiness(int percent);
     u_agent.rsp_ready_percent = percent;
     u_agent.cpl_ready_percent = percent;
@@ -1381,8 +1422,10 @@ module pau_tb;
     end
     progress("snoops against unadmitted write-backs done");
 
-    // snoops bound to requests whose headers cannot leave
+    // snoops bound to requests whose headers cannot leave, with link 3
+    // holding its answers so that link 2 may snoop its lines
     `PAU_TB_ONE_LINK(2, hold_tx, 1)
+    `PAU_TB_ONE_LINK(3, hold_answers, 1)
     for (int count = 0; count < 6; count++) begin
       send_request(line_on_link(46'h0300_0000 + line_t'(count * 16), 2, control_value), kinds_read_or_wb(count));
       send_request(line_on_link(46'h0300_0800 + line_t'(count * 16), 3, control_value), 4'h5);
@@ -1394,6 +1437,7 @@ module pau_tb;
     end
     wait_cycles(300);
     `PAU_TB_ONE_LINK(2, hold_tx, 0)
+    `PAU_TB_ONE_LINK(3, hold_answers, 0)
     wait_sent(2000);
     settle(4000);
     progress("snoops with l2_tx_ready low done");
@@ -1421,18 +1465,25 @@ module pau_tb;
     wait_cycles(40);
     progress("snoops against a full reorder buffer done");
 
-    // snoops that find their line's response already in the unit
+    // snoops that find their line's response already in the unit, and
+    // snoops from a third link whose line is answered just after they arrive
     for (int trial = 0; trial < 4; trial++) begin
+      int taken;
       line = line_on_link(46'h0600_0000 + line_t'(trial * 32), trial, control_value);
       other = line_on_link(46'h0600_1000 + line_t'(trial * 32), (trial + 1) % 4, control_value);
       u_agent.hold_rsp = 1;
+      `PAU_TB_ONE_LINK((trial + 1) % 4, hold_answers, 1)
       send_request(line, 4'h2);
       send_request(other, 4'h3);
       wait_sent(200);
       wait_answered(newest_request(line), 400);
       queue_snoop(trial, line);
-      wait_answered(newest_request(other), 400);
+      wait_cycles(20);
+      taken = u_agent.snoop_count;
       queue_snoop((trial + 3) % 4, other);
+      wait_snoops_taken(taken + 1, 400);
+      `PAU_TB_ONE_LINK((trial + 1) % 4, hold_answers, 0)
+      wait_answered(newest_request(other), 400);
       wait_cycles(100);
       u_agent.hold_rsp = 0;
       settle(3000);
