@@ -542,20 +542,120 @@ module pau_tb;
     logic link_clk;
     int waited = 0;
     int longest = 0;
+    int waits = 0;
+    int at_limit = 0;
     assign link_clk = (link < 2) ? lnk01_clk : lnk23_clk;
 
     always @(posedge link_clk) begin
       if (pair_closed[link / 2] || txd_valid[link] || !u_ref.data_line_due(link)) begin
+        if (!pair_closed[link / 2] && txd_valid[link] && waited > 0) begin
+          waits <= waits + 1;
+        end
         waited <= 0;
       end else begin
         waited <= waited + 1;
         if (waited + 1 > longest) begin
           longest <= waited + 1;
         end
+        if (waited + 1 == DATA_OFFER_CYCLES) begin
+          at_limit <= at_limit + 1;
+        end
         if (waited == DATA_OFFER_CYCLES) begin
           u_ref.fail($sformatf("l%0d_txd_valid is still 0 %0d link cycles after a write-back line was due (l%0d_txd_ready %b): %s",
                                link, DATA_OFFER_CYCLES + 1, link, txd_ready[link],
                                u_ref.request_text(u_ref.write_back_data[link][0])));
+        end
+      end
+    end
+  end
+
+  // Check the host's own rules at the link ports
+  // After answering a request for a line, the host snoops that line only on
+  // the answering link until it sends another request of the line. It keeps at
+  // most 32 snoops outstanding at the unit, from the transfer on lN_snp_* to
+  // the response on any link or a reset of the snoop's link.
+  localparam int HOST_SNOOP_LIMIT = 32;
+  line_t host_slot_line [4][32];
+  int host_answer_link [line_t];
+  bit host_snoop_open [4][256];
+  line_t host_snoop_line [4][256];
+  int host_line_open [line_t];
+  realtime host_line_closed_time [line_t];
+  int host_snoops_open = 0;
+  int host_snoops_most = 0;
+
+  function automatic void host_close_snoop(int link, int id);
+    line_t line;
+    host_snoop_open[link][id] = 0;
+    host_snoops_open--;
+    line = host_snoop_line[link][id];
+    host_line_closed_time[line] = $realtime;
+    if (host_line_open.exists(line)) begin
+      host_line_open[line]--;
+      if (host_line_open[line] <= 0) begin
+        host_line_open.delete(line);
+      end
+    end
+  endfunction
+
+  // Tell whether a snoop of a line has been sent and was still open before this edge
+  function automatic bit host_snoop_sent(line_t line);
+    return host_line_open.exists(line)
+        || (host_line_closed_time.exists(line) && host_line_closed_time[line] == $realtime);
+  endfunction
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_host_rules
+    logic pair_clk;
+    assign pair_clk = (pair == 0) ? lnk01_clk : lnk23_clk;
+
+    always @(posedge pair_clk) begin
+      if (!pair_reset_n[pair]) begin
+        for (int link = pair * 2; link < pair * 2 + 2; link++) begin
+          for (int id = 0; id < 256; id++) begin
+            if (host_snoop_open[link][id]) begin
+              host_close_snoop(link, id);
+            end
+          end
+        end
+      end else begin
+        // note headers and answers, then judge the snoops of this edge
+        for (int link = pair * 2; link < pair * 2 + 2; link++) begin
+          if (tx_valid[link] && tx_ready[link]) begin
+            host_slot_line[link][tx_slot[link]] = tx_addr[link];
+            host_answer_link.delete(tx_addr[link]);
+          end
+          if (rx_valid[link] && rx_ready[link] && rx_last[link]) begin
+            host_answer_link[host_slot_line[link][rx_slot[link]]] = link;
+          end
+          if (snp_rsp_out_valid[link] && snp_rsp_out_ready[link]
+              && host_snoop_open[snp_rsp_out_origin[link]][snp_rsp_out_id[link]]) begin
+            host_close_snoop(snp_rsp_out_origin[link], snp_rsp_out_id[link]);
+          end
+        end
+        for (int link = pair * 2; link < pair * 2 + 2; link++) begin
+          if (snp_in_valid[link] && snp_in_ready[link]) begin
+            if (host_answer_link.exists(snp_in_addr[link]) && host_answer_link[snp_in_addr[link]] != link) begin
+              u_ref.fail($sformatf("host rule: l%0d_snp sends line %h, whose last request was answered on link %0d with no request since",
+                                   link, snp_in_addr[link], host_answer_link[snp_in_addr[link]]));
+            end
+            if (!host_snoop_open[link][snp_in_id[link]]) begin
+              host_snoop_open[link][snp_in_id[link]] = 1;
+              host_snoop_line[link][snp_in_id[link]] = snp_in_addr[link];
+              host_snoops_open++;
+              if (host_line_open.exists(snp_in_addr[link])) begin
+                host_line_open[snp_in_addr[link]]++;
+              end else begin
+                host_line_open[snp_in_addr[link]] = 1;
+              end
+            end
+            if (host_snoops_open > host_snoops_most) begin
+              host_snoops_most = host_snoops_open;
+            end
+            if (host_snoops_open > HOST_SNOOP_LIMIT) begin
+              u_ref.fail($sformatf("host rule: l%0d_snp sends line %h with %0d snoops already outstanding at the unit",
+                                   link, snp_in_addr[link], host_snoops_open - 1));
+            end
+          end
         end
       end
     end
@@ -693,6 +793,47 @@ module pau_tb;
       default: u_link3.snoop_queue.push_back(line);
     endcase
   endtask
+
+  // Pick the link for a host snoop of a line. A line answered on a link is
+  // snooped there until its next request. A snoop of a line whose answer is
+  // under way or due soon on another link goes to that link too, and so does
+  // one that may wait for lN_snp_ready, because the answer could otherwise
+  // complete before the snoop is taken.
+  function automatic int snoop_link(int origin, line_t line, logic origin_ready);
+    int link;
+    bit soon;
+    if (!u_ref.host_line_link.exists(line)) begin
+      return origin;
+    end
+    link = u_ref.host_line_link[line];
+    if (u_ref.host_line_answered[line] || link == origin) begin
+      return link;
+    end
+    case (link)
+      0: soon = u_link0.answer_soon(line, !origin_ready);
+      1: soon = u_link1.answer_soon(line, !origin_ready);
+      2: soon = u_link2.answer_soon(line, !origin_ready);
+      default: soon = u_link3.answer_soon(line, !origin_ready);
+    endcase
+    return soon ? link : origin;
+  endfunction
+
+  // Hand a snoop that one link picked to the link that must send it
+  function automatic void pass_snoop(int link, line_t line, logic [2:0] opcode);
+    case (link)
+      0: u_link0.take_passed_snoop(line, opcode);
+      1: u_link1.take_passed_snoop(line, opcode);
+      2: u_link2.take_passed_snoop(line, opcode);
+      default: u_link3.take_passed_snoop(line, opcode);
+    endcase
+  endfunction
+
+  // Tell whether the host may offer one more snoop, counting those sent and those on offer
+  function automatic bit snoop_room();
+    int offers;
+    offers = int'(u_link0.snooping) + int'(u_link1.snooping) + int'(u_link2.snooping) + int'(u_link3.snooping);
+    return u_ref.host_outstanding_count + offers < 32;
+  endfunction
 
   task automatic set_agent_readiness(int percent);
     u_agent.rsp_ready_percent = percent;
@@ -854,6 +995,13 @@ module pau_tb;
     wait_cycles(50);
   endtask
 
+  function automatic int max_of_four(int first, int second, int third, int fourth);
+    int most;
+    most = (first > second) ? first : second;
+    most = (third > most) ? third : most;
+    return (fourth > most) ? fourth : most;
+  endfunction
+
   task automatic finish_run();
     if (finished) begin
       return;
@@ -873,6 +1021,14 @@ module pau_tb;
              u_link3.answered_count);
     $display("Write-back data: longest wait for a due line %0d %0d %0d %0d link cycles", g_data_offer[0].longest,
              g_data_offer[1].longest, g_data_offer[2].longest, g_data_offer[3].longest);
+    $display("BOUND data_offer worst %0d limit %0d reached %0d waits %0d",
+             max_of_four(g_data_offer[0].longest, g_data_offer[1].longest, g_data_offer[2].longest,
+                         g_data_offer[3].longest), DATA_OFFER_CYCLES,
+             g_data_offer[0].at_limit + g_data_offer[1].at_limit + g_data_offer[2].at_limit + g_data_offer[3].at_limit,
+             g_data_offer[0].waits + g_data_offer[1].waits + g_data_offer[2].waits + g_data_offer[3].waits);
+    $display("BOUND snoop_wait worst %0d limit %0d measured %0d", u_ref.snoop_wait_worst, u_ref.SNOOP_WAIT_LIMIT,
+             u_ref.snoop_wait_measured);
+    $display("BOUND host_snoops worst %0d limit %0d", host_snoops_most, HOST_SNOOP_LIMIT);
     if (u_ref.error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1269,8 +1425,10 @@ module pau_tb;
     end
     progress("snoops against unadmitted write-backs done");
 
-    // snoops bound to requests whose headers cannot leave
+    // snoops bound to requests whose headers cannot leave, with link 3
+    // holding its answers so that link 2 may snoop its lines
     `PAU_TB_ONE_LINK(2, hold_tx, 1)
+    `PAU_TB_ONE_LINK(3, hold_answers, 1)
     for (int count = 0; count < 6; count++) begin
       send_request(line_on_link(46'h0300_0000 + line_t'(count * 16), 2, control_value), kinds_read_or_wb(count));
       send_request(line_on_link(46'h0300_0800 + line_t'(count * 16), 3, control_value), 4'h5);
@@ -1282,6 +1440,7 @@ module pau_tb;
     end
     wait_cycles(300);
     `PAU_TB_ONE_LINK(2, hold_tx, 0)
+    `PAU_TB_ONE_LINK(3, hold_answers, 0)
     wait_sent(2000);
     settle(4000);
     progress("snoops with l2_tx_ready low done");
@@ -1309,18 +1468,25 @@ module pau_tb;
     wait_cycles(40);
     progress("snoops against a full reorder buffer done");
 
-    // snoops that find their line's response already in the unit
+    // snoops that find their line's response already in the unit, and
+    // snoops from a third link whose line is answered just after they arrive
     for (int trial = 0; trial < 4; trial++) begin
+      int taken;
       line = line_on_link(46'h0600_0000 + line_t'(trial * 32), trial, control_value);
       other = line_on_link(46'h0600_1000 + line_t'(trial * 32), (trial + 1) % 4, control_value);
       u_agent.hold_rsp = 1;
+      `PAU_TB_ONE_LINK((trial + 1) % 4, hold_answers, 1)
       send_request(line, 4'h2);
       send_request(other, 4'h3);
       wait_sent(200);
       wait_answered(newest_request(line), 400);
       queue_snoop(trial, line);
-      wait_answered(newest_request(other), 400);
+      wait_cycles(20);
+      taken = u_agent.snoop_count;
       queue_snoop((trial + 3) % 4, other);
+      wait_snoops_taken(taken + 1, 400);
+      `PAU_TB_ONE_LINK((trial + 1) % 4, hold_answers, 0)
+      wait_answered(newest_request(other), 400);
       wait_cycles(100);
       u_agent.hold_rsp = 0;
       settle(3000);
@@ -1474,7 +1640,67 @@ module pau_tb;
       wait_cycles(200);
       progress($sformatf("hold %0d released", channel));
     end
+    snoop_wait_case();
     drain(20000);
+  endtask
+
+  // Hold 32 snoops of modified lines at the unit, the most that the host
+  // may keep outstanding. The first waits for the release of a read that the
+  // agent holds, so it turns ready only after the port and skid registers
+  // have been filled and 29 other contexts are ready ahead of it.
+  task automatic snoop_wait_case();
+    line_t parked_line;
+    line_t lines [$];
+    int taken;
+
+    // let the unit empty
+    u_agent.source = u_agent.SOURCE_QUEUE;
+    set_all_links_free();
+    set_agent_readiness(100);
+    settle(20000);
+    `PAU_TB_ALL_LINKS(hold_for_own_snoop, 1)
+
+    // answer a read on link 0 and hold its response
+    parked_line = line_on_link(46'h1300_0000, 0, control_value);
+    u_agent.hold_rsp = 1;
+    u_agent.hold_answers = 1;
+    u_agent.hold_snp = 1;
+    send_request(parked_line, 4'h0);
+    wait_sent(200);
+    wait_answered(newest_request(parked_line), 400);
+    wait_cycles(20);
+    taken = u_agent.snoop_count;
+
+    // snoop the read's line on its link, then 31 idle lines
+    queue_snoop(0, parked_line);
+    lines.push_back(parked_line);
+    wait_cycles(30);
+    queue_snoop(0, 46'h1300_1000);
+    lines.push_back(46'h1300_1000);
+    wait_cycles(30);
+    for (int count = 1; count < 31; count++) begin
+      queue_snoop(count % 4, 46'h1300_1000 + line_t'(count));
+      lines.push_back(46'h1300_1000 + line_t'(count));
+    end
+    wait_cycles(200);
+
+    // release the read, then take every snoop
+    u_agent.hold_rsp = 0;
+    wait_cycles(10);
+    u_agent.hold_snp = 0;
+    wait_snoops_taken(taken + 32, 2000);
+
+    // write each line back before its answer
+    foreach (lines[position]) begin
+      send_request(lines[position], 4'h8);
+    end
+    wait_sent(4000);
+    wait_cycles(20);
+    u_agent.hold_answers = 0;
+    settle(8000);
+    `PAU_TB_ALL_LINKS(hold_for_own_snoop, 0)
+    set_agent_readiness(60);
+    progress("snoops at the host's limit done");
   endtask
 
   // Traffic for the reset runs, with offers standing on every channel
