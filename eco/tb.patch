@@ -9,7 +9,7 @@
  
    // Clocks
    realtime core_period = 1.111;
-@@ -718,7 +720,7 @@
+@@ -859,7 +861,7 @@
      if (error) begin
        u_ref.fail("CONTROL write returned pslverr");
      end
@@ -18,7 +18,7 @@
      control_change_cycle = u_ref.cycle;
      u_ref.control_change(u_ref.cycle - 2, u_ref.cycle + u_ref.CONTROL_APPLY_CYCLES, control_value);
    endtask
-@@ -1026,7 +1028,7 @@
+@@ -1182,7 +1184,7 @@
      expect_read(12'h002, 32'h0, 1'b1, "unaligned 0x002");
      expect_write(12'h010, 32'h1, 1'b1, "unmapped 0x010");
      write_control(32'hFFFF_FFFF);
@@ -27,7 +27,7 @@
      write_control(CONTROL_RESET);
      expect_read(12'h004, CONTROL_RESET, 1'b0, "CONTROL restored");
      progress("registers checked");
-@@ -1426,9 +1428,401 @@
+@@ -1596,9 +1598,401 @@
        wait_cycles(40);
      end
      progress("same line across a hash change done");
@@ -429,7 +429,7 @@
    task automatic test_backpressure();
      set_link_latency(4, 80);
      set_link_statuses(3, 1);
-@@ -1829,6 +2223,7 @@
+@@ -2209,6 +2603,7 @@
        write_control({20'h0, 4'(random_source.range(1, 15)), 6'h0, 2'(random_source.below(4))});
        progress($sformatf("mixed step %0d", step));
      end
