@@ -2,9 +2,9 @@
 
 .PHONY: grade-function grade-early grade-checks
 
-# Lock and design checks of the grade's configuration
+# Lock, design and bench checks of the grade's configuration, whose bench runs at the grade's core periods
 grade-function: $(ECO_SRC)/sources.stamp
-	@$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design --out build/signoff/ci_grade_function
+	@$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/ci_grade_function
 
 # Early run on the grade's synthesized netlist
 # The grade is not placed in CI, so the run reads the netlist: it judges the grade's constraints in both modes
