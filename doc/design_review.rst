@@ -549,3 +549,131 @@ builds 1.1, the 1.2 ECO and the grade and signs off all three.
        netlist (step ``grade-early``).
      - CI; one run with a constraint on ``l4_*`` ports, which do not exist,
        failed the step (``runs/r15_grade_release.rst``)
+
+Bench gaps of release 1.4
+-------------------------
+
+Release 1.4 changes only the testbench, the 1.2 bench patch and the models.
+The layouts of 1.1, 1.2 and 1.3 stay as they were signed off. The rows below
+are the gaps that the earlier releases left open in the bench and the models,
+and the faults that the new cases found. Run r16 is the ``make signoff`` of a
+clean clone with the release bars on all three configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 29
+     - No run leaves a barrier in the intake while a snoop of the line that
+       its address field names waits to be sent, and no run rebinds every
+       snoop context, so a barrier taken for a request of that line and one
+       bit of a context's rebind compare went unseen (mutants 16 and 28).
+     - moderate
+     - ``random_lines`` sends barriers naming a snooped line behind a held
+       read, and fills all 32 contexts with snoops that later requests of
+       their lines rebind on another link.
+     - bench ``random_lines``; mutants 16 and 28 caught in all three
+       configurations in r16
+   * - 30
+     - The interface said that ``scan_en`` at 1 in functional operation
+       makes the clock-gated banks load, which holds for the RTL alone. In
+       the laid-out block ``scan_en`` also selects the scan input of every
+       register, so a case that judged the bank load failed the gate
+       simulation of every routed netlist from all four starts.
+     - moderate
+     - The interface now says that the pulse loses the unit's state there
+       and that only the reset after it is defined. ``reset_core`` pulses
+       ``scan_en`` over one ``core_clk`` edge with every tracker slot taken,
+       resets every domain before the next edge of any clock, and judges the
+       traffic after it. The bank load stays in the extra testbench.
+     - bench ``reset_core`` and gate simulation of r16; mutant 18 (test
+       enable of one tracker gate) is caught by the extra testbench only, so
+       29 of 30 at a release
+   * - 31
+     - A snoop context whose origin pair is reset one cycle after it sends
+       keeps its response when ``link_up[origin]`` is taken as 1 (mutant
+       109). The response then leaves on the other pair within the 12 ns
+       that the interface allows for the drop, so no check of the interface
+       tells the two apart.
+     - minor
+     - ``reset_link`` resets the origin pair of eight answered snoops at 16
+       phases after their headers leave, which reaches that cycle.
+     - bench ``reset_link``; mutant 109 survives, with no proof run
+   * - 32
+     - The races that the models found (rows 1, 2 and M1 to M4) had no case
+       on the RTL, and the bench runs that passed never showed that they met
+       the race.
+     - serious
+     - Each model's failing order is replayed in ``conflicts`` (rows 2, M2,
+       M3, M4) or ``snoops`` (rows 1, M1), timed onto the race cycle, and a
+       count of the race cycle from the ports fails the run at 0.
+     - bench ``conflicts`` and ``snoops`` with their ``COVER`` counts; each
+       count shown at 0, and its run failing, with the stimulus moved one
+       edge
+   * - 33
+     - The bench host broke both host snoop rules: nine runs snooped an
+       answered line on another link (M5), and ``backpressure`` kept up to 43
+       snoops outstanding (M6).
+     - serious
+     - The bench host keeps both rules and checks them in every run: a line
+       answered on a link is snooped only there until its next request, and
+       no snoop is offered while 32 are outstanding.
+     - every bench run; each check shown failing on a scratch host that
+       breaks its rule
+   * - 34
+     - The 1.2 fold was run under no reset, with values 5 to 7 only with one
+       link disabled, and at one seed.
+     - moderate
+     - The 1.2 bench resets each domain under ``hash_sel`` 4 to 7 and every
+       single-link mask with traffic in flight, at seeds 5, 11 and 12, and
+       fails a run that misses one of its 100 coverage bins.
+     - ``eco/tb_notes.rst``; bench ``steering`` and ``mixed`` of
+       ``pau_eco1`` and ``pau_1ghz``; a reset value that keeps bit 2 and a
+       fold that steers 5 to 7 as 0 each failed
+   * - 35
+     - No check held a reset for exactly its minimum, and the four-state
+       check ran ``core_clk`` at 1.112 ns, because the simulator rounded each
+       half period of 1.111 ns up.
+     - moderate
+     - ``reset_minimum`` and the four-state check hold every core and link
+       reset for exactly 17.8 ns, and the register reset for 40 ns, in each
+       quarter of every clock's period. The check's clocks run at the design's
+       periods.
+     - bench ``reset_minimum``; ``make checks``, ``eco-checks`` and
+       ``grade-checks`` in r16, whose tied-off synchronizer fails 48 of the
+       minimum-length cases
+   * - 36
+     - The message model's drain check with two open host snoops had not
+       finished.
+     - minor
+     - ``make -C model answers2`` reduces by symmetry over links, lines and
+       contexts, and finishes (18.3 M states, 1,623 s).
+     - ``answers2`` passes; ``faults2`` fails in all three runs
+   * - 37
+     - The 33-snoop wait bound was derived only, and the write-back data
+       offer bound (10 link edges) had no figure.
+     - minor
+     - Every run counts the snoops taken past a ready snoop and fails at 34,
+       and prints the worst data offer and the offers that reach 10 edges.
+       ``backpressure`` holds 32 snoops of modified lines with one parked
+       behind a held read.
+     - ``BOUND`` lines of every run in r16
+   * - 38
+     - A request held in C2 across a pair reset is later admitted as
+       dropped, with LINK_DOWN and no header, and still rebinds its line's
+       snoop context. The response then leaves on the reset link with no
+       header before it, against the rules of Snoops and of Reset of a link
+       pair. The 1.2 bench's ``mixed`` run shows it at seeds outside its
+       run list.
+     - serious
+     - Open. The RTL is locked in this release. The fix carries the drop
+       flag of C4 into the snoop copy and the rebind, so that no context is
+       bound to a dropped request (``eco/tb_notes.rst``).
+     - found at ``mixed`` seeds 19, 20 and 33 (1.111 ns), 30 (1.0 ns), and 19
+       and 32 (1.003 ns); a scratch copy with the fix passed seeds 11 to 40
+       at all four periods
