@@ -36,15 +36,16 @@ First review
        unbound answer waits while a request of its line is accepted but not
        admitted.
      - models ``messages``, ``fault_hold_unbound``, ``fault_rebind``; bench
-       ``snoops`` passes
+       ``snoops`` replays the order and counts the race
+       (``unadmitted_lookup_race``)
    * - 2
      - Two lines of one empty set accepted on consecutive edges both see
        both ways free and both take way 0, so the first line loses its entry.
      - serious
      - The request in C3 counts as holding its set and way, for the free-way
        choice and the full-set test.
-     - models ``pipeline``, ``pfault_c3_occupies``; bench ``conflicts`` not
-       yet run
+     - models ``pipeline``, ``pfault_c3_occupies``; bench ``conflicts``
+       replays the order and counts the race (``c3_way_race``)
    * - 3
      - At 50% reads the workload fills ``rsp_*`` to exactly 100%, so one idle
        beat fails the line-rate limit.
@@ -224,29 +225,32 @@ Found by the protocol models
        agent's answer, and the context is unbound again. A release at or
        after the answer keeps the binding, and the answer leaves at once on
        the bound link.
-     - models ``messages``, ``answers``, ``fault_unbind``,
-       ``fault_keep_answered``; bench ``snoops``, ``backpressure`` and
-       ``mixed``, which pass
+     - models ``messages``, ``answers``, ``answers2``, ``fault_unbind``,
+       ``fault_keep_answered``; bench ``snoops`` replays the order and counts
+       the race (``unbind_answer_race``)
    * - M2
      - A lookup hits a request released on the same edge, and the context is
        bound and parked on a request that no longer exists.
      - serious
      - A hit on a request released in the lookup cycle counts as a miss.
-     - models ``pipeline``, ``pfault_same_cycle``
+     - models ``pipeline``, ``pfault_same_cycle``; bench ``conflicts``
+       replays the order and counts the race (``release_lookup_race``)
    * - M3
      - The row that C4 wrote on the read edge reads undefined and can match
        another line, binding a snoop to the wrong request.
      - serious
      - The table compare of the way that C4 wrote is masked, for snoops and
        for requests, and the C4 compare stands in for it.
-     - models ``pipeline``, ``pfault_mask``
+     - models ``pipeline``, ``pfault_mask``; bench ``conflicts`` replays the
+       order and counts the race (``written_row_race``)
    * - M4
      - A rebind taken at admission misses a context that opens on the same
        edge, while the lookup did not see the request in C2.
      - serious
      - Rebind on the OLT write at the end of C3, which carries the link and
        sequence number.
-     - models ``pipeline``, ``pfault_rebind_admit``
+     - models ``pipeline``, ``pfault_rebind_admit``; bench ``conflicts``
+       replays the order and counts the race (``admit_lookup_race``)
    * - M5
      - A host answers a read on one link and snoops the line on another. The
        snoop overtakes the response, the agent answers I, and then installs
@@ -256,7 +260,8 @@ Found by the protocol models
        link, snoop that line only on that link until the next request for
        it arrives. No unit-side fix exists that does not deadlock
        against a host that holds requests.
-     - models ``messages``, ``fault_host_link``
+     - models ``messages``, ``fault_host_link``; the bench host checks the
+       rule in every run
    * - M6
      - The 32 contexts can all sit at the agent with snoops of modified
        lines, whose write-backs wait for ``req_ready``, which waits for a
@@ -264,8 +269,10 @@ Found by the protocol models
      - serious
      - A rule for the host: at most 32 snoops outstanding at the unit, and
        a request held only for a snoop already sent.
-     - models ``contexts_limit``, ``fault_one_context`` at the small size;
-       the 33-snoop case itself is beyond the models
+     - models ``contexts_limit``, ``fault_one_context`` at the small size,
+       ``fault_one_context2`` with two host snoops; the bench host checks
+       both parts in every run, and ``backpressure`` holds 32 snoops of
+       modified lines
 
 Closure at hand-off
 -------------------
