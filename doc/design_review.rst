@@ -13,7 +13,8 @@ the rule removed, finds the failing case. ``make -C model`` runs the first and
 ``make -C model faults`` the second. Bench runs are the testbench runs of
 ``tests/cases/bench_runs.txt``. Bench results are those of the twelve runs
 at commit 0805c9c and of the sign-off's bench check in run r04, where all
-runs pass.
+runs pass. The replays of the model races and the host checks named in the
+cover column are part of the bench from release 1.4 (run r16).
 
 First review
 ------------

@@ -1275,7 +1275,64 @@ rule rests on reasoning backed by the small case. The models leave out:
 * sizes above those in the table, in particular 6-bit sequence numbers (the
   model uses 2 bits with the same compare) and deeper FIFOs.
 
-Each counterexample is a stimulus order that a directed case of the
-testbench can replay, in the ``snoops`` run for the snoop rules and in the
-``conflicts`` run for the pipeline rules. These cases are not yet part of the
-testbench, and neither run has been made against them.
+Each counterexample is replayed on the RTL by a directed case of the
+testbench, in the ``snoops`` run for the snoop rules and in the
+``conflicts`` run for the pipeline rules. A case places its stimulus on the
+race cycle and checks the outcome that the rule protects. The testbench
+counts the race cycle from the ports and prints the count as a ``COVER``
+line, and a count of 0 fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Rule
+     - Count
+     - Race cycle counted
+   * - Counting C3 as taken
+     - ``c3_way_race``
+     - Two lines of one empty set are accepted on consecutive edges into an
+       empty pipeline, so the second is in C2 while the first is in C3.
+   * - Lookup in the release cycle is a miss
+     - ``release_lookup_race``
+     - The request of the snoop's line is released on the edge that reads
+       the snoop copy, or on the next edge.
+   * - Mask the way written on the read edge
+     - ``written_row_race``
+     - The row of another line of the snoop's set is written on the edge that
+       reads the snoop copy, over a row that still holds the snoop's line.
+   * - Rebind on the OLT write
+     - ``admit_lookup_race``
+     - A request of the snoop's line, in C2 during the lookup's compare
+       cycle, is admitted at its end.
+   * - Hold for unadmitted requests, and rebinding
+     - ``unadmitted_lookup_race``
+     - The snoop is looked up while a write-back of its line waits in C2
+       behind a full set, after the read of the line was released.
+   * - Binding ends at release
+     - ``unbind_answer_race``
+     - The agent answers one edge after the release of the request that the
+       snoop was bound to, with a write-back of the line accepted between the
+       release and the answer.
+
+A request accepted into an empty pipeline with nothing to hold it in C2
+spends one cycle in each stage, so it is admitted 2 edges and its row is
+written 3 edges after its acceptance. The interface does not fix the timing
+of the snoop side, so the testbench takes it from the RTL. A snoop that waits
+for nothing reads the snoop copy 3 core edges after the first core edge that
+follows its write into the snoop FIFO, and is offered on ``snp_*`` 4 edges
+after that read while the port is idle and no other snoop is in the unit. A
+change of that timing shows as a count of 0.
+
+The counts are the same at 1.111, 0.997 and 1.003 ns: ``c3_way_race`` 4,
+``release_lookup_race`` 4, ``written_row_race`` 1 and ``admit_lookup_race`` 2
+in ``conflicts``, and ``unadmitted_lookup_race`` 2 and ``unbind_answer_race``
+1 in ``snoops``. Moving each case's stimulus by one edge on a scratch copy of
+the testbench took its count to 0 and failed its run.
+
+The bench host keeps the two host rules and checks them in every run. A line
+that a link answered is snooped only on that link until the next request of
+the line reaches a link, and no link offers a snoop while 32 are outstanding
+at the unit. A third check fails a run when a link holds a request for a
+snoop of its line that it has not sent. Each check failed once on a scratch
+host that breaks its rule.
