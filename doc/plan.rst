@@ -435,7 +435,14 @@ in both directions, and the shallowest gated pipeline behind them, with
 margin. The minimum of 17.8 ns holds for the 1.0 GHz grade as well, where it
 is more than 16 cycles of every clock, and it is the length that the
 testbench applies. A reset shorter than its minimum is outside this
-specification. After
+specification.
+
+The ``reset_minimum`` bench run and the four-state reset check hold every
+core and link reset for exactly 17.8 ns, and the register reset for exactly
+40 ns, asserted in each quarter of the period of every clock. Both edges of
+such a reset are kept at least 20 ps from every rising clock edge, because a
+reset edge on a clock edge leaves their order to the simulator. The
+four-state check also keeps its case of 16 cycles of each clock. After
 a pair's reset the pair raises ``lnkXX_flush_req``, and it opens only after
 its link controllers have acknowledged that they dropped every older
 transaction.
@@ -826,7 +833,8 @@ description therefore runs the crossing, reset and snoop runs at a core
 period of 0.997 ns or 1.003 ns, given ahead of the sign-off's own period, so
 that the phase moves 3 ps a cycle one way or the other. The workload run
 stays at 1.000 ns, so that the throughput goals are measured at the grade's
-rate. The four-state reset check runs the grade at 1.000 ns.
+rate. The four-state reset check runs the grade at 1.000 ns, where its
+16-cycle case lasts 16.0 ns and its minimum-length cases 17.8 ns.
 
 Floorplan
 ---------
