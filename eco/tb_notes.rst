@@ -449,6 +449,15 @@ run at seeds 11 to 40 at all four periods, and the twelve runs. The same
 change on the 1.1 RTL removed the failure of the scratch bench above at
 seed 35. Because ``rtl/`` is locked, the fault stays open.
 
+The same fault fails a run in the sign-off. With the bench host that keeps
+the host snoop rules, the grade's ``reset_link`` run (seed 8, 0.997 ns) fails
+in the gate simulation of the grade's routed netlist from all four starts,
+at trial 7 of its pair resets: the response of snoop 382 (origin link 1)
+leaves on link 3 of the reset pair for request 966, which the unit dropped.
+The RTL passes that run at 0.997 ns, because its crossings resolve one
+coincident edge the other way, and fails it at 1.000 ns with the same
+signature. ``tb/pending`` lists the item.
+
 Limits of the change
 --------------------
 
