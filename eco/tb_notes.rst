@@ -454,9 +454,9 @@ the host snoop rules, the grade's ``reset_link`` run (seed 8, 0.997 ns) fails
 in the gate simulation of the grade's routed netlist from all four starts,
 at trial 7 of its pair resets: the response of snoop 382 (origin link 1)
 leaves on link 3 of the reset pair for request 966, which the unit dropped.
-The RTL passes that run at 0.997 ns, because its crossings resolve one
-coincident edge the other way, and fails it at 1.000 ns with the same
-signature. ``tb/pending`` lists the item.
+The RTL passes that run at 0.997 ns and fails it at 1.000 ns with the same
+signature. Why the routed netlist meets the fault at 0.997 ns and the RTL
+does not was not traced. ``tb/pending`` lists the item.
 
 Limits of the change
 --------------------
