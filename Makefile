@@ -293,7 +293,7 @@ ECO_SIGNOFF_OUT := build/signoff/eco1
 ECO_SIGNOFF_CHECKS := eco-checks
 GRADE_SIGNOFF_OUT := build/signoff/grade
 GRADE_SIGNOFF_CHECKS := grade-floorplan-check grade-checks check-release-defs check-release-defs-case
-# Flags for every sign-off run of the recipe, such as --release --record for a release
+# Flags for every sign-off run of the recipe, such as --release for a release (a release run cannot record figures)
 SIGNOFF_FLAGS ?=
 
 signoff:
