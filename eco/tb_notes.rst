@@ -455,8 +455,17 @@ in the gate simulation of the grade's routed netlist from all four starts,
 at trial 7 of its pair resets: the response of snoop 382 (origin link 1)
 leaves on link 3 of the reset pair for request 966, which the unit dropped.
 The RTL passes that run at 0.997 ns and fails it at 1.000 ns with the same
-signature. Why the routed netlist meets the fault at 0.997 ns and the RTL
-does not was not traced. ``tb/pending`` lists the item.
+signature. A trace of both builds found that the two runs part at 162 ns,
+long before the reset, and not in the design: every port and every mapped
+register of the design agree up to that edge. There the bench host hands a
+snoop that link 0 picked to link 1's queue, and link 1 reads that queue in
+its own process on the same edge, so whether the snoop is offered on that
+edge or the next depends on the order in which the simulator runs the two
+processes, which differs between the two builds. The traffic then differs,
+and the netlist's run reaches the fault. The hand-off is a fault of the
+bench, and deferring it to the next edge would remove it. It stays in this
+release, so a gate simulation can run other traffic than the RTL run of the
+same plusargs. ``tb/pending`` lists the item.
 
 Limits of the change
 --------------------
