@@ -685,3 +685,15 @@ clean clone with the release bars on all three configurations.
      - found at ``mixed`` seeds 19, 20 and 33 (1.111 ns), 30 (1.0 ns), and 19
        and 32 (1.003 ns); a scratch copy with the fix passed seeds 11 to 40
        at all four periods
+   * - 39
+     - The bench host hands a snoop that one link picked to another link's
+       queue, and that link reads the queue in its own process on the same
+       edge. The order of the two processes is the simulator's, and it
+       differs between the RTL build and the routed netlist's build, so a
+       gate simulation can run other traffic than the RTL run of the same
+       plusargs.
+     - moderate
+     - Open. Deferring the hand-off to the next edge removes the order.
+     - a trace of the grade's ``reset_link`` run on the RTL and on the routed
+       netlist, which part at 162 ns with the design's ports and registers
+       equal
