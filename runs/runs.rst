@@ -182,3 +182,15 @@ is in the file named in the first column.
      - 0
      - 56,676
      - 10,146
+   * - ``r16_bench_release``
+     - release 1.4: commit 88223e7, the layouts of 1.1, 1.2 and 1.3 with the
+       stronger bench
+     - GDS of all three, ``make signoff`` with the release bars from a clean
+       clone; DEF files identical to r13's and r15's
+     - as r13 and r15
+     - 0
+     - as r13 and r15
+     - as r13 and r15
+     - 0
+     - as r13 and r15
+     - as r13 and r15
