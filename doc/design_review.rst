@@ -592,7 +592,8 @@ clean clone with the release bars on all three configurations.
        makes the clock-gated banks load, which holds for the RTL alone. In
        the laid-out block ``scan_en`` also selects the scan input of every
        register, so a case that judged the bank load failed the gate
-       simulation of every routed netlist from all four starts.
+       simulation of the 1.1 routed netlist from all four starts (the other two
+       routed netlists have the same scan wiring and were not run with it).
      - moderate
      - The interface now says that the pulse loses the unit's state there
        and that only the reset after it is defined. ``reset_core`` pulses
