@@ -261,7 +261,8 @@ ci-flow:
 # Each step runs even when one before it failed, and the last line counts them.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pau.toml
-CI_STEPS := function eco-function flow equivalence early floorplan floorplan-case grade-function grade-early
+CI_STEPS := function eco-function flow equivalence early floorplan floorplan-case grade-function grade-early \
+	eco2-function grade_eco2-function
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -278,6 +279,7 @@ ci:
 	    floorplan-case) $(MAKE) --no-print-directory check-floorplan-case ;; \
 	    grade-function) $(MAKE) --no-print-directory grade-function ;; \
 	    grade-early) $(MAKE) --no-print-directory grade-early ;; \
+	    eco2-function|grade_eco2-function) $(MAKE) --no-print-directory $$step ;; \
 	  esac; \
 	  if [ $$? -eq 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; fi; \
@@ -287,14 +289,17 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Sign-off from a clean checkout: synthesis, layout to GDS, views, then the sign-off command and the project's checks,
-# first of release 1.1, then of the release 1.2 ECO on its layout, then of the 1.0 GHz grade
+# first of release 1.1, then of the release 1.2 ECO on its layout, then of the 1.0 GHz grade, then of the
+# release 1.5 rebind fix on the 1.2 layout and on the grade; last, the parents' final layouts against the record
 SIGNOFF_OUT := build/signoff/full
 ECO_SIGNOFF_OUT := build/signoff/eco1
 ECO_SIGNOFF_CHECKS := eco-checks
 GRADE_SIGNOFF_OUT := build/signoff/grade
-GRADE_SIGNOFF_CHECKS := grade-floorplan-check grade-checks check-release-defs check-release-defs-case
+GRADE_SIGNOFF_CHECKS := grade-floorplan-check grade-checks check-release-defs-case
 # Flags for every sign-off run of the recipe, such as --release for a release (a release run cannot record figures)
 SIGNOFF_FLAGS ?=
+# Flags of the release 1.5 configurations alone, so that a run can release them while it signs off the others
+REBIND_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff:
 	@$(MAKE) --no-print-directory synth
@@ -324,6 +329,18 @@ signoff:
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	  done; \
 	else status=1; echo "signoff: the grade's layout FAILED"; fi; \
+	for entry in $(foreach config,$(REBIND_CONFIGS),$(config):$($(config)_SIGNOFF)); do \
+	  config=$${entry%%:*}; toml=$${entry#*:}; \
+	  echo "signoff: release 1.5 rebind fix, $$config"; \
+	  if $(MAKE) --no-print-directory $$config-final $$config-views $$config-timing $$config-picture; then \
+	    echo "signoff: $(SIGNOFF) run $$toml $(REBIND_SIGNOFF_FLAGS) --out build/signoff/$$config"; \
+	    $(SIGNOFF) run $$toml $(REBIND_SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
+	    echo "signoff: make $$config-checks"; \
+	    $(MAKE) --no-print-directory $$config-checks || { status=1; echo "signoff: $$config-checks FAILED"; }; \
+	  else status=1; echo "signoff: the $$config layout FAILED"; fi; \
+	done; \
+	echo "signoff: make check-release-defs (after every layout is built)"; \
+	$(MAKE) --no-print-directory check-release-defs || { status=1; echo "signoff: check-release-defs FAILED"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: pass"; fi; \
 	exit $$status
 
@@ -342,3 +359,6 @@ include eco/eco.mk
 # Release 1.3: the 1.0 GHz grade
 include grade/grade.mk
 include grade/checks.mk
+
+# Release 1.5: the rebind fix as an ECO on the 1.2 layout and on the grade
+include eco/rebind.mk

@@ -62,23 +62,27 @@ grade-picture: $(GRADE_BUILD)/synth.stamp
 grade-floorplan-check: $(GRADE_BUILD)/synth.stamp $(PNR_BUILD)/floorplan.odb
 	@$(GRADE_MAKE) check-floorplan CHECK_START_FIGURES=$(PNR_BUILD)/floorplan.txt
 
-# The grade shares the block's stages and sources, so each build keeps its final layout of the release that
-# signed it off: 1.1 and 1.2 as run r13 built them
+# The grade shares the block's stages and sources, so each build keeps the final layout of the release that
+# signed it off: 1.1 and 1.2 as run r13 built them, the grade as run r15 built it, and the release 1.5 edits
 RELEASE_DEFS := runs/release_defs.sha256
 .PHONY: check-release-defs check-release-defs-case
 check-release-defs:
-	@echo "check: the 1.1 and 1.2 final layouts against $(RELEASE_DEFS)"
+	@echo "check: the released final layouts against $(RELEASE_DEFS)"
 	@sha256sum --check --strict $(RELEASE_DEFS)
 
-# Show that the check fails on a layout with one changed line
+# Show that the check fails on a 1.1 layout with one changed line, beside copies of the other released layouts
+RELEASE_DEFS_CASE := build/checks/release_defs_case
 check-release-defs-case:
-	@mkdir -p build/checks/release_defs_case/build/pnr build/checks/release_defs_case/build/eco/pnr
+	@rm -rf $(RELEASE_DEFS_CASE) && mkdir -p $(RELEASE_DEFS_CASE)
 	@echo "check: a 1.1 layout with one changed line must fail"
-	@sed '2s/$$/ /' build/pnr/final.def > build/checks/release_defs_case/build/pnr/final.def
-	@cp build/eco/pnr/final.def build/checks/release_defs_case/build/eco/pnr/final.def
-	@if (cd build/checks/release_defs_case && sha256sum --check --strict $(abspath $(RELEASE_DEFS))) \
-	    > build/checks/release_defs_case/check.log 2>&1; then \
+	@for layout in $$(awk '{print $$2}' $(RELEASE_DEFS)); do \
+	  mkdir -p $(RELEASE_DEFS_CASE)/$$(dirname $$layout); \
+	  if [ $$layout = build/pnr/final.def ]; then sed '2s/$$/ /' $$layout > $(RELEASE_DEFS_CASE)/$$layout; \
+	  elif [ -f $$layout ]; then cp $$layout $(RELEASE_DEFS_CASE)/$$layout; fi; \
+	done
+	@if (cd $(RELEASE_DEFS_CASE) && sha256sum --check --strict $(abspath $(RELEASE_DEFS))) \
+	    > $(RELEASE_DEFS_CASE)/check.log 2>&1; then \
 	  echo "check: the changed layout passed"; exit 1; fi
-	@grep -q '^build/pnr/final.def: FAILED' build/checks/release_defs_case/check.log || \
-	  { echo "check: the changed layout failed for another reason"; cat build/checks/release_defs_case/check.log; exit 1; }
+	@grep -q '^build/pnr/final.def: FAILED$$' $(RELEASE_DEFS_CASE)/check.log || \
+	  { echo "check: the changed layout failed for another reason"; cat $(RELEASE_DEFS_CASE)/check.log; exit 1; }
 	@echo "check: the changed layout failed as it must"
