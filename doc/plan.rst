@@ -136,6 +136,29 @@ A request is outstanding from the edge that sets its valid flop (the end of
 C3) until its release to the agent, that is the transfer of its last
 response beat or of its completion. The release clears the valid flop.
 
+A request whose link pair is in reset when it enters C2, or at an edge
+while it is held there, is marked down (``c2_down``) and keeps the mark after
+the pair reopens. It is admitted as dropped whenever its hold ends, which can
+be well after the flush, and so is a request that meets its link in reset in
+C3. Its tracker slot is written already done (``alloc_down``) at the edge
+that ends C3, the same edge that writes its OLT row, so it completes with
+LINK_DOWN, and C4 writes no header (``c4_drop``). The row and valid flop are
+written as for any request, so a dropped request holds its line against
+later requests until its LINK_DOWN release, and C4 still moves the link's
+written sequence past its slot.
+
+A dropped request takes no rebind (release 1.5). The rebind register
+(``r1_*`` in ``pau_snoop``), which holds the request that left C4 for the
+rebind compare of the open snoop contexts, loads only
+``c4_valid && !c4_drop``. A rebind tests only that the link is up in that
+cycle, so in releases 1.1 to 1.4 a request admitted as dropped after its
+pair had reopened bound an open context of its line, and the response left
+on the reset link with no header before it. The lookup and the C4 compare of
+the snoop side need no such change. The dropped request's slot is done from
+the edge that writes its row, so a context that binds to it there is parked.
+Its LINK_DOWN release comes before any answer and unbinds the context, so
+the response leaves on its origin link.
+
 Conflict check
 --------------
 
