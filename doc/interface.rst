@@ -969,7 +969,15 @@ is 0. The core side then deals with the pair's two links as follows:
   the reset may be sent again on its origin link, because the link
   controller drops it in the flush.
 * A snoop response whose origin link is one of those links, and that has not
-  left 12 ns after the assertion, is dropped.
+  left 12 ns after the assertion, is dropped, unless it was already queued at
+  a link of the other pair when the reset was asserted.
+* A snoop response that was queued at a link of the other pair before the
+  reset of its origin pair is sent on that link when the link takes it. A
+  response is queued at a link once the unit has passed it to that link's
+  egress, which offers the responses on ``lN_snp_rsp_*`` in the order in which
+  they were queued. While the link holds ``lN_snp_rsp_ready`` at 0, such a
+  response can therefore leave later than 12 ns after the assertion. This
+  holds in every release.
 * A snoop from those links that reached the unit before the reset is either
   dropped or still offered to you, and the order between the two outcomes is
   free. A snoop offered to you stays offered. Answer it as usual, and its
