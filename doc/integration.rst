@@ -367,6 +367,20 @@ handshake. One ``lnkXX_flush_ack`` serves both links of a pair, so drive it
 from the AND of the two controllers' acknowledgments. The flush ports are
 timed on the pair's link clock with the 450 ps budget of the link edges.
 
+A reset of one pair does not reach the egress of the other pair. A snoop
+response that was queued at a link of the other pair before the reset of its
+origin pair is therefore sent on that link when the link takes it. The
+12 ns rule of ``interface.rst``, section Reset of a link pair, covers only
+the responses that were not yet queued. Every release from 1.1 to 1.5
+behaves so. The unit cannot take such a response back, because under the
+handshake rules a valid that has been offered stays 1 until the transfer
+unless the logic on either side of the channel is reset. Dropping a response
+still in the queue would need the other pair's reset in every egress, which
+no release has. The link controller of that link holds ``lN_snp_rsp_ready``,
+so it decides how long the response waits. If it holds ready at 0 across the
+reset, expect the response, with the origin link and id of a snoop that the
+reset closed, when it raises ready again, which can be after the flush.
+
 Use this order at power-up:
 
 #. Hold ``scan_mode``, ``scan_en`` and ``scan_in`` at 0.
