@@ -663,6 +663,35 @@ analysis used the same 68 and 72 feed points as 1.1, so feed the M9 straps
 as for 1.1. Like the 900 MHz figures, these rest on the register files'
 typical-only views.
 
+Known fault of releases 1.1 to 1.4
+----------------------------------
+
+Releases 1.1 to 1.4 can send a snoop response on a link of a pair that was
+reset instead of on its origin link (``design_review.rst``, row 38). It
+needs a reset of a link pair, with all of the following around it:
+
+#. A request of line L for link ``k`` waits in the unit's admission stage,
+   behind a full set or an earlier request of L, when the pair of link ``k``
+   is reset.
+#. The request is admitted only after that pair has been flushed and
+   reopened, once a LINK_DOWN release frees a way of its set.
+#. A snoop of L from a link other than ``k`` is open at the unit when the
+   request is admitted, and you answer it before the request's LINK_DOWN
+   completion. Typically you answered it while the request waited, and the
+   unit held your answer for the request.
+
+The unit admits the request as dropped. It completes with LINK_DOWN and no
+header of L leaves on link ``k``. The unit still binds the snoop to it and
+sends the response on ``lN_snp_rsp_*`` of link ``k``, at about the time of
+that LINK_DOWN completion. The response carries the snoop's own id and origin
+link and your opcode, so the controller of link ``k`` receives a response to
+a snoop of another link, for a line that it has had no header of since the
+flush, while the origin link receives none. ``interface.rst`` requires the
+origin link (sections Snoops and Reset of a link pair). Without a pair reset
+the fault cannot occur. The 1.2 testbench met it in its ``mixed`` run at
+seeds outside its run list, and the grade in a gate simulation of its
+``reset_link`` run (``eco/tb_notes.rst``). Release 1.5 removes it.
+
 Rules for the agent and the link controllers
 ---------------------------------------------
 
