@@ -692,6 +692,55 @@ the fault cannot occur. The 1.2 testbench met it in its ``mixed`` run at
 seeds outside its run list, and the grade in a gate simulation of its
 ``reset_link`` run (``eco/tb_notes.rst``). Release 1.5 removes it.
 
+Release 1.5: the dropped-request rebind fix
+-------------------------------------------
+
+Release 1.5 removes the fault above. The snoop unit rebinds an open context
+only to a request that was not admitted as dropped (``plan.rst``, Request
+pipeline). Nothing else in the function changes. It is an ECO on both
+routed layouts of the release 1.2 function, and each has its own sign-off
+configuration:
+
+.. table:: Configurations of release 1.5
+
+   =================  ===================================  ==========  =====================  ==========================
+   Configuration      Parent layout                        Period of   LEF and timing models  GDS, netlist, SPEF and
+                                                           core_clk                           constraints
+   =================  ===================================  ==========  =====================  ==========================
+   ``pau_eco2``       routed 1.2 (the fold ECO on 1.1),    1.111 ns    ``views/eco2/``        ``build/eco2/views/``
+                      900 MHz
+   ``pau_1ghz_eco2``  routed 1.0 GHz grade of 1.3          1.000 ns    ``views/1ghz_eco2/``   ``build/grade_eco2/views/``
+   =================  ===================================  ==========  =====================  ==========================
+
+Each views folder holds the LEF and a timing model for each mode and corner,
+func and shift at SS, TT and FF, as for 1.1. Take the other views from the
+build folder of a build of the release commit.
+
+The edit, derived from the patched RTL, replaces the gate ahead of the
+``r1_valid`` flop by one AND3 (and, in ``pau_eco2``, one inverter). It
+changes no port, pin, flop, clock buffer or macro. Everything that you build against is therefore that of the
+parent: the outline, the pins with their shapes, layers and order, the
+supply straps, the LEF abstract, and the clock arrival at the port registers.
+Balance ``pau_eco2`` to the table of `Port budgets`_ and ``pau_1ghz_eco2`` to
+the grade's table under `Release 1.3: the 1.0 GHz grade`_. The sign-off of
+each configuration holds the ports, pins, pin order, outline, clock tree and
+placement to its parent's final DEF, apart from the cells that the edit
+replaces and the fillers that give way to it (check ``frozen``).
+
+.. table:: Figures of release 1.5 (run r17)
+
+   ======================================  ======================  ======================
+   Figure                                  ``pau_eco2``            ``pau_1ghz_eco2``
+   ======================================  ======================  ======================
+   Cells added / removed                   (figure of run r17)     (figure of run r17)
+   Worst setup, func at SS (ps)            (figure of run r17)     (figure of run r17)
+   Worst hold, func and shift at FF (ps)   (figure of run r17)     (figure of run r17)
+   Setup / hold at ``r1_valid``, before    (figure of run r17)     (figure of run r17)
+   and after (ps)
+   Power at TT on the workload (mW)        (figure of run r17)     (figure of run r17)
+   Static drop, VDD / VSS                  (figure of run r17)     (figure of run r17)
+   ======================================  ======================  ======================
+
 Rules for the agent and the link controllers
 ---------------------------------------------
 
