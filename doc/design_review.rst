@@ -680,12 +680,13 @@ clean clone with the release bars on all three configurations.
        pair. The 1.2 bench's ``mixed`` run shows it at seeds outside its
        run list.
      - serious
-     - Open. The RTL is locked in this release. The fix carries the drop
-       flag of C4 into the snoop copy and the rebind, so that no context is
-       bound to a dropped request (``eco/tb_notes.rst``).
+     - Closed by release 1.5. The rebind register loads only a request with
+       ``c4_drop`` at 0 (row 40). Releases 1.1 to 1.4 keep the fault, and
+       the integration notes list it.
      - found at ``mixed`` seeds 19, 20 and 33 (1.111 ns), 30 (1.0 ns), and 19
-       and 32 (1.003 ns); a scratch copy with the fix passed seeds 11 to 40
-       at all four periods
+       and 32 (1.003 ns); in 1.5 the directed rebind case of ``reset_link``,
+       which must fail on the 1.2 and grade sources without the fix and pass
+       with it, in run r17
    * - 39
      - The bench host hands a snoop that one link picked to another link's
        queue, and that link reads the queue in its own process on the same
@@ -694,7 +695,9 @@ clean clone with the release bars on all three configurations.
        gate simulation can run other traffic than the RTL run of the same
        plusargs.
      - moderate
-     - Open. Deferring the hand-off to the next edge removes the order.
+     - Closed by release 1.5. The bench host hands the snoop over on the
+       next edge, so both builds run the same traffic.
      - a trace of the grade's ``reset_link`` run on the RTL and on the routed
        netlist, which part at 162 ns with the design's ports and registers
-       equal
+       equal; in 1.5 the port traffic of the grade's ``reset_link`` run on
+       the RTL and on the routed netlist, which must agree, in run r17
