@@ -701,3 +701,83 @@ clean clone with the release bars on all three configurations.
        netlist, which part at 162 ns with the design's ports and registers
        equal; in 1.5 the port traffic of the grade's ``reset_link`` run on
        the RTL and on the routed netlist, which must agree, in run r17
+
+Review of release 1.5
+---------------------
+
+Release 1.5 fixes the fault of row 38 as an ECO on both routed layouts of
+the release 1.2 function, the 1.2 ECO and the 1.0 GHz grade (see the plan's
+Request pipeline). One reader, given the requirements and the whole plan,
+read the plan of the change against the RTL of the snoop unit, its contexts,
+the tracker and the egress, the pipeline model, the bench host and the
+traced fault. Run r17 is the ``make signoff`` of a clean clone that builds
+1.1, the 1.2 ECO, the grade and both new ECOs and signs off all five
+configurations. A cover that names r17 gives what that run must show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 40
+     - The plan also gated the snoop lookup and the C4 compare on a drop bit
+       of the table word (bit 47). A dropped request's tracker slot is done
+       from the edge that writes its row, so a snoop that meets it in the
+       table copy or in C4 is bound and parked, and the request's LINK_DOWN
+       release, which comes before any answer, unbinds it. Those two gates
+       would have offered such a snoop before the release, against the
+       interface's rule that it waits for the release, and rewired four
+       frozen macro pins for nothing.
+     - moderate
+     - Only the rebind register changes: ``r1_valid`` loads
+       ``c4_valid && !c4_drop``. The lookup, the C4 compare, the table word
+       and the macros stay as they are, and the ceiling of added cells falls
+       from 40 to 20 in each configuration.
+     - the directed rebind case of ``reset_link``, which must fail without
+       the fix and pass with it; the lookup and C4 cases of ``reset_link``,
+       which must see the context parked until the LINK_DOWN release and the
+       response on its origin link, with and without the fix; run r17
+   * - 41
+     - The pipeline model's invariant asked every open context to be bound
+       to a written request of its line. With the pair reset and the dropped
+       admission added, the present rebind keeps it and the fix breaks it,
+       so the model would have given the opposite verdicts.
+     - moderate
+     - The invariant is that an open context is bound to the newest written
+       request of its line that was not dropped, and never to a dropped one.
+     - the pipeline model's run with the present rebind, which must give a
+       counterexample, and its run with the fix, which must pass, each
+       within five minutes
+   * - 42
+     - Moving the host's snoop hand-off to the next edge (row 39) changes the
+       traffic of every ``mixed`` run from its first handed-off snoop, so the
+       seeds that failed in 1.4 need not reach the fault any more. Seed 30
+       failed at 1.000 ns, where the grade runs only the workload.
+     - moderate
+     - After the host change the sweep of seeds 11 to 40 at the four core
+       periods is repeated on the sources without the fix. Only the seeds
+       that fail there are kept, within the twelve runs and 40 s of each
+       configuration, each must pass with the fix, and the grade runs them at
+       0.997 or 1.003 ns.
+     - the sweep's table in the record of run r17, and the kept seeds in the
+       run lists of both configurations
+   * - 43
+     - A response bound to a read on link 3 is queued there, and its origin
+       link 0 is then reset while link 3 holds ``l3_snp_rsp_ready`` at 0. The
+       response leaves when link 3 takes it, after the 12 ns within which
+       the interface had it dropped. An offered response cannot be withdrawn
+       under the handshake rules, and dropping one still in the queue needs
+       the other pair's reset in every egress, with new flops on the link
+       clocks, tree leaves, scan and a crossing, so no cell-only edit can
+       pass the case.
+     - serious
+     - The rule is decided in the interface for every release: a response
+       queued at a link before its origin pair's reset is sent on that link
+       when the link takes it, and the 12 ns rule covers responses not yet
+       queued. The link controller holds that link's ready, so it bounds
+       the time. The integration notes say so. The design does not change.
+     - the egress case of the bench, written to that rule
