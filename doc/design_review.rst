@@ -733,7 +733,7 @@ configurations. A cover that names r17 gives what that run must show.
        interface's rule that it waits for the release, and rewired four
        frozen macro pins for nothing.
      - moderate
-     - Only the rebind register changes: ``r1_valid`` loads
+     - Only the rebind register changes, and ``r1_valid`` loads
        ``c4_valid && !c4_drop``. The lookup, the C4 compare, the table word
        and the macros stay as they are, and the ceiling of added cells falls
        from 40 to 20 in each configuration.
@@ -775,9 +775,9 @@ configurations. A cover that names r17 gives what that run must show.
        clocks, tree leaves, scan and a crossing, so no cell-only edit can
        pass the case.
      - serious
-     - The rule is decided in the interface for every release: a response
-       queued at a link before its origin pair's reset is sent on that link
-       when the link takes it, and the 12 ns rule covers responses not yet
+     - The interface states the rule for every release. A response queued
+       at a link before its origin pair's reset is sent on that link when
+       the link takes it, and the 12 ns rule covers responses not yet
        queued. The link controller holds that link's ready, so it bounds
        the time. The integration notes say so. The design does not change.
      - the egress case of the bench, written to that rule
