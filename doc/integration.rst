@@ -670,11 +670,12 @@ Releases 1.1 to 1.4 can send a snoop response on a link of a pair that was
 reset instead of on its origin link (``design_review.rst``, row 38). It
 needs a reset of a link pair, with all of the following around it:
 
-#. A request of line L for link ``k`` waits in the unit's admission stage,
-   behind a full set or an earlier request of L, when the pair of link ``k``
-   is reset.
+#. A request of line L for link ``k`` is held in the unit's admission
+   stage, for example behind a full set, when the pair of link ``k`` is
+   reset.
 #. The request is admitted only after that pair has been flushed and
-   reopened, once a LINK_DOWN release frees a way of its set.
+   reopened, when its hold ends. Behind a full set the hold ends when a
+   release frees a way, which can be a LINK_DOWN release of the reset.
 #. A snoop of L from a link other than ``k`` is open at the unit when the
    request is admitted, and you answer it before the request's LINK_DOWN
    completion. Typically you answered it while the request waited, and the
