@@ -367,6 +367,20 @@ handshake. One ``lnkXX_flush_ack`` serves both links of a pair, so drive it
 from the AND of the two controllers' acknowledgments. The flush ports are
 timed on the pair's link clock with the 450 ps budget of the link edges.
 
+A reset of one pair does not reach the egress of the other pair. A snoop
+response that was queued at a link of the other pair before the reset of its
+origin pair is therefore sent on that link when the link takes it. The
+12 ns rule of ``interface.rst``, section Reset of a link pair, covers only
+the responses that were not yet queued. Every release from 1.1 to 1.5
+behaves so. The unit cannot take such a response back, because under the
+handshake rules a valid that has been offered stays 1 until the transfer
+unless the logic on either side of the channel is reset. Dropping a response
+still in the queue would need the other pair's reset in every egress, which
+no release has. The link controller of that link holds ``lN_snp_rsp_ready``,
+so it decides how long the response waits. If it holds ready at 0 across the
+reset, expect the response, with the origin link and id of a snoop that the
+reset closed, when it raises ready again, which can be after the flush.
+
 Use this order at power-up:
 
 #. Hold ``scan_mode``, ``scan_en`` and ``scan_in`` at 0.
@@ -648,6 +662,85 @@ the worst VSS drop 10.8 mV at the clock buffer of ``u_wbb_l1_lo``. The drop
 analysis used the same 68 and 72 feed points as 1.1, so feed the M9 straps
 as for 1.1. Like the 900 MHz figures, these rest on the register files'
 typical-only views.
+
+Known fault of releases 1.1 to 1.4
+----------------------------------
+
+Releases 1.1 to 1.4 can send a snoop response on a link of a pair that was
+reset instead of on its origin link (``design_review.rst``, row 38). It
+needs a reset of a link pair, with all of the following around it:
+
+#. A request of line L for link ``k`` is held in the unit's admission
+   stage, for example behind a full set, when the pair of link ``k`` is
+   reset.
+#. The request is admitted only after that pair has been flushed and
+   reopened, when its hold ends. Behind a full set the hold ends when a
+   release frees a way, which can be a LINK_DOWN release of the reset.
+#. A snoop of L from a link other than ``k`` is open at the unit when the
+   request is admitted, and you answer it before the request's LINK_DOWN
+   completion. Typically you answered it while the request waited, and the
+   unit held your answer for the request.
+
+The unit admits the request as dropped. It completes with LINK_DOWN and no
+header of L leaves on link ``k``. The unit still binds the snoop to it and
+sends the response on ``lN_snp_rsp_*`` of link ``k``, at about the time of
+that LINK_DOWN completion. The response carries the snoop's own id and origin
+link and your opcode, so the controller of link ``k`` receives a response to
+a snoop of another link, for a line that it has had no header of since the
+flush, while the origin link receives none. ``interface.rst`` requires the
+origin link (sections Snoops and Reset of a link pair). Without a pair reset
+the fault cannot occur. The 1.2 testbench met it in its ``mixed`` run at
+seeds outside its run list, and the grade in a gate simulation of its
+``reset_link`` run (``eco/tb_notes.rst``). Release 1.5 removes it.
+
+Release 1.5: the dropped-request rebind fix
+-------------------------------------------
+
+Release 1.5 removes the fault above. The snoop unit rebinds an open context
+only to a request that was not admitted as dropped (``plan.rst``, Request
+pipeline). Nothing else in the function changes. It is an ECO on both
+routed layouts of the release 1.2 function, and each has its own sign-off
+configuration:
+
+.. table:: Configurations of release 1.5
+
+   =================  ===================================  ==========  =====================  ==========================
+   Configuration      Parent layout                        Period of   LEF and timing models  GDS, netlist, SPEF and
+                                                           core_clk                           constraints
+   =================  ===================================  ==========  =====================  ==========================
+   ``pau_eco2``       routed 1.2 (the fold ECO on 1.1),    1.111 ns    ``views/eco2/``        ``build/eco2/views/``
+                      900 MHz
+   ``pau_1ghz_eco2``  routed 1.0 GHz grade of 1.3          1.000 ns    ``views/1ghz_eco2/``   ``build/grade_eco2/views/``
+   =================  ===================================  ==========  =====================  ==========================
+
+Each views folder holds the LEF and a timing model for each mode and corner,
+func and shift at SS, TT and FF, as for 1.1. Take the other views from the
+build folder of a build of the release commit.
+
+The edit, derived from the patched RTL, replaces the gate ahead of the
+``r1_valid`` flop by one AND3 (and, in ``pau_eco2``, one inverter). It
+changes no port, pin, flop, clock buffer or macro. Everything that you build against is therefore that of the
+parent: the outline, the pins with their shapes, layers and order, the
+supply straps, the LEF abstract, and the clock arrival at the port registers.
+Balance ``pau_eco2`` to the table of `Port budgets`_ and ``pau_1ghz_eco2`` to
+the grade's table under `Release 1.3: the 1.0 GHz grade`_. The sign-off of
+each configuration holds the ports, pins, pin order, outline, clock tree and
+placement to its parent's final DEF, apart from the cells that the edit
+replaces and the fillers that give way to it (check ``frozen``).
+
+.. table:: Figures of release 1.5 (run r17)
+
+   ======================================  ======================  ======================
+   Figure                                  ``pau_eco2``            ``pau_1ghz_eco2``
+   ======================================  ======================  ======================
+   Cells added / removed                   (figure of run r17)     (figure of run r17)
+   Worst setup, func at SS (ps)            (figure of run r17)     (figure of run r17)
+   Worst hold, func and shift at FF (ps)   (figure of run r17)     (figure of run r17)
+   Setup / hold at ``r1_valid``, before    (figure of run r17)     (figure of run r17)
+   and after (ps)
+   Power at TT on the workload (mW)        (figure of run r17)     (figure of run r17)
+   Static drop, VDD / VSS                  (figure of run r17)     (figure of run r17)
+   ======================================  ======================  ======================
 
 Rules for the agent and the link controllers
 ---------------------------------------------
