@@ -257,9 +257,9 @@ the way that C4 wrote, as in the conflict check. The result is one of:
      - unbound, snoop offered
 
 While a context is open, every OLT write of a request for its line binds it
-again, to that request. The rebinding is taken from the OLT write at the end
-of C3 (``olt_wr_*``), which carries the link and sequence number, for the
-contexts that were open before that edge. A request whose write lands on or
+again, to that request. The rebinding is taken from the request leaving C4,
+which the rebind register (``r1_*``) holds for one cycle with its link and
+sequence number, for the contexts that were open before that edge. A request whose write lands on or
 before the lookup's closing edge is seen by the lookup itself, and every later
 one rebinds. When the bound request is released before the agent has
 answered, the binding ends and the context is unbound again (a parked snoop
