@@ -36,17 +36,26 @@ REDUCED_FAULTS = \
 	fault_host_grant2:HOST_GRANT_ORDER=0 \
 	fault_one_context2:NCTX=1
 
+# The pipeline runs keep one state of those that differ only in the naming
+# of tracker entries.
+PCHECK = SYMMETRY=exhaustive $(CHECK)
+
+# Two tracker entries keep the runs with the pair reset within the time limit.
+RESET = PAIR_RESET=1,NID=2
+
 PIPELINE_FAULTS = \
 	pfault_c3_occupies:C3_OCCUPIES=0 \
 	pfault_c3_compare:C3_COMPARE=0 \
 	pfault_c4_compare:C4_COMPARE=0 \
 	pfault_mask:MASK_WRITTEN_WAY=0 \
 	pfault_same_cycle:SAME_CYCLE_RELEASE=0 \
-	pfault_rebind_admit:REBIND_ON_WRITE=0
+	pfault_rebind_admit:REBIND_AFTER_C4=0 \
+	pfault_rebind_dropped:REBIND_DROPPED=1,$(RESET)
 
-.PHONY: all messages contexts answers answers2 pipeline faults faults2 clean
+.PHONY: all messages contexts answers answers2 pipeline pipeline_reset \
+	pfault_rebind_dropped faults faults2 clean
 
-all: messages contexts answers pipeline
+all: messages contexts answers pipeline pipeline_reset
 
 messages:
 	$(CHECK) messages.m messages pass
@@ -67,7 +76,15 @@ answers2:
 	$(REDUCED) messages.m answers2 pass $(subst $(comma), ,$(ANSWERS2))
 
 pipeline:
-	$(CHECK) pipeline.m pipeline pass
+	$(PCHECK) pipeline.m pipeline pass
+
+# Let a pair reset mark the request in C2 or C3, which is admitted as dropped.
+pipeline_reset:
+	$(PCHECK) pipeline.m pipeline_reset pass $(subst $(comma), ,$(RESET))
+
+# Let a dropped request load the rebind register, as the 1.2 sources do.
+pfault_rebind_dropped:
+	$(PCHECK) pipeline.m pfault_rebind_dropped fail REBIND_DROPPED=1 $(subst $(comma), ,$(RESET))
 
 # Run each model with one rule removed, and require every run to fail.
 faults:
@@ -76,7 +93,7 @@ faults:
 	  $(CHECK) messages.m $${run%%:*} fail $$(echo $${run#*:} | tr , ' ') || status=1; \
 	done; \
 	for run in $(PIPELINE_FAULTS); do \
-	  $(CHECK) pipeline.m $${run%%:*} fail $${run#*:} || status=1; \
+	  $(PCHECK) pipeline.m $${run%%:*} fail $$(echo $${run#*:} | tr , ' ') || status=1; \
 	done; \
 	exit $$status
 
