@@ -1161,18 +1161,32 @@ finds an error, so each rule is shown to be needed.
      - 160 s
    * - ``pipeline``
      - 2 sets of 2 ways (lines 0 to 2 in set 0, line 3 in set 1), 3 tracker
-       entries, one snoop in flight, 1 context
-     - 1.72 M
-     - 109 s
+       entries, one snoop in flight, 1 context, reduced by symmetry over
+       tracker entries
+     - 0.66 M
+     - 76 s
+   * - ``pipeline_reset``
+     - as ``pipeline`` with 2 tracker entries and a pair reset that can mark
+       the request in C2 or C3
+     - 1.22 M
+     - 69 s
    * - ``answers2``
      - as ``answers`` with at most 2 host snoops and 2 contexts, reduced by
        symmetry over links, lines and contexts
      - 18.3 M
      - 1623 s
 
-The times of the first four runs are those of one ``make -C model`` run with
-4 threads on a shared 15-core machine. Each run checks its invariants and
-that the system can drain to an idle state from every reachable state.
+The figures of ``messages``, ``contexts_limit`` and ``answers`` are those of
+one ``make -C model`` run with 4 threads on a shared 15-core machine. Those of
+``pipeline`` and ``pipeline_reset`` come from ``make -C model pipeline
+pipeline_reset pfault_rebind_dropped THREADS=3`` on commit 7ef7fc6, on the
+same machine. Each run checks its invariants and that the system can drain to
+an idle state from every reachable state.
+
+An admission in the pipeline model may take any free tracker entry, and the
+entries are declared as a scalarset, so the pipeline runs keep one state for
+each set of states that differ only in the naming of the entries. No rule or
+check tells two entries apart, and the reduction is exact.
 
 ``answers2`` is not part of ``make -C model`` because of its time; run it
 with ``make -C model answers2``. Its figures come from one run with 8
@@ -1204,13 +1218,40 @@ host after every write-back that the agent sent before it, that the host's
 directory covers the agent's copy, that a line has one admitted request, and that no message arrives in a state that does not
 expect it.
 
-The pipeline model is cycle accurate for C1 to C4, the valid flops, both
-table copies, the in-flight compare, the holds, releases and one snoop
-lookup, with a read of a row written on the same edge returning either the
-reader's own line or a tag that matches nothing. It checks that no line is
-admitted twice, that every way is held by exactly the request its flop says,
-that table rows match their requests, and that every open context is bound to
-the outstanding request of its line.
+The pipeline model is cycle accurate for C1 to C4, the rebind register
+behind C4 (``r1_*``), the valid flops, both table copies, the in-flight
+compares, the holds and releases. One snoop at a time is looked up in the
+three stages of the RTL: the read of the table copy, the compare with both
+ways and with C4 (not C3), and the decision, in which a hit on a request
+released in that cycle or the one before is a miss. A read of a row written
+on the same edge returns either the reader's own line or a tag that matches
+nothing. A context takes rebinds from the cycle after its lookup result is
+written. The model checks that no line is admitted twice, that every way is
+held by exactly the request its flop says, and that table rows match their
+requests. Its binding invariant asks every open context to be bound to the
+request of its line that has left the rebind register and was not dropped,
+and never to be unparked while bound to a dropped request. A request in C3,
+C4 or the rebind register is not checked against the contexts, because the
+send stage holds an unbound response while a request of its line is there.
+
+In ``pipeline_reset`` the reset of a link pair can mark the request in C2, or
+in C3, in any cycle. That request is admitted as dropped: on the edge that
+writes its row it takes its tracker slot already done, and it holds its way
+and its line until its release. The rebind register loads only a request
+that was not dropped (``r1_valid`` takes ``c4_valid && !c4_drop``), and the
+run passes. ``pfault_rebind_dropped`` lets it load every request, as the 1.2
+sources do, and fails. A lookup that finds a dropped request in the table
+copy or in C4 binds to it and parks, and the request's LINK_DOWN release
+ends the binding, so the invariant allows a parked binding. A scratch copy of
+the model whose invariant forbids every binding to a dropped request fails
+with the fix (22717 states, one thread, on commit 7ef7fc6), on a context
+parked on a dropped request that the lookup met in C4.
+
+The runs with the pair reset use two tracker entries. A trial with three
+(heuristic symmetry, 3 threads) explored 5.5 M states in 215 s and reached
+its 280 s limit before the drain check ended. Two entries still let both ways of a set be taken while a third line
+waits in C2 across the reset and is admitted as dropped when one of them is
+released.
 
 What the models found:
 
@@ -1236,8 +1277,15 @@ What the models found:
        context is bound to A's request (``pfault_mask``).
    * - Rebind on the OLT write
      - A request and a snoop of one line, admitted and looked up in the same
-       cycle: a rebind at admission misses the context that opens on that
-       edge, and the lookup did not see C2 (``pfault_rebind_admit``).
+       cycle: a rebind at admission misses the context, which is not yet
+       open, and the lookup did not see C2 (``pfault_rebind_admit``).
+   * - A dropped request takes no rebind
+     - A request of L, marked down in C2 by a pair reset, is admitted as
+       dropped at the end of the compare cycle of a snoop of L. The compare
+       does not see C2, and the context opens unbound. Two edges after its
+       row is written the request reaches the rebind register and binds the
+       context, unparked, to a request that never sends a header
+       (``pfault_rebind_dropped``).
    * - Host snoops on the answering link
      - Read of L answered S on link 0, snoop of L sent on link 1, looked up
        before link 0's notice is popped, answered I by the agent, and the
@@ -1274,7 +1322,15 @@ The deadlock that the host limit prevents needs 33 open host snoops to
 modified lines in the full unit, which is beyond the model's size, so that
 rule rests on reasoning backed by the small case. The models leave out:
 
-* resets, LINK_DOWN, the flush handshake and register writes,
+* resets other than the mark that a pair reset leaves on the request in C2
+  or C3 (every other request and context is taken to belong to other pairs,
+  and the pair to be up again when the dropped request reaches the rebind
+  register, which is the case that binds), the LINK_DOWN completion of
+  outstanding requests, the unbinding on a link in reset, the flush
+  handshake and register writes,
+* in the pipeline model, the agent's answers (a release always ends the
+  binding), the send stage, headers, the written sequence and the egress, for
+  which the binding invariant stands in,
 * flit timing, the write-back data channel (data travel with the header) and
   the snoop-response FIFO as a queue,
 * steering, which is replaced by a free choice of link for each request,
@@ -1331,6 +1387,8 @@ for nothing reads the snoop copy 3 core edges after the first core edge that
 follows its write into the snoop FIFO, and is offered on ``snp_*`` 4 edges
 after that read while the port is idle and no other snoop is in the unit. A
 change of that timing shows as a count of 0.
+
+``pfault_rebind_dropped`` has no directed case in this table yet.
 
 The counts are the same at 1.111, 0.997 and 1.003 ns: ``c3_way_race`` 4,
 ``release_lookup_race`` 4, ``written_row_race`` 1 and ``admit_lookup_race`` 2
