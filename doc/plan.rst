@@ -1363,11 +1363,13 @@ rule rests on reasoning backed by the small case. The models leave out:
   model uses 2 bits with the same compare) and deeper FIFOs.
 
 Each counterexample is replayed on the RTL by a directed case of the
-testbench, in the ``snoops`` run for the snoop rules and in the
-``conflicts`` run for the pipeline rules. A case places its stimulus on the
-race cycle and checks the outcome that the rule protects. The testbench
-counts the race cycle from the ports and prints the count as a ``COVER``
-line, and a count of 0 fails the run.
+testbench, in the ``snoops`` run for the snoop rules, in the ``conflicts``
+run for the pipeline rules and, from the release 1.5 bench on, in the
+``reset_link`` run for the dropped request. ``reset_link`` also holds one
+case of the egress rule of a pair reset, which the models leave out. A case
+places its stimulus on the race cycle and checks the outcome that the rule
+protects. The testbench counts the race cycle from the ports and prints the
+count as a ``COVER`` line, and a count of 0 fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -1401,6 +1403,28 @@ line, and a count of 0 fails the run.
      - The agent answers one edge after the release of the request that the
        snoop was bound to, with a write-back of the line accepted between the
        release and the answer.
+   * - A dropped request takes no rebind
+     - ``dropped_rebind_race``
+     - A read marked down in C2 by its pair's reset is admitted as dropped
+       after the pair reopens, and its row is written with its slot done. It
+       then passes C4 and reaches the rebind register while a context of its
+       line from the other pair is open and unparked, answered and bound to
+       no request. Without the fix the register binds that context to the
+       read, as in the ``pfault_rebind_dropped`` counterexample.
+   * - A lookup that meets a dropped request in C4 parks
+     - ``dropped_c4_race``
+     - The snoop reads the snoop copy on the edge on which the dropped read
+       is in C4, so the compare against C4 finds it.
+   * - A lookup that meets a dropped request in the table copy parks
+     - ``dropped_table_race``
+     - The snoop reads the snoop copy 1 to 4 edges after that edge and
+       before the read's LINK_DOWN release.
+   * - A response queued before its origin pair's reset leaves on that
+       link
+     - ``queued_response_reset``
+     - The response is offered on the read's link, which holds its ready at
+       0, when the origin pair's reset is asserted (interface, Reset of a
+       link pair).
 
 A request accepted into an empty pipeline with nothing to hold it in C2
 spends one cycle in each stage, so it is admitted 2 edges and its row is
@@ -1411,13 +1435,28 @@ follows its write into the snoop FIFO, and is offered on ``snp_*`` 4 edges
 after that read while the port is idle and no other snoop is in the unit. A
 change of that timing shows as a count of 0.
 
-``pfault_rebind_dropped`` has no directed case in this table yet.
+The ``reset_link`` cases find the dropped read's C4 edge from the ports, 4
+core edges after the first completion of the two requests that hold its set.
+The rebind case must fail without the fix (the 1.2 sources, from which the
+grade is also built) and pass with it. In the lookup cases the snoop must
+be offered only after the read's LINK_DOWN release, and every response must
+leave on its origin link, with and without the fix.
 
 The counts are the same at 1.111, 0.997 and 1.003 ns: ``c3_way_race`` 4,
 ``release_lookup_race`` 4, ``written_row_race`` 1 and ``admit_lookup_race`` 2
 in ``conflicts``, and ``unadmitted_lookup_race`` 2 and ``unbind_answer_race``
 1 in ``snoops``. Moving each case's stimulus by one edge on a scratch copy of
 the testbench took its count to 0 and failed its run.
+
+In ``reset_link`` at seed 8 the counts are ``dropped_rebind_race`` 2,
+``dropped_c4_race`` 2, ``dropped_table_race`` 4 and ``queued_response_reset``
+2 at 1.111, 0.997 and 1.003 ns, without and with the fix. Without the fix
+the run fails on four errors, two in each trial of the rebind case, and with
+the fix it passes. These figures come from runs of the bench patch before
+its fold cases were merged, whose ``reset_link`` part is the same, built as
+the sign-off builds its RTL bench. The committed patch is run in run r17.
+The one-edge shift of the stimulus was not run for the ``reset_link``
+cases.
 
 The bench host keeps the two host rules and checks them in every run. A line
 that a link answered is snooped only on that link until the next request of
