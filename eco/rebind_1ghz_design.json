@@ -101,8 +101,8 @@
       "+test=reset_link +seed=8 +period_ns=0.997",
       "+test=reset_apb +seed=9 +period_ns=1.003",
       "+test=reset_minimum +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +period_ns=0.997",
-      "+test=mixed +seed=11 +period_ns=1.003",
-      "+test=mixed +seed=12 +period_ns=0.997"
+      "+test=mixed +seed=32 +period_ns=1.003",
+      "+test=mixed +seed=23 +period_ns=0.997"
     ],
     "timescale": "1ns/1ps"
   },

@@ -101,8 +101,8 @@
       "+test=reset_link +seed=8",
       "+test=reset_apb +seed=9",
       "+test=reset_minimum +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=mixed +seed=11",
-      "+test=mixed +seed=12"
+      "+test=mixed +seed=19",
+      "+test=mixed +seed=30"
     ],
     "timescale": "1ns/1ps"
   },

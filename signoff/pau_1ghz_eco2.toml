@@ -15,6 +15,13 @@ files = ["build/eco2/src/tb/pau_tb_pkg.sv", "tests/bench/pau_scan_enable_tb.sv"]
 plusargs = ["+seed=1 +period_ns=0.997", "+seed=2 +period_ns=1.003"]
 timescale = "1ns/1ps"
 
+# Seeds of the mixed run that met the rebind fault on the sources without the fix, beyond the two of the run list
+[[extra_bench]]
+top = "pau_tb"
+files = ["build/eco2/src/tb/pau_tb_pkg.sv", "build/eco2/src/tb/pau_ref_model.sv", "build/eco2/src/tb/pau_agent.sv", "build/eco2/src/tb/pau_host_link.sv", "build/eco2/src/tb/pau_apb_driver.sv", "build/eco2/src/tb/pau_channel_rules.sv", "build/eco2/src/tb/pau_tb.sv"]
+plusargs = ["+test=mixed +seed=19 +period_ns=0.997", "+test=mixed +seed=22 +period_ns=1.003", "+test=mixed +seed=30 +period_ns=0.997", "+test=mixed +seed=11 +period_ns=1.003", "+test=mixed +seed=16 +period_ns=0.997", "+test=mixed +seed=32 +period_ns=0.997"]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"
