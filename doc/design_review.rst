@@ -695,12 +695,17 @@ clean clone with the release bars on all three configurations.
        gate simulation can run other traffic than the RTL run of the same
        plusargs.
      - moderate
-     - Closed by release 1.5. The bench host hands the snoop over on the
-       next edge, so both builds run the same traffic.
+     - Partly closed by release 1.5. The bench host hands the snoop over on
+       the next edge. The two builds of the grade's ``reset_link`` run now
+       drive the same port traffic up to 1,334 ns, where link 2 sends two
+       snoops in the other order. A second same-edge read between the two
+       link processes of a pair causes that, and it was not traced. Open.
      - a trace of the grade's ``reset_link`` run on the RTL and on the routed
        netlist, which part at 162 ns with the design's ports and registers
-       equal; in 1.5 the port traffic of the grade's ``reset_link`` run on
-       the RTL and on the routed netlist, which must agree, in run r17
+       equal; in 1.5 the port traces under ``+port_trace`` of the same run
+       (seed 8, 0.997 ns, one start), which agree for 3,771 transfers up to
+       1,334.070 ns, on a bench that differs from the released one only in
+       cases that start after 8,982 ns (``eco/tb_notes.rst``)
 
 Review of release 1.5
 ---------------------
