@@ -31,6 +31,22 @@ pau_1ghz,setup_slack_ns,0.029973
 pau_1ghz,synth_cells,42088
 pau_1ghz,timed_endpoints,88253
 pau_1ghz,wire_length_um,593096
+pau_1ghz_eco2,bench_random_request_rate,0.5923
+pau_1ghz_eco2,bench_request_rate,1
+pau_1ghz_eco2,bench_response_line_rate,0.5
+pau_1ghz_eco2,cell_area_um2,10145.6
+pau_1ghz_eco2,core_area_um2,25124.8
+pau_1ghz_eco2,die_area_um2,25817.1
+pau_1ghz_eco2,excepted_endpoints,2786
+pau_1ghz_eco2,exceptions,20
+pau_1ghz_eco2,hold_slack_ns,0.006938
+pau_1ghz_eco2,max_delays_ns,1
+pau_1ghz_eco2,period_ns,1
+pau_1ghz_eco2,power_mw,127.883
+pau_1ghz_eco2,setup_slack_ns,0.030113
+pau_1ghz_eco2,synth_cells,42134
+pau_1ghz_eco2,timed_endpoints,88253
+pau_1ghz_eco2,wire_length_um,593190
 pau_eco1,bench_random_request_rate,0.5928
 pau_eco1,bench_request_rate,1
 pau_eco1,bench_response_line_rate,0.5
@@ -47,3 +63,19 @@ pau_eco1,setup_slack_ns,0.026821
 pau_eco1,synth_cells,44998
 pau_eco1,timed_endpoints,87704
 pau_eco1,wire_length_um,566267
+pau_eco2,bench_random_request_rate,0.5928
+pau_eco2,bench_request_rate,1
+pau_eco2,bench_response_line_rate,0.5
+pau_eco2,cell_area_um2,10227.8
+pau_eco2,core_area_um2,25124.8
+pau_eco2,die_area_um2,25817.1
+pau_eco2,excepted_endpoints,2774
+pau_eco2,exceptions,20
+pau_eco2,hold_slack_ns,0.007071
+pau_eco2,max_delays_ns,1
+pau_eco2,period_ns,1.111
+pau_eco2,power_mw,119.444
+pau_eco2,setup_slack_ns,0.026891
+pau_eco2,synth_cells,45107
+pau_eco2,timed_endpoints,87704
+pau_eco2,wire_length_um,566383
