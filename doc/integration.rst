@@ -728,19 +728,24 @@ each configuration holds the ports, pins, pin order, outline, clock tree and
 placement to its parent's final DEF, apart from the cells that the edit
 replaces and the fillers that give way to it (check ``frozen``).
 
-.. table:: Figures of release 1.5 (run r17)
+.. table:: Figures of release 1.5 (sign-off and ECO stage of run r17)
 
-   ======================================  ======================  ======================
-   Figure                                  ``pau_eco2``            ``pau_1ghz_eco2``
-   ======================================  ======================  ======================
-   Cells added / removed                   (figure of run r17)     (figure of run r17)
-   Worst setup, func at SS (ps)            (figure of run r17)     (figure of run r17)
-   Worst hold, func and shift at FF (ps)   (figure of run r17)     (figure of run r17)
-   Setup / hold at ``r1_valid``, before    (figure of run r17)     (figure of run r17)
-   and after (ps)
-   Power at TT on the workload (mW)        (figure of run r17)     (figure of run r17)
-   Static drop, VDD / VSS                  (figure of run r17)     (figure of run r17)
-   ======================================  ======================  ======================
+   ==========================================  ======================  ======================
+   Figure                                      ``pau_eco2``            ``pau_1ghz_eco2``
+   ==========================================  ======================  ======================
+   Cells added / removed                       2 / 1                   1 / 1
+   Worst setup, func at SS (ps)                +26.9                   +30.1
+   Worst hold at FF, func / shift (ps)         +7.1 / +7.1             +6.9 / +7.6
+   Setup at SS / hold at FF at ``r1_valid``,   +588.0 / +56.3          +594.7 / +68.8
+   func, on the parent (ps)
+   The same on the edited layout (ps)          +683.2 / +74.3          +601.4 / +64.6
+   Power at TT on the workload (mW)            119.4                   127.9
+   Static drop, VDD / VSS                      1.91% / 1.44%           1.78% / 1.54%
+   ==========================================  ======================  ======================
+
+The slack at ``r1_valid`` is the ECO stage's own extraction
+(``make eco2-timing``, ``make grade_eco2-timing``); the other figures are
+the sign-off's.
 
 Rules for the agent and the link controllers
 ---------------------------------------------
