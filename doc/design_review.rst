@@ -754,9 +754,10 @@ configurations. A cover that names r17 gives what that run must show.
      - moderate
      - The invariant is that an open context is bound to the newest written
        request of its line that was not dropped, and never to a dropped one.
-     - the pipeline model's run with the present rebind, which must give a
-       counterexample, and its run with the fix, which must pass, each
-       within five minutes
+     - the pipeline model's run with the present rebind
+       (``pfault_rebind_dropped``: counterexample in 8,482 states) and its
+       run with the fix (``pipeline_reset``: pass, 1,222,070 states in
+       69 s), on commit 7ef7fc6
    * - 42
      - Moving the host's snoop hand-off to the next edge (row 39) changes the
        traffic of every ``mixed`` run from its first handed-off snoop, so the
@@ -768,8 +769,11 @@ configurations. A cover that names r17 gives what that run must show.
        that fail there are kept, within the twelve runs and 40 s of each
        configuration, each must pass with the fix, and the grade runs them at
        0.997 or 1.003 ns.
-     - the sweep's table in the record of run r17, and the kept seeds in the
-       run lists of both configurations
+     - the sweep's table in the record of run r17 (eight seed and period
+       pairs fail without the fix, none with it); the two mixed runs of
+       each list take four of them, and an extra testbench of each
+       configuration the rest, which the sign-off's bench and gate
+       simulation steps do not run (open)
    * - 43
      - A response bound to a read on link 3 is queued there, and its origin
        link 0 is then reset while link 3 holds ``l3_snp_rsp_ready`` at 0. The
@@ -785,4 +789,6 @@ configurations. A cover that names r17 gives what that run must show.
        the link takes it, and the 12 ns rule covers responses not yet
        queued. The link controller holds that link's ready, so it bounds
        the time. The integration notes say so. The design does not change.
-     - the egress case of the bench, written to that rule
+     - the egress case of ``reset_link``, written to that rule
+       (``queued_response_reset`` 2 in each list), which a scratch egress
+       that drops an offered response fails

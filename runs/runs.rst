@@ -194,3 +194,17 @@ is in the file named in the first column.
      - 0
      - as r13 and r15
      - as r13 and r15
+   * - ``r17_rebind_release``
+     - release 1.5: commit 85f2d6c, the rebind fix as an ECO on the routed
+       1.2 layout (``pau_eco2``) and on the routed grade
+       (``pau_1ghz_eco2``)
+     - GDS of all five configurations, ``make signoff`` from a clean clone
+       with the release bars on the two of 1.5; parents' DEF files identical
+       to r13's and r15's
+     - +26.9 (``pau_eco2``), +30.1 (``pau_1ghz_eco2``), sign-off
+     - 0
+     - +7.1, +6.9 (sign-off, func FF)
+     - as the parents (no global route of the whole)
+     - 0
+     - 59,044 and 56,676 placed
+     - 10,227.8 and 10,145.6
