@@ -685,8 +685,9 @@ clean clone with the release bars on all three configurations.
        the integration notes list it.
      - found at ``mixed`` seeds 19, 20 and 33 (1.111 ns), 30 (1.0 ns), and 19
        and 32 (1.003 ns); in 1.5 the directed rebind case of ``reset_link``,
-       which must fail on the 1.2 and grade sources without the fix and pass
-       with it, in run r17
+       which fails without the fix (four errors at 1.111, 0.997 and
+       1.003 ns) and passes with it, and the SIGNOFF PASS of ``pau_eco2`` and
+       ``pau_1ghz_eco2`` with the release bars in run r17
    * - 39
      - The bench host hands a snoop that one link picked to another link's
        queue, and that link reads the queue in its own process on the same
@@ -717,7 +718,7 @@ read the plan of the change against the RTL of the snoop unit, its contexts,
 the tracker and the egress, the pipeline model, the bench host and the
 traced fault. Run r17 is the ``make signoff`` of a clean clone that builds
 1.1, the 1.2 ECO, the grade and both new ECOs and signs off all five
-configurations. A cover that names r17 gives what that run must show.
+configurations. Every cover that names r17 was met there.
 
 .. list-table::
    :header-rows: 1
@@ -742,10 +743,11 @@ configurations. A cover that names r17 gives what that run must show.
        ``c4_valid && !c4_drop``. The lookup, the C4 compare, the table word
        and the macros stay as they are, and the ceiling of added cells falls
        from 40 to 20 in each configuration.
-     - the directed rebind case of ``reset_link``, which must fail without
-       the fix and pass with it; the lookup and C4 cases of ``reset_link``,
-       which must see the context parked until the LINK_DOWN release and the
-       response on its origin link, with and without the fix; run r17
+     - the directed rebind case of ``reset_link``, which fails without the
+       fix and passes with it; the lookup and C4 cases of ``reset_link``
+       (``dropped_table_race`` 4, ``dropped_c4_race`` 2), which see the
+       context parked until the LINK_DOWN release and the response on its
+       origin link, with and without the fix; run r17 (2 and 1 cells added)
    * - 41
      - The pipeline model's invariant asked every open context to be bound
        to a written request of its line. With the pair reset and the dropped
