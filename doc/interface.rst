@@ -1019,14 +1019,24 @@ Throughput
 ----------
 
 The unit accepts one request in every core cycle at the sustained workload,
-which is four streams of consecutive lines at adjacent 2 MB-aligned bases,
-40% reads, 30% write-backs and 30% dataless, with ``hash_sel`` at 0, all links
-enabled, links that answer within about 100 core cycles, and no
-backpressure. It delivers one line every two core cycles on ``rsp_*`` (a beat
-in every cycle) whenever two or more links have a complete line at the head of
+in both grades. The workload is four streams of consecutive lines at adjacent
+2 MB-aligned bases, with ``hash_sel`` at 0, all links enabled and no
+backpressure. Its requests are 40% reads, 30% write-backs and 30% dataless,
+in a fixed order of classes that repeats every ten requests (R W D R W D R D
+W R, where R is a read, W a write-back and D a dataless request). Every link
+answers each header within 60 core cycles, counted from the header's transfer
+on ``lN_tx_*`` to the last flit of its answer on ``lN_rx_*``, in any order.
+With the classes drawn at random, bursts of write-backs can outrun the
+write-back path, so the request rate of a random draw is measured, not
+promised.
+
+The unit delivers one line every two core cycles on ``rsp_*`` (a beat in
+every cycle) whenever two or more links have a complete line at the head of
 their sequences and you keep ``rsp_ready`` at 1. A line counts here once its
-last flit arrived 20 ns before and it was at the head in the cycle before. One link alone can fill every other cycle,
-because each link's buffer reads half a beat a cycle.
+last flit arrived 20 ns before and it was at the head in the cycle before.
+With complete lines at the head of one link only and ``rsp_ready`` at 1,
+``rsp_valid`` is 1 in at least every other cycle, because each link's buffer
+reads half a beat a cycle.
 
 Traffic to random lines finds a full set now and then, so its request rate is
 below one a cycle. It is measured, not promised.
