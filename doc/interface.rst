@@ -734,10 +734,14 @@ link and your opcode, on one link chosen as follows:
   unit looks the snoop up, if there is one. Because a line has one admitted
   request at a time (see `Ordering and conflicts`_), there is at most one.
 * While the context is open, each later request for the line that the unit
-  admits binds the context again.
+  admits binds the context again. A request that is released with LINK_DOWN
+  without sending a header does not, and a context that the lookup bound to
+  such a request is unbound by its release.
 * While the context is bound to no request, your answer is held as long as a
   request for the line that you sent before the answer, or in the same cycle,
-  has not been admitted. That request then binds it.
+  has not been admitted. Until the response has left, it is also held while a
+  request for the line that you sent after the answer has been accepted and
+  not yet admitted. That request then binds it.
 * A bound response leaves on the link of its request, after that request's
   header has left. An unbound response leaves on the snoop's own link.
 
@@ -746,12 +750,13 @@ never delays another.
 
 From the ports you can tell the outcome as follows. Take the requests for the
 snooped line that you sent no later than your answer and that had not been
-released when the snoop arrived at the unit. If there are none, the response
-leaves on the origin link, or on the link of a request for the line that was
-sent after your answer and admitted before the response left. Otherwise it
-leaves after the header of the oldest of them, on the link of one of them. It
-may leave on the origin link instead only if all of them had been released
-before your answer.
+released when the snoop arrived at the unit. A request that is released with
+LINK_DOWN without sending a header is not one of them. If there are none, or
+all of them had been released before your answer, the response leaves on the
+origin link. Otherwise it leaves after the header of the oldest of them, on
+the link of one of them. In every case the response may instead leave on the
+link of a request for the line that you sent after your answer and that was
+admitted before the response left, after that request's header.
 
 The unit can keep these rules only if the link controllers and the agent
 keep three of their own:
@@ -965,9 +970,11 @@ is 0. The core side then deals with the pair's two links as follows:
 * Write-back data still due for write-backs of those links is accepted on
   ``wb_*`` and dropped.
 * A snoop response bound to one of those links, and not yet sent, leaves on
-  its origin link instead. One that left on such a link within 12 ns before
-  the reset may be sent again on its origin link, because the link
-  controller drops it in the flush.
+  its origin link, or after the header of a request for the line that the
+  unit admits after the reset, on that request's link (see `Snoops`_). One
+  that left on such a link within 12 ns before the reset may be sent again,
+  because the link controller drops it in the flush. It is then sent like a
+  response not yet sent.
 * A snoop response whose origin link is one of those links, and that has not
   left 12 ns after the assertion, is dropped, unless it was already queued at
   a link of the other pair when the reset was asserted.
