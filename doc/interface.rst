@@ -43,6 +43,10 @@ edge of that clock.
 The four functional clocks are asynchronous to each other. Hold
 ``scan_mode`` at 0 in functional operation.
 
+Where this document names the Nth edge of a clock after an event, it counts
+rising edges of that clock, and the first rising edge after the event is
+the 1st.
+
 ``scan_en`` must be 0 in functional operation too. In the laid-out block it
 selects the scan input of every register, so one rising edge of a clock with
 ``scan_en`` at 1 shifts every scan chain of that clock and the state of the
@@ -707,7 +711,8 @@ full. A context is open from the offer until its response
 has left on a link, and ``snp_id`` is never offered again while open. Answer
 every snoop that you take, once, with its ``snp_id`` in ``snp_rsp_id``. The
 unit takes your answer at once, and ``snp_rsp_ready`` is 1 whenever the core
-side is out of reset (from 8 core cycles after ``core_rst_n`` rises).
+side is out of reset, from the 9th ``core_clk`` edge after ``core_rst_n``
+rises.
 
 The order in which you are offered snoops that are ready at the same time is
 free, but the wait of each is bounded. A snoop is ready once the unit has
@@ -723,9 +728,9 @@ You can check this at the ports. Take a snoop whose line had no outstanding
 request, and whose link pair was not reset, from its transfer on ``lN_snp_*``
 until it was offered to you. The unit takes and looks up the snoops of one link
 in order, so that snoop is ready at the latest when a snoop that arrived after
-it on the same link is offered. From that offer until its own, the snoops
-offered to you all have different ``snp_id`` values, and there are at most 31
-of them.
+it on the same link is offered. Count the snoops offered to you from that
+offer, which counts, up to its own, which does not. They all have different
+``snp_id`` values, and there are at most 31 of them.
 
 The response leaves as ``lN_snp_rsp_*`` with the snoop's own id, its origin
 link and your opcode, on one link chosen as follows:
@@ -841,26 +846,25 @@ sets.
 Barriers
 ~~~~~~~~
 
-A barrier completes on ``cpl_*`` after every request that you sent before it
-has been released. No request sent after it is sent to a link until every
-request sent before it has been released. The order of the barrier's
-completion against the releases of later requests is free.
+A barrier completes on ``cpl_*``, with status 0 (OK), after every request
+that you sent before it has been released. No request sent after it is sent
+to a link until every request sent before it has been released. The order of
+the barrier's completion against the releases of later requests is free.
 
 Changing the steering
 ~~~~~~~~~~~~~~~~~~~~~
 
-A write to CONTROL reaches the core side within 24 core cycles after the end
-of the write's access phase, and takes effect between two requests. A request
-is steered when it leaves the intake, which can be well after its acceptance
-while the pipeline is stalled. So every request that you send more than 24
-core cycles after the write uses the new setting, every request whose header
-had left before the write used the old one, and each request in between uses
-one or the other. Once a request has used the new setting, every later one
-does. This holds when the previous write is at least 50 core cycles older.
-A register reset counts here as a write whose access phase ends two
-``pclk`` cycles after ``apb_pready`` rises, because the register side lets
-the synchronizers of both sides settle for two ``pclk`` edges before it sends
-its reset values.
+A write to CONTROL takes effect between two requests. A request that the unit
+accepts at the 25th ``core_clk`` edge after the end of the write's access
+phase, or later, uses the new setting. A request whose header had left before
+the write used the old one. A request is steered when it leaves the intake,
+which can be well after its acceptance while the pipeline is stalled, so each
+request in between uses one or the other. Once a request has used the new
+setting, every later one does. This holds when the previous write is at least
+50 core cycles older. A register reset counts here as a write whose access
+phase ends two ``pclk`` cycles after ``apb_pready`` rises, because the
+register side lets the synchronizers of both sides settle for two ``pclk``
+edges before it sends its reset values.
 
 A request for a line that is still outstanding on another link, because the
 steering changed, waits for it like any request for an outstanding line.
@@ -900,12 +904,13 @@ writes. Writes to read-only registers are ignored without error.
      - STATUS
      - read-only
      - 
-     - [0] request intake open, [1] link pair 0-1 open, [2] link pair 2-3
-       open, [3] core copy of CONTROL present, other bits 0
+     - [0] request intake open (0 while no link is enabled), [1] link pair
+       0-1 open, [2] link pair 2-3 open, [3] core copy of CONTROL present,
+       other bits 0
 
 STATUS bits are sampled from the core and link sides through synchronizers,
-so a read shows the state of a few cycles before. With traffic stopped and a
-link enabled, STATUS reads 0xF.
+so a read shows the state of up to 4 ``pclk`` cycles before the end of its
+access phase. With traffic stopped and a link enabled, STATUS reads 0xF.
 
 Resets
 ------
@@ -966,7 +971,9 @@ is 0. The core side then deals with the pair's two links as follows:
 * Every request outstanding on them is released with LINK_DOWN, reads as a
   line of zeros on ``rsp_*``, the rest on ``cpl_*``, in sequence order for
   each link. A request whose response the link had already returned in full
-  before the reset may be released with that response instead.
+  before the reset may be released with that response instead. A request for
+  those links that you sent before the pair reopened is either released with
+  LINK_DOWN without a header or sent to its link after the flush.
 * Write-back data still due for write-backs of those links is accepted on
   ``wb_*`` and dropped.
 * A snoop response bound to one of those links, and not yet sent, leaves on
@@ -990,8 +997,8 @@ is 0. The core side then deals with the pair's two links as follows:
   free. A snoop offered to you stays offered. Answer it as usual, and its
   response is dropped.
 
-``req_ready`` falls within 6 core cycles of the assertion and stays 0 until the
-pair has been flushed. The order between these LINK_DOWN releases and the
+``req_ready`` is 0 from the 7th ``core_clk`` edge after the assertion until
+the pair has been flushed. The order between these LINK_DOWN releases and the
 releases of requests sent after the reset is free. Requests on the other
 pair go on as usual.
 
@@ -1015,12 +1022,14 @@ progress.
 Reset of the registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While ``apb_rst_n`` is 0, and for up to 3 ``pclk`` cycles after it rises,
-``apb_pready`` is 0, so an access that you start then waits. The reset values
-reach the core side within 24 core cycles after the second ``pclk`` edge
-that follows the rise of ``apb_pready``. Until
-then each request uses the old or the new steering, as described under
-`Changing the steering`_.
+``apb_pready`` is 0 while ``apb_rst_n`` is 0, and 1 from the 4th ``pclk``
+edge after ``apb_rst_n`` rises, so an access that you start before then
+waits. The steering changes to the reset values as after a write to CONTROL
+(see `Changing the steering`_).
+
+A CONTROL write that you start while ``apb_pready`` is 0 completes when
+``apb_pready`` rises, and the steering then ends at the written value.
+Whether requests use the reset values before that is free.
 
 Throughput
 ----------
