@@ -747,6 +747,37 @@ The slack at ``r1_valid`` is the ECO stage's own extraction
 (``make eco2-timing``, ``make grade_eco2-timing``); the other figures are
 the sign-off's.
 
+Known faults of releases 1.1 to 1.5
+-----------------------------------
+
+Releases 1.1 to 1.5 have three faults around resets, which release 1.6
+removes (``plan.rst``, Reset fixes).
+
+#. **A pair reset taken two ways by the core side.** The core side's copy of
+   a pair's reset falls at once when ``lnk01_rst_n`` or ``lnk23_rst_n``
+   falls, and registers that only the core reset clears read it as data.
+   When the reset falls within a few tens of ps before a ``core_clk`` edge,
+   one decision can be captured two ways. You would see a snoop from a link
+   of the other pair that is never offered on ``snp_*`` and never answered on
+   its link, a snoop context lost until the next core reset, or an answered
+   snoop whose response never leaves on its live origin link. Only a core
+   reset recovers. It needs a pair reset asserted in that window against
+   ``core_clk``, so no simulation without delays shows it.
+#. **A late snoop response with a reused id.** A response queued at a link of
+   the other pair when a pair is reset, and held there because that link's
+   controller keeps ``lN_snp_rsp_ready`` at 0, can leave after the reset pair
+   has reopened. If a link of that pair has meanwhile sent a new snoop with
+   the same id, the host sees a response with that origin and id, for the
+   answer to the old snoop, before the agent has answered the new one.
+#. **The steering at a register reset.** If the last CONTROL transfer left
+   the handshake's toggle at 1, ``apb_rst_n`` makes the core side take the
+   reset values at once, so requests are steered by them from a few core
+   cycles after the assertion, up to about 180 ns before the reset's
+   write-equivalent. And a register reset asserted within one ``pclk``
+   period after the end of a CONTROL write's access phase cancels that
+   write's transfer, so requests keep the previous setting until the reset's
+   own values arrive.
+
 Rules for the agent and the link controllers
 ---------------------------------------------
 

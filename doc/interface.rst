@@ -984,14 +984,18 @@ is 0. The core side then deals with the pair's two links as follows:
   response not yet sent.
 * A snoop response whose origin link is one of those links, and that has not
   left 12 ns after the assertion, is dropped, unless it was already queued at
-  a link of the other pair when the reset was asserted.
+  a link of the other pair when the reset was asserted. From release 1.6 the
+  core side takes a pair's reset at the second ``core_clk`` edge after the
+  assertion, so this exception also covers a response queued up to that
+  edge.
 * A snoop response that was queued at a link of the other pair before the
   reset of its origin pair is sent on that link when the link takes it. A
   response is queued at a link once the unit has passed it to that link's
   egress, which offers the responses on ``lN_snp_rsp_*`` in the order in which
   they were queued. While the link holds ``lN_snp_rsp_ready`` at 0, such a
   response can therefore leave later than 12 ns after the assertion. This
-  holds in every release.
+  holds in every release, and from release 1.6 the pair stays closed until
+  such responses have left (see `Flush handshake`_).
 * A snoop from those links that reached the unit before the reset is either
   dropped or still offered to you, and the order between the two outcomes is
   free. A snoop offered to you stays offered. Answer it as usual, and its
@@ -1010,10 +1014,13 @@ After a pair's reset (or a core reset) has been released, the pair raises
 transaction of before the reset (headers not yet answered, data, snoops not
 yet answered), raise ``lnkXX_flush_ack``, and hold it until
 ``lnkXX_flush_req`` falls. The unit lowers ``lnkXX_flush_req`` only after it
-has seen the acknowledge, unless the pair is reset again. The pair is open
-from then until its next reset, and only an open pair asserts its valid and
-ready outputs. After the flush, the link controllers answer only headers that
-arrive after it.
+has seen the acknowledge, unless the pair is reset again. From release 1.6 it
+also waits until every response of a snoop from the pair's links that was
+queued at a link of the other pair when the reset asserted has left on that
+link, so that no such response leaves after a link of the pair may have used
+its id again. The pair is open from then until its next reset, and only an
+open pair asserts its valid and ready outputs. After the flush, the link
+controllers answer only headers that arrive after it.
 
 While the pair's reset or ``core_rst_n`` is asserted, ``lnkXX_flush_req`` is
 0, from the moment of the assertion, also when the reset meets a handshake in

@@ -404,9 +404,17 @@ Clocks
 The four functional clocks are asynchronous to each other. Every crossing is
 one of: a header FIFO with Johnson-coded pointers (one bit changes a step for
 every depth from 3 to 6), the WB buffer Gray pointers, the ROB data behind
-the response notice, the pair-open flags, the register handshake and the
-STATUS bits. Each crossing has ``set_max_delay -ignore_clock_latency`` of at
-most 1.0 ns with ``set_false_path -hold``, and there are no clock groups.
+the response notice, the pair-open flags, the flush holds (release 1.6), the
+register handshake and the STATUS bits. Each crossing has
+``set_max_delay -ignore_clock_latency`` of at most 1.0 ns with
+``set_false_path -hold``, and there are no clock groups.
+
+Each reset port is a crossing too, into every domain that it clears, through
+the two-flop synchronizers of `Resets`_. From release 1.6 each pair's reset
+reaches ``core_clk`` through a synchronizer that samples it on assertion as
+well as on release, and ``core_rst_n`` reaches ``pclk`` through a synchronizer
+of its own, which clears the register side of the CONTROL handshake. Their
+paths from the reset ports have the same ``set_max_delay`` of 1.0 ns.
 
 Resets
 ------
@@ -414,7 +422,20 @@ Resets
 Each domain has an active-low reset port, asserted asynchronously and
 released through ``pau_reset_sync`` (two flops with asynchronous clear).
 The flops behind it reset synchronously, because ASAP7 scan flops have no
-reset pin. A register that must take a value during reset either stays on
+reset pin.
+
+The core side reads each pair's reset as data as well (a link is up while
+its pair is out of reset), in registers that only the core reset clears.
+A reset that falls at no fixed time against ``core_clk`` would reach those
+registers at different edges, so that one decision is taken two ways, such as
+a snoop context that parks without a binding. From release 1.6 the core
+side's copy of a pair's reset therefore comes from ``pau_reset_sync_pair``,
+whose first stage samples ``core_rst_n & lnkXX_rst_n`` on its data pin and
+whose stages only ``core_rst_n`` clears at once. The copy falls at the second
+``core_clk`` edge after the pair's reset asserts and rises at the second edge
+after it is released, so every core decision sees it at one edge, and its
+paths to every load are timed. The link side and the port ANDs keep the
+asynchronous assertion. A register that must take a value during reset either stays on
 the free clock or has the reset in its gate's enable, so that every reset
 completes within its minimum length. Every gated bank of this RTL holds
 payload that needs no reset, while the valid bits and state flags that
@@ -858,6 +879,52 @@ that the phase moves 3 ps a cycle one way or the other. The workload run
 stays at 1.000 ns, so that the throughput goals are measured at the grade's
 rate. The four-state reset check runs the grade at 1.000 ns, where its
 16-cycle case lasts 16.0 ns and its minimum-length cases 17.8 ns.
+
+Reset fixes (release 1.6)
+-------------------------
+
+Release 1.6 changes three things around resets, in ``eco/reset_rtl.patch`` on
+the sources of release 1.5, and lays them out as ECOs on both grades' 1.5
+layouts (configurations ``pau_eco3`` and ``pau_1ghz_eco3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Releases 1.1 to 1.5
+     - Release 1.6
+   * - Core-side copy of a pair's reset (``rst_core01_n``, ``rst_core23_n``)
+     - falls at once when the pair's reset asserts, at no fixed time against
+       ``core_clk``
+     - falls at the second ``core_clk`` edge after the assertion
+       (``pau_reset_sync_pair``), as it rises after the release
+   * - Flush request of a pair
+     - falls once the controllers acknowledge
+     - also waits until no response of a snoop from the pair's links that its
+       reset closed is queued at the other pair
+   * - CONTROL request toggle and send word
+     - cleared by the register reset; a write starts its transfer at the next
+       ``pclk`` edge
+     - kept through the register reset and cleared with the core side of the
+       handshake; a write starts its transfer at its own edge with the written
+       value
+
+The flush hold is one register a pair in ``pau_snoop``, set while a snoop
+context is QUEUED and has seen its origin link's reset, and brought to the
+pair's link clock by ``pau_sync``. Once the pair has reopened, its links may
+use a closed snoop's id again, so the hold keeps a late response of that
+snoop from reaching the host after the id's reuse. The pair's
+``lnkXX_flush_req`` stays high meanwhile, which the flush handshake allows,
+and ``req_ready`` stays 0 until the pair opens, so the wait is as long as the
+other pair's controller holds ``lN_snp_rsp_ready`` at 0.
+
+Keeping the toggle and the send word through a register reset means the
+reset neither makes a transfer edge, which the core side would take at once,
+nor cancels one that a write has begun. The register reset's own values
+then go over as before, once the register side has settled. A write that
+finds a transfer still running waits in ``send_pending`` as before, which the
+50 core cycles between writes that the interface asks for rule out.
 
 Floorplan
 ---------
