@@ -262,7 +262,7 @@ ci-flow:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pau.toml
 CI_STEPS := function eco-function flow equivalence early floorplan floorplan-case grade-function grade-early \
-	eco2-function grade_eco2-function
+	eco2-function grade_eco2-function eco3-function grade_eco3-function
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -279,7 +279,7 @@ ci:
 	    floorplan-case) $(MAKE) --no-print-directory check-floorplan-case ;; \
 	    grade-function) $(MAKE) --no-print-directory grade-function ;; \
 	    grade-early) $(MAKE) --no-print-directory grade-early ;; \
-	    eco2-function|grade_eco2-function) $(MAKE) --no-print-directory $$step ;; \
+	    eco2-function|grade_eco2-function|eco3-function|grade_eco3-function) $(MAKE) --no-print-directory $$step ;; \
 	  esac; \
 	  if [ $$? -eq 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; fi; \
@@ -288,57 +288,47 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off from a clean checkout: synthesis, layout to GDS, views, then the sign-off command and the project's checks,
-# first of release 1.1, then of the release 1.2 ECO on its layout, then of the 1.0 GHz grade, then of the
-# release 1.5 rebind fix on the 1.2 layout and on the grade; last, the parents' final layouts against the record
+# Sign-off from a clean checkout: synthesis and layout of release 1.1, the release 1.2 ECO on it, the 1.0 GHz
+# grade and the release 1.5 ECOs on both, which the release 1.6 ECOs edit; then the views, the sign-off command
+# and the project's checks of release 1.6 on both grades; last, every released final layout against the record.
+# With SIGNOFF_PARENTS=1 the recipe signs off the five earlier configurations too, as their own commits do.
 SIGNOFF_OUT := build/signoff/full
 ECO_SIGNOFF_OUT := build/signoff/eco1
 ECO_SIGNOFF_CHECKS := eco-checks
 GRADE_SIGNOFF_OUT := build/signoff/grade
 GRADE_SIGNOFF_CHECKS := grade-floorplan-check grade-checks check-release-defs-case
+SIGNOFF_PARENTS ?= 0
 # Flags for every sign-off run of the recipe, such as --release for a release (a release run cannot record figures)
 SIGNOFF_FLAGS ?=
-# Flags of the release 1.5 configurations alone, so that a run can release them while it signs off the others
+# Flags of the release 1.5 configurations alone
 REBIND_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# Flags of the release 1.6 configurations alone, so that a run can release them while it signs off the others
+RESET_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# Sign off one configuration and run its project checks, or only build it when its parents are not signed off
+# $(1): label, $(2): layout targets, $(3): signoff file, $(4): flags, $(5): output folder, $(6): checks, $(7): sign off
+define signoff_config
+	echo "signoff: $(1)"; \
+	if $(MAKE) --no-print-directory $(2); then \
+	  if [ "$(7)" = 1 ]; then \
+	    echo "signoff: $(SIGNOFF) run $(3) $(4) --out $(5)"; \
+	    $(SIGNOFF) run $(3) $(4) --out $(5) || status=1; \
+	    for check in $(6); do \
+	      echo "signoff: make $$check"; \
+	      $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+	    done; \
+	  fi; \
+	else status=1; echo "signoff: the layout of $(1) FAILED"; fi
+endef
 
 signoff:
 	@$(MAKE) --no-print-directory synth
-	@$(MAKE) --no-print-directory final gds views power-sources picture report-final
 	@status=0; \
-	echo "signoff: $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
-	done; \
-	echo "signoff: release 1.2 ECO on the 1.1 layout"; \
-	if $(MAKE) --no-print-directory eco-final eco-views eco-timing eco-picture; then \
-	  echo "signoff: $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)"; \
-	  $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	  for check in $(ECO_SIGNOFF_CHECKS); do \
-	    echo "signoff: make $$check"; \
-	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
-	  done; \
-	else status=1; echo "signoff: the ECO stage FAILED"; fi; \
-	echo "signoff: release 1.3, the 1.0 GHz grade"; \
-	if $(MAKE) --no-print-directory grade-final grade-gds grade-views grade-picture grade-report-final; then \
-	  echo "signoff: $(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT)"; \
-	  $(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
-	  for check in $(GRADE_SIGNOFF_CHECKS); do \
-	    echo "signoff: make $$check"; \
-	    $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
-	  done; \
-	else status=1; echo "signoff: the grade's layout FAILED"; fi; \
-	for entry in $(foreach config,$(REBIND_CONFIGS),$(config):$($(config)_SIGNOFF)); do \
-	  config=$${entry%%:*}; toml=$${entry#*:}; \
-	  echo "signoff: release 1.5 rebind fix, $$config"; \
-	  if $(MAKE) --no-print-directory $$config-final $$config-views $$config-timing $$config-picture; then \
-	    echo "signoff: $(SIGNOFF) run $$toml $(REBIND_SIGNOFF_FLAGS) --out build/signoff/$$config"; \
-	    $(SIGNOFF) run $$toml $(REBIND_SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
-	    echo "signoff: make $$config-checks"; \
-	    $(MAKE) --no-print-directory $$config-checks || { status=1; echo "signoff: $$config-checks FAILED"; }; \
-	  else status=1; echo "signoff: the $$config layout FAILED"; fi; \
-	done; \
+	$(call signoff_config,release 1.1,final $(if $(filter 1,$(SIGNOFF_PARENTS)),gds views power-sources picture report-final),$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),$(SIGNOFF_OUT),$(SIGNOFF_CHECKS),$(SIGNOFF_PARENTS)); \
+	$(call signoff_config,release 1.2 ECO on the 1.1 layout,eco-final $(if $(filter 1,$(SIGNOFF_PARENTS)),eco-views eco-timing eco-picture),$(ECO_CONFIG),$(SIGNOFF_FLAGS),$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_CHECKS),$(SIGNOFF_PARENTS)); \
+	$(call signoff_config,release 1.3 the 1.0 GHz grade,grade-final $(if $(filter 1,$(SIGNOFF_PARENTS)),grade-gds grade-views grade-picture grade-report-final),$(GRADE_CONFIG),$(SIGNOFF_FLAGS),$(GRADE_SIGNOFF_OUT),$(GRADE_SIGNOFF_CHECKS),$(SIGNOFF_PARENTS)); \
+	$(foreach config,$(REBIND_CONFIGS),$(call signoff_config,release 1.5 $(config),$(config)-final $(if $(filter 1,$(SIGNOFF_PARENTS)),$(config)-views $(config)-timing $(config)-picture),$($(config)_SIGNOFF),$(REBIND_SIGNOFF_FLAGS),build/signoff/$(config),$(config)-checks,$(SIGNOFF_PARENTS));) \
+	$(foreach config,$(RESET_CONFIGS),$(call signoff_config,release 1.6 $(config),$(config)-final $(config)-views $(config)-timing $(config)-picture,$($(config)_SIGNOFF),$(RESET_SIGNOFF_FLAGS),build/signoff/$(config),$(config)-checks,1);) \
 	echo "signoff: make check-release-defs (after every layout is built)"; \
 	$(MAKE) --no-print-directory check-release-defs || { status=1; echo "signoff: check-release-defs FAILED"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: pass"; fi; \
@@ -362,3 +352,6 @@ include grade/checks.mk
 
 # Release 1.5: the rebind fix as an ECO on the 1.2 layout and on the grade
 include eco/rebind.mk
+
+# Release 1.6: the reset fixes as an ECO on the routed 1.5 layouts
+include eco/reset.mk

@@ -108,6 +108,9 @@ proc repair_setup_by_swaps {margin} {
                     continue
                 }
                 set done($inst) 1
+                if {[$inst isDoNotTouch]} {
+                    continue
+                }
                 set master [[$inst getMaster] getName]
                 set faster [faster_master $master]
                 if {$faster ne ""} {
@@ -137,16 +140,47 @@ if {[sta::worst_slack -min] < $eco_hold_margin || [dict get $before limits] > 0}
     foreach inst [$block getInsts] {
         set start_master([$inst getName]) [[$inst getMaster] getName]
         set start_place([$inst getName]) [$inst getLocation]
+        set start_orient([$inst getName]) [$inst getOrient]
     }
     global_route -start_incremental
+
+    # Keep every cell that the edit did not add, so that the design repair buffers nets and sizes only the
+    # new cells
     if {[dict get $before limits] > 0} {
+        set added_cells {}
+        set changes_file [open $eco_dir/reports/eco_changes.txt]
+        foreach line [split [read $changes_file] \n] {
+            if {[lindex $line 0] eq "added"} {
+                lappend added_cells [lindex $line 1]
+            }
+        }
+        close $changes_file
+        set held {}
+        foreach inst [$block getInsts] {
+            if {![$inst isDoNotTouch] && [lsearch -exact $added_cells [$inst getName]] < 0} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+            }
+        }
         repair_design
+        foreach inst $held {
+            $inst setDoNotTouch 0
+        }
     }
     if {[sta::worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
     }
 
-    # Put each repair buffer in place of fillers where the repair left it, and unchanged cells back
+    # Put the unchanged cells and the fillers back, since the design repair legalizes the whole block
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists start_place($name)] && [$inst getLocation] ne $start_place($name)} {
+            $inst setOrient $start_orient($name)
+            $inst setLocation {*}$start_place($name)
+        }
+    }
+
+    # Put each repair buffer in place of fillers where the repair left it
     index_fillers
     set freed_fillers {}
     set touched {}

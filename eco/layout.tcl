@@ -47,16 +47,21 @@ proc make_cell {name master_name} {
     return [odb::dbInst_create $::block $master $name]
 }
 
+# A reset synchronizer cell is kept from the flow's repairs, so its mark is lifted for the edit only
 proc connect_pin {inst_name pin net_name} {
-    set iterm [[inst_named $inst_name] findITerm $pin]
+    set inst [inst_named $inst_name]
+    set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "eco: cell $inst_name has no pin $pin"
     }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     if {[$iterm getNet] ne "NULL"} {
         lappend ::touched [[$iterm getNet] getName]
         $iterm disconnect
     }
     $iterm connect [net_named $net_name]
+    $inst setDoNotTouch $kept
     lappend ::touched $net_name
 }
 

@@ -1,4 +1,4 @@
-# Slack at the rebind register and the worst path of each scene
+# Slack at the edited registers and the worst path of each scene
 
 source flow/config.tcl
 set_thread_count $threads
@@ -32,9 +32,16 @@ proc worst_path {scene check args} {
     return [list [format %.1f [get_property $path slack]] $start $end]
 }
 
-set endpoint [get_pins {u_snoop.r1_valid$_DFF_P_/D}]
-if {[llength $endpoint] != 1} {
-    error "rebind: the rebind register's data pin is found [llength $endpoint] times"
+# Endpoints and start points to report, each a pin pattern
+# A register that the edit adds has no pin in the parent, and is reported as absent there.
+set endpoints {}
+foreach pattern [env_or REBIND_ENDPOINTS {u_snoop.r1_valid$_DFF_P_/D}] {
+    lappend endpoints [regsub {(\$[^/]*)?/D$} $pattern {}] [get_pins -quiet $pattern]
+}
+
+set starts {}
+foreach pattern [env_or REBIND_STARTS {}] {
+    lappend starts [regsub {/(CLK|QN?)$} $pattern {}] [get_pins -quiet $pattern]
 }
 
 set report [open $report_file w]
@@ -42,10 +49,18 @@ puts $report "Slack in ps on extracted wires of $layout"
 puts $report [format "%-10s %-5s %9s  %s" scene check slack "path (start -> end)"]
 foreach scene {func_slow func_fast shift_slow shift_fast} {
     foreach check {max min} {
-        lassign [worst_path $scene $check -to $endpoint] slack start end
-        set line [format "%-10s %-5s %9s  r1_valid: %s -> %s" $scene $check $slack $start $end]
-        puts $report $line
-        puts "rebind: $line"
+        foreach {direction list} [list -from $starts -to $endpoints] {
+            foreach {label pins} $list {
+                if {[llength $pins] == 0} {
+                    set line [format "%-10s %-5s %9s  %s %s: no such pin in this layout" $scene $check - $direction $label]
+                } else {
+                    lassign [worst_path $scene $check $direction $pins] slack start end
+                    set line [format "%-10s %-5s %9s  %s %s: %s -> %s" $scene $check $slack $direction $label $start $end]
+                }
+                puts $report $line
+                puts "rebind: $line"
+            }
+        }
         lassign [worst_path $scene $check] slack start end
         set line [format "%-10s %-5s %9s  worst: %s -> %s" $scene $check $slack $start $end]
         puts $report $line
