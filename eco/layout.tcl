@@ -266,12 +266,14 @@ foreach line $chain_lines {
     }
     lassign $line chain position instance kind domain
     set instance [string map {\\ {}} $instance]
+    # A second flop behind the same sibling goes behind the first, so the chain keeps the order written
+    set stitch_after $instance
     foreach pair $flops {
         lassign $pair name sibling
         if {$instance ne $sibling} {
             continue
         }
-        set sibling_out [pin_net $sibling QN]
+        set sibling_out [pin_net $stitch_after QN]
         set scan_loads 0
         foreach iterm [$sibling_out getITerms] {
             set pin [[$iterm getMTerm] getName]
@@ -283,12 +285,13 @@ foreach line $chain_lines {
             }
         }
         if {$scan_loads != 1} {
-            error "eco: $sibling feeds $scan_loads scan inputs, so $name can't be stitched behind it"
+            error "eco: $stitch_after feeds $scan_loads scan inputs, so $name can't be stitched behind it"
         }
         connect_pin $name SI [$sibling_out getName]
         lappend touched [[pin_net $name QN] getName]
         lappend chain_out "$chain inserted $name flop $domain"
-        puts "eco: $name stitched behind $sibling in chain $chain"
+        puts "eco: $name stitched behind $stitch_after in chain $chain"
+        set stitch_after $name
     }
 }
 

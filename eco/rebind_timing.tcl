@@ -54,8 +54,14 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
                 if {[llength $pins] == 0} {
                     set line [format "%-10s %-5s %9s  %s %s: no such pin in this layout" $scene $check - $direction $label]
                 } else {
-                    lassign [worst_path $scene $check $direction $pins] slack start end
-                    set line [format "%-10s %-5s %9s  %s %s: %s -> %s" $scene $check $slack $direction $label $start $end]
+                    set paths [find_timing_paths -scenes $scene -path_delay $check -group_path_count 1 -sort_by_slack \
+                        $direction $pins]
+                    if {[llength $paths] == 0} {
+                        set line [format "%-10s %-5s %9s  %s %s: no timed path in this layout" $scene $check - $direction $label]
+                    } else {
+                        lassign [worst_path $scene $check $direction $pins] slack start end
+                        set line [format "%-10s %-5s %9s  %s %s: %s -> %s" $scene $check $slack $direction $label $start $end]
+                    }
                 }
                 puts $report $line
                 puts "rebind: $line"
