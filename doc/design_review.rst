@@ -794,3 +794,72 @@ configurations. Every cover that names r17 was met there.
      - the egress case of ``reset_link``, written to that rule
        (``queued_response_reset`` 2 in each list), which a scratch egress
        that drops an offered response fails
+
+Findings of release 1.6
+-----------------------
+
+Release 1.6 mends three faults around resets as an ECO on both 1.5 layouts
+(see the plan's Reset fixes). The findings below came from a directed bench
+that timed the interface's reset figures at the ports of the 1.5 and 1.6
+RTL, with a flop model whose two stages change on separate edges (a scratch
+bench, not in the repository), from writing the bench cases, and from
+building the edit. Run r18 is the ``make signoff`` of a clean clone that
+builds every parent and both new ECOs and signs off the two 1.6
+configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 44
+     - With the core side taking a pair's reset at the second ``core_clk``
+       edge, an answered response whose origin is in the reset pair can
+       still be passed to a link of the other pair up to 2.2 ns after the
+       assertion. Held there by that link's ready, it leaves later than the
+       12 ns within which the interface had a response not yet queued
+       dropped (up to 29 ns in the directed bench, where the link held its
+       ready until 25 ns).
+     - moderate
+     - The interface counts a response as queued up to the second
+       ``core_clk`` edge after the assertion in release 1.6. The flush hold
+       covers such a response too, so the pair stays closed until it has
+       left and no id is reused under it.
+     - the interface's Reset of a link pair; the ``reused_snoop_id`` case of
+       ``reset_link``
+   * - 45
+     - In the bench's simulation the kit's model of the synchronizer flop
+       lets both stages of a reset synchronizer change on the same edge, so
+       every reset release, and in 1.6 the core side's pair reset, is seen
+       one edge early. The directed bench with separate edges gave the
+       interface's counts (``req_ready`` 0 from the 4th edge after a pair
+       reset in 1.6 and the 2nd in 1.5, against the 7th stated;
+       ``snp_rsp_ready`` from the 4th after ``core_rst_n`` rises, against
+       the 9th; ``apb_pready`` from the 4th ``pclk`` edge, as stated).
+     - minor
+     - None. The bench's reset timing is one edge early against the
+       silicon, and no bench check rests on the exact edge.
+     - open
+   * - 46
+     - The ``workload`` run draws its request classes at random, while the
+       interface now promises the rate for a fixed order that repeats every
+       ten requests and calls a random draw measured, not promised.
+     - minor
+     - None yet: the run's figure stands for the random draw.
+     - open
+   * - 47
+     - The derivation of the edit matched nets on random words where a
+       net's support was too wide to enumerate. The CONTROL write decode,
+       which is 0 on every random word, matched unrelated nets, and the
+       first edit missed setup by 280 ps on the grade.
+     - serious
+     - A layout net is taken only where its function is proved; the
+       registers of the touched units are compared by proof up to 24
+       inputs, which found the ``send_pending`` change that random words
+       miss.
+     - the sign-off's ``equiv`` and ``rtl`` checks of both configurations
+       in r18

@@ -1036,7 +1036,10 @@ waits. The steering changes to the reset values as after a write to CONTROL
 
 A CONTROL write that you start while ``apb_pready`` is 0 completes when
 ``apb_pready`` rises, and the steering then ends at the written value.
-Whether requests use the reset values before that is free.
+Whether requests use the reset values before that is free. The same holds
+for a write whose access phase is under way when ``apb_rst_n`` falls, and
+from release 1.6 its value may also reach the core side before the reset
+values do.
 
 Throughput
 ----------
