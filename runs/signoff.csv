@@ -79,3 +79,19 @@ pau_eco2,setup_slack_ns,0.026891
 pau_eco2,synth_cells,45107
 pau_eco2,timed_endpoints,87704
 pau_eco2,wire_length_um,566383
+pau_eco3,bench_random_request_rate,0.5928
+pau_eco3,bench_request_rate,1
+pau_eco3,bench_response_line_rate,0.5
+pau_eco3,cell_area_um2,10240.9
+pau_eco3,core_area_um2,25124.8
+pau_eco3,die_area_um2,25817.1
+pau_eco3,excepted_endpoints,2794
+pau_eco3,exceptions,20
+pau_eco3,hold_slack_ns,0.006478
+pau_eco3,max_delays_ns,1
+pau_eco3,period_ns,1.111
+pau_eco3,power_mw,119.457
+pau_eco3,setup_slack_ns,0.02686
+pau_eco3,synth_cells,46664
+pau_eco3,timed_endpoints,87744
+pau_eco3,wire_length_um,569362
