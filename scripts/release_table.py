@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Before-and-after table of two signed-off layouts, from their sign-off reports and project checks."""
+"""Before-and-after table of two signed-off layouts, from their sign-off reports and project checks.
+
+The before column can also come from the table of an earlier run record (--before-record), for a parent that
+the run did not sign off again."""
 
 import argparse
 import json
@@ -64,20 +67,59 @@ def clock_rows(path):
     return values
 
 
+def record_column(path, name):
+    """Rows of the column headed NAME in a list-table of a run record."""
+    lines = open(path).read().splitlines()
+    for start, line in enumerate(lines):
+        if line.strip() != "* - Figure":
+            continue
+        headers = []
+        index = start + 1
+        while index < len(lines) and lines[index].startswith("     - "):
+            headers.append(lines[index][7:].strip())
+            index += 1
+        if name not in headers:
+            continue
+        column = headers.index(name)
+        values = {}
+        while index < len(lines) and lines[index].startswith("   * - "):
+            figure = lines[index][7:].strip()
+            cells = lines[index + 1:index + 1 + len(headers)]
+            if len(cells) != len(headers) or not all(cell.startswith("     - ") for cell in cells):
+                sys.exit(f"table: unparsed row {figure!r} in {path}")
+            values[figure] = cells[column][7:].strip()
+            index += 1 + len(headers)
+        if not values:
+            sys.exit(f"table: no rows under {name} in {path}")
+        return values
+    sys.exit(f"table: no table with a column {name} in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     for side in ("before", "after"):
-        parser.add_argument(f"--{side}-report", required=True)
-        parser.add_argument(f"--{side}-cells", required=True)
-        parser.add_argument(f"--{side}-clocks", required=True)
+        parser.add_argument(f"--{side}-report", required=side == "after")
+        parser.add_argument(f"--{side}-cells", required=side == "after")
+        parser.add_argument(f"--{side}-clocks", required=side == "after")
+    parser.add_argument("--before-record", help="run record whose table holds the before column")
     parser.add_argument("--names", nargs=2, default=["before", "after"])
     args = parser.parse_args()
+    if args.before_record and (args.before_report or args.before_cells or args.before_clocks):
+        sys.exit("table: give the before side as a record or as reports, not both")
+    if not args.before_record and not (args.before_report and args.before_cells and args.before_clocks):
+        sys.exit("table: the before side needs --before-record or all three --before files")
     sides = []
     for side in ("before", "after"):
+        if side == "before" and args.before_record:
+            sides.append(None)
+            continue
         report = json.load(open(getattr(args, f"{side}_report")))
         sides.append({"figures": report["figures"], "slack": slack_items(report), "ir": ir_items(report),
                       "cells": cell_lines(getattr(args, f"{side}_cells")),
                       "clocks": clock_rows(getattr(args, f"{side}_clocks"))})
+    # A before column from a record is filled in below, row by row
+    if sides[0] is None:
+        sides[0] = sides[1]
     rows = []
     for check in ("setup", "hold"):
         for mode in ("func", "shift"):
@@ -104,6 +146,12 @@ def main():
     for key in keys:
         rows.append((f"{key[2]} {key[0]} {key[1]}: insertion / skew (ps)",
                      [f"{side['clocks'][key][1]} / {side['clocks'][key][0]}" for side in sides]))
+    if args.before_record:
+        before = record_column(args.before_record, args.names[0])
+        missing = [name for name, _ in rows if name not in before]
+        if missing:
+            sys.exit(f"table: {args.before_record} has no row {missing[0]!r} under {args.names[0]}")
+        rows = [(name, [before[name], values[1]]) for name, values in rows]
     print(".. list-table::\n   :header-rows: 1\n")
     print(f"   * - Figure\n     - {args.names[0]}\n     - {args.names[1]}")
     for name, values in rows:
