@@ -95,3 +95,19 @@ pau_eco3,setup_slack_ns,0.02686
 pau_eco3,synth_cells,46664
 pau_eco3,timed_endpoints,87744
 pau_eco3,wire_length_um,569362
+pau_1ghz_eco3,bench_random_request_rate,0.5923
+pau_1ghz_eco3,bench_request_rate,1
+pau_1ghz_eco3,bench_response_line_rate,0.5
+pau_1ghz_eco3,cell_area_um2,10159.8
+pau_1ghz_eco3,core_area_um2,25124.8
+pau_1ghz_eco3,die_area_um2,25817.1
+pau_1ghz_eco3,excepted_endpoints,2806
+pau_1ghz_eco3,exceptions,20
+pau_1ghz_eco3,hold_slack_ns,0.007598
+pau_1ghz_eco3,max_delays_ns,1
+pau_1ghz_eco3,period_ns,1
+pau_1ghz_eco3,power_mw,127.897
+pau_1ghz_eco3,setup_slack_ns,0.028189
+pau_1ghz_eco3,synth_cells,44603
+pau_1ghz_eco3,timed_endpoints,88293
+pau_1ghz_eco3,wire_length_um,596195
