@@ -10,17 +10,19 @@ diff -ru a/tb/pau_tb.sv b/tb/pau_tb.sv
    endtask
  
    task automatic test_reset_apb();
-@@ -2568,6 +2570,9 @@
+@@ -2568,6 +2570,11 @@
        write_control(32'h0000_0700 | 32'(trial % 4));
      end
      drain(20000);
 +    register_reset_stream_case();
 +    register_reset_after_write_case();
 +    drain(20000);
++    control_latency_case();
++    drain(20000);
    endtask
  
    task automatic pulse_apb_reset_then_read(realtime length, realtime phase);
-@@ -2589,6 +2594,254 @@
+@@ -2589,6 +2596,370 @@
      expect_read(12'h000, ID_VALUE, 1'b0, "ID after register reset");
    endtask
  
@@ -272,10 +274,126 @@ diff -ru a/tb/pau_tb.sv b/tb/pau_tb.sv
 +    report_race("register_reset_after_write");
 +  endtask
 +
++  // Eight CONTROL writes under a steady stream, alternating 0x0F03 (hash_sel
++  // 3) and 0x0F01 (hash_sel 1), each followed 1.3 ns after the end of its
++  // access phase by a register reset. The lines have A[7:6] = 1 and the
++  // groups from A[9:8] up XOR to 2, so 0x0F03 sends them to link 1, 0x0F01 to
++  // link 2 and the reset value 0x0F00 to link 3. Write N ends 20 + N pclk
++  // cycles after the pclk edge at which apb_pready rose after the previous
++  // reset. The register side starts a transfer at a fixed pclk edge after that
++  // reset, so the eight writes meet every phase of a transfer round trip of
++  // up to 8 pclk cycles. A write that waits behind a transfer still in flight
++  // must not be lost to the reset that follows it.
++  localparam int CONTROL_LATENCY_WRITES = 8;
++  localparam int CONTROL_LATENCY_FIRST_CYCLES = 20;
++  localparam realtime CONTROL_LATENCY_RESET_NS = 1.3;
++
++  function automatic int control_latency_link(logic [31:0] value);
++    return (value[1:0] == 2'd3) ? 1 : 2;
++  endfunction
++
++  // Return the first acceptance of a request headed on a link between two
++  // moments, in core periods after the first moment, or -1 if none
++  function automatic real first_on_link(int first, int last, realtime from_time, realtime to_time, int link);
++    realtime found;
++    found = to_time;
++    for (int index = first; index < last; index++) begin
++      if (u_ref.requests[index].headed && u_ref.requests[index].link == link
++          && u_ref.requests[index].accept_time > from_time && u_ref.requests[index].header_time < to_time
++          && u_ref.requests[index].accept_time < found) begin
++        found = u_ref.requests[index].accept_time;
++      end
++    end
++    return (found < to_time) ? (found - from_time) / core_period : -1.0;
++  endfunction
++
++  task automatic control_latency_case();
++    logic [31:0] values [CONTROL_LATENCY_WRITES];
++    realtime write_ends [CONTROL_LATENCY_WRITES];
++    realtime assert_times [CONTROL_LATENCY_WRITES];
++    realtime equivalent_times [CONTROL_LATENCY_WRITES + 1];
++    realtime assert_time;
++    int first;
++    int last;
++    u_agent.source = u_agent.SOURCE_QUEUE;
++    set_snoops(0, 24);
++    set_link_latency(4, 12);
++    wait_cycles(u_ref.CONTROL_APPLY_CYCLES + CONTROL_RESET_SETTLE_CYCLES + CONTROL_SPACING_CYCLES);
++
++    // stream the lines across the writes and resets
++    first = u_ref.request_count;
++    steering_stream_on = 1;
++    fork
++      steering_stream(46'h0E00_0000, 2'd1, 2'd2);
++      begin
++        @(posedge pclk);
++        #(CONTROL_LATENCY_RESET_NS);
++        hold_register_reset(assert_time, equivalent_times[0]);
++        for (int write = 0; write < CONTROL_LATENCY_WRITES; write++) begin
++          realtime planned_end;
++          realtime start;
++          values[write] = (write % 2 == 0) ? 32'h0000_0F03 : 32'h0000_0F01;
++
++          // start the setup phase two pclk edges ahead of the planned end
++          planned_end = equivalent_times[write] + real'(CONTROL_LATENCY_FIRST_CYCLES - 2 + write) * clock_period(3);
++          start = planned_end - 2.5 * clock_period(3);
++          if (start > $realtime) begin
++            #(start - $realtime);
++          end
++          write_control(values[write]);
++          write_ends[write] = last_rise[3];
++          if (write_ends[write] > planned_end + 0.5 || write_ends[write] < planned_end - 0.5) begin
++            u_ref.fail($sformatf("CONTROL write %0d ended at %0.3f ns, not at %0.3f ns", write,
++                                 write_ends[write], planned_end));
++          end
++
++          // reset the registers just after the access phase
++          #(write_ends[write] + CONTROL_LATENCY_RESET_NS - $realtime);
++          hold_register_reset(assert_times[write], equivalent_times[write + 1]);
++        end
++        while ($realtime < steering_settled(equivalent_times[CONTROL_LATENCY_WRITES]) + 40.0 * core_period) begin
++          @(posedge core_clk);
++        end
++        steering_stream_on = 0;
++      end
++    join
++    wait_sent(200);
++    settle(3000);
++    last = u_ref.request_count;
++
++    // judge each write and each reset
++    for (int write = 0; write < CONTROL_LATENCY_WRITES; write++) begin
++      int link;
++      int checked;
++      real applied;
++      link = control_latency_link(values[write]);
++      checked = steering_window_count(first, last, steering_settled(write_ends[write]), equivalent_times[write + 1]);
++      applied = first_on_link(first, last, write_ends[write], equivalent_times[write + 1], link);
++      progress($sformatf("CONTROL write %0d of %h ended at %0.3f ns, register reset %0.3f ns later with write-equivalent end %0.3f ns: %s, %0d requests from its 25th core edge to that end",
++                         write, values[write], write_ends[write], assert_times[write] - write_ends[write],
++                         equivalent_times[write + 1],
++                         (applied < 0.0) ? $sformatf("no request headed on link %0d", link)
++                                         : $sformatf("first request on link %0d accepted %0.1f core periods after the write", link, applied),
++                         checked));
++      check_steering_window(first, last, steering_settled(equivalent_times[write]), write_ends[write], 3,
++                            $sformatf("accepted from the 25th core edge after a register reset, whose headers left before CONTROL write %0d,",
++                                      write));
++      check_steering_window(first, last, steering_settled(write_ends[write]), equivalent_times[write + 1], link,
++                            $sformatf("accepted from the 25th core edge after CONTROL write %0d of %h, whose headers left before the write-equivalent end of the register reset after it,",
++                                      write, values[write]));
++      if (checked > 0) begin
++        race_note("control_write_latency");
++      end
++    end
++    check_steering_window(first, last, steering_settled(equivalent_times[CONTROL_LATENCY_WRITES]), NEVER_NS, 3,
++                          "accepted from the 25th core edge after the last register reset");
++    report_race("control_write_latency");
++  endtask
++
    // Minimum resets at spread phases of every clock
  
    localparam realtime RESET_EDGE_MARGIN_NS = 0.02;
-@@ -4284,8 +4537,15 @@
+@@ -4284,8 +4655,15 @@
        end
  
        // reset the origin pair and keep the response waiting well past 12 ns
@@ -292,7 +410,7 @@ diff -ru a/tb/pau_tb.sv b/tb/pau_tb.sv
        wait_cycles(40);
        if (u_ref.snoops[snoop].done) begin
          u_ref.fail($sformatf("response of %s left on link %0d while l%0d_snp_rsp_ready was held at 0",
-@@ -4303,6 +4563,7 @@
+@@ -4303,6 +4681,7 @@
        end else begin
          race_note("queued_response_reset");
        end
@@ -300,7 +418,7 @@ diff -ru a/tb/pau_tb.sv b/tb/pau_tb.sv
        `PAU_TB_ONE_LINK(link, hold_answers, 0)
        settle(3000);
      end
-@@ -4331,6 +4592,213 @@
+@@ -4331,6 +4710,213 @@
      report_race("queued_response_reset");
    endtask
  
