@@ -863,3 +863,26 @@ configurations.
        miss.
      - the sign-off's ``equiv`` and ``rtl`` checks of both configurations
        in r18
+   * - 48
+     - The first bench of 1.6 left mutant 14 of ``pau_eco3`` (``send_pending``
+       read inverted) alive. With the crossing kept busy, a write that waits
+       still reaches the core side within the 24 core periods allowed, so
+       the steering rule alone cannot tell it apart, and only a register
+       reset during the wait loses the write.
+     - moderate
+     - ``control_latency_case`` in ``reset_apb`` writes CONTROL on each
+       phase of a transfer in flight, each write followed by a register
+       reset, and checks the steering in each window.
+     - the sign-off's mutant check of both configurations in r18
+   * - 49
+     - Mutant 101 (``scan_mode`` inverted in the ``pclk`` copy of the core
+       reset) leaves a core reset without effect on the register side of
+       the CONTROL handshake. The core side resynchronizes its acknowledge
+       and asks for CONTROL again after its reset, so the ports show the
+       specified values either way, one ``pclk`` cycle apart in one step of
+       ``reset_core``.
+     - minor
+     - None in the bench, since the difference lies in a wait that the
+       interface does not bound. The project's four-state reset check on
+       the RTL fails the mutant.
+     - open
