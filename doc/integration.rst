@@ -778,6 +778,60 @@ removes (``plan.rst``, Reset fixes).
    write's transfer, so requests keep the previous setting until the reset's
    own values arrive.
 
+Release 1.6: the reset fixes
+----------------------------
+
+Release 1.6 removes the three faults above (``plan.rst``, Reset fixes). You
+see three changes at the ports, each stated in ``interface.rst``:
+
+* a pair's reset reaches the core side at the second ``core_clk`` edge after
+  its assertion, so ``req_ready`` falls from the fourth edge and a response
+  counts as queued at the other pair up to the second edge;
+* a pair's ``lnkXX_flush_req`` stays high, and the pair closed, until every
+  response of a snoop that its reset closed and that is queued at a link of
+  the other pair has left, which that link's ``lN_snp_rsp_ready`` decides;
+* a register reset keeps the CONTROL value in use until its own reset values
+  arrive on the core side, and a CONTROL write whose access phase has ended
+  is carried over even when ``apb_rst_n`` falls right after it.
+
+It is an ECO on both routed 1.5 layouts, and each has its own sign-off
+configuration:
+
+.. table:: Configurations of release 1.6
+
+   =================  ===================================  ==========  =====================  ==========================
+   Configuration      Parent layout                        Period of   LEF and timing models  GDS, netlist, SPEF and
+                                                           core_clk                           constraints
+   =================  ===================================  ==========  =====================  ==========================
+   ``pau_eco3``       1.5 at 900 MHz (``pau_eco2``)        1.111 ns    ``views/eco3/``        ``build/eco3/views/``
+   ``pau_1ghz_eco3``  1.5 grade (``pau_1ghz_eco2``)        1.000 ns    ``views/1ghz_eco3/``   ``build/grade_eco3/views/``
+   =================  ===================================  ==========  =====================  ==========================
+
+The edit adds eight flops on each layout (the flush hold of each pair, its
+two-flop synchronizer to the pair's link clock, and a two-flop ``pclk`` copy
+of the core reset), makes the two synchronizers of the core side's pair
+resets sample the assertion too, and changes no port, pin or macro. The outline, the pins with their shapes,
+layers and order, the supply straps and the LEF abstract are those of the
+parent, and the LEF differs from the parent's only in its title line. The
+clock trees keep their buffers, and each new flop takes a leaf of the tree
+that clocks its neighbours. Balance ``pau_eco3`` to the table of
+`Port budgets`_ and ``pau_1ghz_eco3`` to the grade's table under
+`Release 1.3: the 1.0 GHz grade`_.
+
+.. table:: Figures of release 1.6 (sign-off, ECO stage and project checks of run r18)
+
+   ==========================================  ======================  ======================
+   Figure                                      ``pau_eco3``            ``pau_1ghz_eco3``
+   ==========================================  ======================  ======================
+   Cells added / removed by the edit           122 / 34                132 / 21
+   Cells added by the ECO stage's repair       23                      15
+   Worst setup, func at SS (ps)                +26.9                   +28.2
+   Worst hold at FF, func / shift (ps)         +7.0 / +6.5             +8.2 / +7.6
+   ``core_clk`` skew, func at SS (ps)          56.8                    40.4
+   Power at TT on the workload (mW)            119.5                   127.9
+   Static drop, VDD / VSS                      1.91% / 1.44%           1.78% / 1.54%
+   ==========================================  ======================  ======================
+
 Rules for the agent and the link controllers
 ---------------------------------------------
 

@@ -208,3 +208,18 @@ is in the file named in the first column.
      - 0
      - 59,044 and 56,676 placed
      - 10,227.8 and 10,145.6
+   * - ``r18_reset_release``
+     - release 1.6: commit a708bd7, the reset fixes as ECOs on the routed
+       1.5 layouts at 900 MHz (``pau_eco3``) and of the grade
+       (``pau_1ghz_eco3``)
+     - final DEF of all seven configurations and GDS of the two of 1.6,
+       ``make signoff`` from a clean clone
+       with the release bars on the two of 1.6; the five parents' DEF files
+       identical to r13's, r15's and r17's
+     - +26.9 (``pau_eco3``), +28.2 (``pau_1ghz_eco3``), sign-off
+     - 0
+     - +7.0, +8.2 (sign-off, func FF)
+     - as the parents (no global route of the whole)
+     - 0
+     - 59,155 and 56,802 placed
+     - 10,240.9 and 10,159.8
