@@ -599,11 +599,30 @@ case.
 Shown to fail
 -------------
 
-* The reset cases on the 1.5 sources with the committed bench, as
-  ``eco/tb_notes.rst`` gives them: ``reset_link`` fails with 4 errors and
-  ``reset_apb`` with 6 at 1.111, 1.000, 0.997 and 1.003 ns, and both pass
-  on 1.6 with every count above 0. These runs were made before r18 on the
-  same patches, and were not repeated in r18.
+* The reset cases on the 1.5 sources with the committed bench, run beside
+  r18: r18's ``build/eco2/src`` with ``eco/reset_tb.patch`` of a708bd7
+  applied, built as ``tb/run_bench.sh`` builds it, and
+  ``pau_tb_sim +verilator+seed+1 +test=T +seed=S +period_ns=P``.
+  ``reset_link`` (seed 8) fails with 4 errors, one for each trial of the
+  reused id, and ``reset_apb`` (seed 9) with 14, at each of 1.111, 1.000,
+  0.997 and 1.003 ns; every count of the new cases is above 0 there. The 14
+  are trial 0 of ``register_reset_stream_case``, the five trials of
+  ``register_reset_after_write_case`` and the eight writes of
+  ``control_latency_case``, which the 1.5 crossing loses to the register
+  reset that follows each. The 1.6 sources pass both runs in both release
+  sign-offs of r18. At 1.111 ns::
+
+    ERROR [11451.570 ns, core cycle 10308] l3_snp_rsp carries origin 1 id 0 (opcode 1) while snoop 802
+      (link 1 id 0, line 00001b400000), sent at 11303.230 ns, is open and not yet answered by the agent
+    ERROR [3258.863 ns, core cycle 2933] 21 of 46 requests whose headers left before the write-equivalent
+      end of the register reset left on another link than 3, the first request 716 (tag c6, opcode 5,
+      line 00000c000195), accepted at 3084.436 ns, on link 1 at 3097.280 ns
+    ERROR [4196.547 ns, core cycle 3777] 14 of 14 requests accepted from the 25th core edge after writing
+      0x0F01, whose headers left before the write-equivalent end of a register reset asserted 0.100 ns
+      after that write, left on another link than 2, ...
+    ERROR [8637.214 ns, core cycle 7774] 14 of 14 requests accepted from the 25th core edge after CONTROL
+      write 0 of 00000f03, whose headers left before the ...
+
 * ``control_latency_case`` on a copy of the 1.6 sources with
   ``send_pending`` read inverted: 5 of its 8 writes lost and BENCH FAIL at
   1.111 and 1.000 ns (``eco/tb_notes.rst``).
