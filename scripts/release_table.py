@@ -95,6 +95,36 @@ def record_column(path, name):
     sys.exit(f"table: no table with a column {name} in {path}")
 
 
+def figure_column(report_path, cells_path, clocks_path):
+    """Figures of one layout by row name, in table order, from its sign-off report and check logs."""
+    report = json.load(open(report_path))
+    figures = report["figures"]
+    slack = slack_items(report)
+    ir = ir_items(report)
+    cells = cell_lines(cells_path)
+    clocks = clock_rows(clocks_path)
+    column = {}
+    for check in ("setup", "hold"):
+        for mode in ("func", "shift"):
+            for corner in ("SS", "TT", "FF"):
+                column[f"{check} {mode} {corner} (ps)"] = f"{slack[(check, mode, corner)]:+.1f}"
+    column["power at TT, workload (mW)"] = f"{figures['power_mw']:.1f}"
+    column["register files (mW)"] = f"{figures['macro_power_mw']:.1f}"
+    column["standard cells (mW)"] = f"{figures['power_mw'] - figures['macro_power_mw']:.1f}"
+    for rail in ("VDD", "VSS"):
+        column[f"static drop {rail} (%)"] = f"{ir[rail]:.2f}"
+    column["standard-cell area (um2)"] = f"{figures['cell_area_um2']:,.1f}"
+    column["synthesized cells"] = f"{figures['synth_cells']:,}"
+    column["placed cells"] = f"{figures['placed_cells']:,}"
+    column["SLVT share of cells (%)"] = f"{cells['slvt']:.1f}"
+    column["LVT share of cells (%)"] = f"{cells['lvt']:.1f}"
+    column["SLVT / LVT share of registers (%)"] = f"{cells['register_slvt']:.1f} / {cells['register_lvt']:.1f}"
+    column["hold-buffer share of cell area (%)"] = f"{cells['hold_share']:.2f}"
+    for key in sorted(clocks, key=lambda key: (key[0], ["SS", "TT", "FF"].index(key[1]), key[2])):
+        column[f"{key[2]} {key[0]} {key[1]}: insertion / skew (ps)"] = f"{clocks[key][1]} / {clocks[key][0]}"
+    return column
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     for side in ("before", "after"):
@@ -108,50 +138,16 @@ def main():
         sys.exit("table: give the before side as a record or as reports, not both")
     if not args.before_record and not (args.before_report and args.before_cells and args.before_clocks):
         sys.exit("table: the before side needs --before-record or all three --before files")
-    sides = []
-    for side in ("before", "after"):
-        if side == "before" and args.before_record:
-            sides.append(None)
-            continue
-        report = json.load(open(getattr(args, f"{side}_report")))
-        sides.append({"figures": report["figures"], "slack": slack_items(report), "ir": ir_items(report),
-                      "cells": cell_lines(getattr(args, f"{side}_cells")),
-                      "clocks": clock_rows(getattr(args, f"{side}_clocks"))})
-    # A before column from a record is filled in below, row by row
-    if sides[0] is None:
-        sides[0] = sides[1]
-    rows = []
-    for check in ("setup", "hold"):
-        for mode in ("func", "shift"):
-            for corner in ("SS", "TT", "FF"):
-                rows.append((f"{check} {mode} {corner} (ps)",
-                             [f"{side['slack'][(check, mode, corner)]:+.1f}" for side in sides]))
-    power = [side["figures"]["power_mw"] for side in sides]
-    macro = [side["figures"]["macro_power_mw"] for side in sides]
-    rows.append(("power at TT, workload (mW)", [f"{value:.1f}" for value in power]))
-    rows.append(("register files (mW)", [f"{value:.1f}" for value in macro]))
-    rows.append(("standard cells (mW)", [f"{total - part:.1f}" for total, part in zip(power, macro)]))
-    for rail in ("VDD", "VSS"):
-        rows.append((f"static drop {rail} (%)", [f"{side['ir'][rail]:.2f}" for side in sides]))
-    rows.append(("standard-cell area (um2)", [f"{side['figures']['cell_area_um2']:,.1f}" for side in sides]))
-    rows.append(("synthesized cells", [f"{side['figures']['synth_cells']:,}" for side in sides]))
-    rows.append(("placed cells", [f"{side['figures']['placed_cells']:,}" for side in sides]))
-    rows.append(("SLVT share of cells (%)", [f"{side['cells']['slvt']:.1f}" for side in sides]))
-    rows.append(("LVT share of cells (%)", [f"{side['cells']['lvt']:.1f}" for side in sides]))
-    rows.append(("SLVT / LVT share of registers (%)",
-                 [f"{side['cells']['register_slvt']:.1f} / {side['cells']['register_lvt']:.1f}" for side in sides]))
-    rows.append(("hold-buffer share of cell area (%)", [f"{side['cells']['hold_share']:.2f}" for side in sides]))
-    keys = sorted(set(sides[0]["clocks"]) & set(sides[1]["clocks"]),
-                  key=lambda key: (key[0], ["SS", "TT", "FF"].index(key[1]), key[2]))
-    for key in keys:
-        rows.append((f"{key[2]} {key[0]} {key[1]}: insertion / skew (ps)",
-                     [f"{side['clocks'][key][1]} / {side['clocks'][key][0]}" for side in sides]))
+    after = figure_column(args.after_report, args.after_cells, args.after_clocks)
     if args.before_record:
         before = record_column(args.before_record, args.names[0])
-        missing = [name for name, _ in rows if name not in before]
+        missing = [name for name in after if name not in before]
         if missing:
             sys.exit(f"table: {args.before_record} has no row {missing[0]!r} under {args.names[0]}")
-        rows = [(name, [before[name], values[1]]) for name, values in rows]
+    else:
+        before = figure_column(args.before_report, args.before_cells, args.before_clocks)
+    # Clock rows stand only where both layouts have the clock
+    rows = [(name, [before[name], value]) for name, value in after.items() if name in before]
     print(".. list-table::\n   :header-rows: 1\n")
     print(f"   * - Figure\n     - {args.names[0]}\n     - {args.names[1]}")
     for name, values in rows:
