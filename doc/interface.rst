@@ -782,8 +782,8 @@ A link controller may answer a request for a line while its own snoop of that
 line is open. The snoop response then shows that your answer covers that
 grant in one case only: the request had reached the controller before it sent
 the snoop, the response arrives on another link than the grant, and no
-request for the line has reached the controller since the grant. In every
-other case the controller must assume that you may still hold what it
+request for the line has reached any link controller since the grant. In
+every other case the controller must assume that you may still hold what it
 granted, because the response to a snoop that you answered before sending the
 request can leave on the origin link.
 
@@ -1016,11 +1016,12 @@ yet answered), raise ``lnkXX_flush_ack``, and hold it until
 ``lnkXX_flush_req`` falls. The unit lowers ``lnkXX_flush_req`` only after it
 has seen the acknowledge, unless the pair is reset again. From release 1.6 it
 also waits until every response of a snoop from the pair's links that was
-queued at a link of the other pair when the reset asserted has left on that
-link, so that no such response leaves after a link of the pair may have used
-its id again. The pair is open from then until its next reset, and only an
-open pair asserts its valid and ready outputs. After the flush, the link
-controllers answer only headers that arrive after it.
+queued at a link of the other pair up to the second ``core_clk`` edge after
+the assertion has left on that link, so that no such response leaves after a
+link of the pair may have used its id again. The pair is open from then until
+its next reset, and only an open pair asserts its valid and ready outputs.
+After the flush, the link controllers answer only headers that arrive after
+it.
 
 While the pair's reset or ``core_rst_n`` is asserted, ``lnkXX_flush_req`` is
 0, from the moment of the assertion, also when the reset meets a handshake in
