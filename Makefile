@@ -262,7 +262,7 @@ ci-flow:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pau.toml
 CI_STEPS := function eco-function flow equivalence early floorplan floorplan-case grade-function grade-early \
-	eco2-function grade_eco2-function eco3-function grade_eco3-function
+	eco2-function grade_eco2-function eco3-function grade_eco3-function eco4-function grade_eco4-function
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -279,7 +279,8 @@ ci:
 	    floorplan-case) $(MAKE) --no-print-directory check-floorplan-case ;; \
 	    grade-function) $(MAKE) --no-print-directory grade-function ;; \
 	    grade-early) $(MAKE) --no-print-directory grade-early ;; \
-	    eco2-function|grade_eco2-function|eco3-function|grade_eco3-function) $(MAKE) --no-print-directory $$step ;; \
+	    eco2-function|grade_eco2-function|eco3-function|grade_eco3-function|eco4-function|grade_eco4-function) \
+	      $(MAKE) --no-print-directory $$step ;; \
 	  esac; \
 	  if [ $$? -eq 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; fi; \
@@ -289,9 +290,10 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Sign-off from a clean checkout: synthesis and layout of release 1.1, the release 1.2 ECO on it, the 1.0 GHz
-# grade and the release 1.5 ECOs on both, which the release 1.6 ECOs edit; then the views, the sign-off command
-# and the project's checks of release 1.6 on both grades; last, every released final layout against the record.
-# With SIGNOFF_PARENTS=1 the recipe signs off the five earlier configurations too, as their own commits do.
+# grade, the release 1.5 ECOs on both and the release 1.6 ECOs on those, which the release 1.7 ECOs edit; then
+# the views, the sign-off command and the project's checks of release 1.7 on both grades; last, every released
+# final layout against the record.
+# With SIGNOFF_PARENTS=1 the recipe signs off the seven earlier configurations too, as their own commits do.
 SIGNOFF_OUT := build/signoff/full
 ECO_SIGNOFF_OUT := build/signoff/eco1
 ECO_SIGNOFF_CHECKS := eco-checks
@@ -302,8 +304,10 @@ SIGNOFF_PARENTS ?= 0
 SIGNOFF_FLAGS ?=
 # Flags of the release 1.5 configurations alone
 REBIND_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-# Flags of the release 1.6 configurations alone, so that a run can release them while it signs off the others
+# Flags of the release 1.6 configurations alone
 RESET_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# Flags of the release 1.7 configurations alone, so that a run can release them while it signs off the others
+CONTROL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # Sign off one configuration and run its project checks, or only build it when its parents are not signed off
 # $(1): label, $(2): layout targets, $(3): signoff file, $(4): flags, $(5): output folder, $(6): checks, $(7): sign off
@@ -328,7 +332,8 @@ signoff:
 	$(call signoff_config,release 1.2 ECO on the 1.1 layout,eco-final $(if $(filter 1,$(SIGNOFF_PARENTS)),eco-views eco-timing eco-picture),$(ECO_CONFIG),$(SIGNOFF_FLAGS),$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_CHECKS),$(SIGNOFF_PARENTS)); \
 	$(call signoff_config,release 1.3 the 1.0 GHz grade,grade-final $(if $(filter 1,$(SIGNOFF_PARENTS)),grade-gds grade-views grade-picture grade-report-final),$(GRADE_CONFIG),$(SIGNOFF_FLAGS),$(GRADE_SIGNOFF_OUT),$(GRADE_SIGNOFF_CHECKS),$(SIGNOFF_PARENTS)); \
 	$(foreach config,$(REBIND_CONFIGS),$(call signoff_config,release 1.5 $(config),$(config)-final $(if $(filter 1,$(SIGNOFF_PARENTS)),$(config)-views $(config)-timing $(config)-picture),$($(config)_SIGNOFF),$(REBIND_SIGNOFF_FLAGS),build/signoff/$(config),$(config)-checks,$(SIGNOFF_PARENTS));) \
-	$(foreach config,$(RESET_CONFIGS),$(call signoff_config,release 1.6 $(config),$(config)-final $(config)-views $(config)-timing $(config)-picture,$($(config)_SIGNOFF),$(RESET_SIGNOFF_FLAGS),build/signoff/$(config),$(config)-checks,1);) \
+	$(foreach config,$(RESET_CONFIGS),$(call signoff_config,release 1.6 $(config),$(config)-final $(if $(filter 1,$(SIGNOFF_PARENTS)),$(config)-views $(config)-timing $(config)-picture),$($(config)_SIGNOFF),$(RESET_SIGNOFF_FLAGS),build/signoff/$(config),$(config)-checks,$(SIGNOFF_PARENTS));) \
+	$(foreach config,$(CONTROL_CONFIGS),$(call signoff_config,release 1.7 $(config),$(config)-final $(config)-views $(config)-timing $(config)-picture,$($(config)_SIGNOFF),$(CONTROL_SIGNOFF_FLAGS),build/signoff/$(config),$(config)-checks,1);) \
 	echo "signoff: make check-release-defs (after every layout is built)"; \
 	$(MAKE) --no-print-directory check-release-defs || { status=1; echo "signoff: check-release-defs FAILED"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: pass"; fi; \
@@ -355,3 +360,6 @@ include eco/rebind.mk
 
 # Release 1.6: the reset fixes as an ECO on the routed 1.5 layouts
 include eco/reset.mk
+
+# Release 1.7: the CONTROL handshake fix as an ECO on the routed 1.6 layouts
+include eco/control.mk

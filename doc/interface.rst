@@ -1040,7 +1040,9 @@ A CONTROL write that you start while ``apb_pready`` is 0 completes when
 Whether requests use the reset values before that is free. The same holds
 for a write whose access phase is under way when ``apb_rst_n`` falls, and
 from release 1.6 its value may also reach the core side before the reset
-values do.
+values do. From release 1.7 the registers take the reset at the 3rd or 4th
+``pclk`` edge after ``apb_rst_n`` falls, so this also holds for a write that
+you start at the 1st or 2nd edge after the fall.
 
 Throughput
 ----------

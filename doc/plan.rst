@@ -413,8 +413,12 @@ Each reset port is a crossing too, into every domain that it clears, through
 the two-flop synchronizers of `Resets`_. From release 1.6 each pair's reset
 reaches ``core_clk`` through a synchronizer that samples it on assertion as
 well as on release, and ``core_rst_n`` reaches ``pclk`` through a synchronizer
-of its own, which clears the register side of the CONTROL handshake. Their
-paths from the reset ports have the same ``set_max_delay`` of 1.0 ns.
+of its own, which clears the register side of the CONTROL handshake. From
+release 1.7 ``apb_rst_n`` reaches the registers through a sampling
+synchronizer too (``u_reset_sync_apb_regs``), while its asynchronous
+synchronizer only drops ``apb_pready``. Their paths from the reset ports have
+the same ``set_max_delay`` of 1.0 ns, and the paths from the sampled copies to
+their loads are timed as ``pclk`` and ``core_clk`` paths.
 
 Resets
 ------
@@ -435,8 +439,20 @@ whose stages only ``core_rst_n`` clears at once. The copy falls at the second
 ``core_clk`` edge after the pair's reset asserts and rises at the second edge
 after it is released, so every core decision sees it at one edge, and its
 paths to every load are timed. The link side and the port ANDs keep the
-asynchronous assertion. A register that must take a value during reset either stays on
-the free clock or has the reset in its gate's enable, so that every reset
+asynchronous assertion.
+
+The CONTROL handshake has the same hazard on ``pclk``. Its request toggle and
+send word outlive a register reset, and their next state reads the ready,
+CONTROL, settle, pending and acknowledge registers, which the register reset
+clears. From release 1.7 every register of the register side therefore takes
+the register reset from a second ``pau_reset_sync_pair``, which samples
+``apb_rst_n`` and which no other reset clears, so that all of them clear at the
+third or fourth ``pclk`` edge after the assertion. ``apb_pready`` still falls
+at once, through the asynchronous synchronizer. The pending send reads the
+request toggle, which the ``pclk`` copy of the core reset clears, so that copy
+sets the pending send as well.
+
+A register that must take a value during reset either stays on the free clock or has the reset in its gate's enable, so that every reset
 completes within its minimum length. Every gated bank of this RTL holds
 payload that needs no reset, while the valid bits and state flags that
 qualify it sit on the free clock and reset, so a gate that stays shut during

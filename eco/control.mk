@@ -1,0 +1,63 @@
+# Release 1.7: the CONTROL handshake fix as an ECO on the routed 1.6 layouts (pau_eco4 on pau_eco3,
+# pau_1ghz_eco4 on pau_1ghz_eco3). One patched source serves both: the 1.6 sources with the control patch
+# applied after the reset patches. The rules of each configuration are those of eco/rebind.mk.
+
+CONTROL_SRC := build/eco4/src
+CONTROL_PATCHES := eco/control_rtl.patch
+# The patch moves the sampling reset synchronizer into a file of its own
+CONTROL_RTL_FILES = $(patsubst rtl/%,$(CONTROL_SRC)/rtl/%,$(filter-out rtl/models/%,$(RTL_FILES))) \
+	$(CONTROL_SRC)/rtl/pau_reset_sync_pair.sv
+
+.PHONY: control-sources control-bench control-list control-list-cases
+
+# Copy the 1.6 sources and apply the control patch
+$(CONTROL_SRC)/sources.stamp: $(RESET_SRC)/sources.stamp $(CONTROL_PATCHES) eco/control.mk
+	@rm -rf $(CONTROL_SRC)
+	@mkdir -p $(CONTROL_SRC)
+	@cp -r $(RESET_SRC)/rtl $(RESET_SRC)/tb $(RESET_SRC)/tests $(CONTROL_SRC)/
+	@for patch_file in $(CONTROL_PATCHES); do \
+	  echo "control: applying $$patch_file"; \
+	  patch -s -p1 -d $(CONTROL_SRC) --no-backup-if-mismatch -r - < $$patch_file || { rm -rf $(CONTROL_SRC); exit 1; }; \
+	done
+	@touch $@
+
+control-sources: $(CONTROL_SRC)/sources.stamp
+
+# Run the bench on the patched RTL
+control-bench: $(CONTROL_SRC)/sources.stamp
+	BENCH_BUILD=$(abspath build/eco4/tb/obj) $(CONTROL_SRC)/tb/run_bench.sh
+
+# Settings of each configuration, as in eco/rebind.mk, with the sources, the derivation and the reported
+# endpoints of the control fix
+CONTROL_CONFIGS := eco4 grade_eco4
+CONTROL_ENDPOINTS := u_reset_sync_apb_regs.u_first_stage/D u_regs.request_toggle*/D u_regs.send_pending*/D \
+	u_regs.apb_ready_q*/D u_regs.control_hash*/D u_regs.apb_settle_count*/D
+# The register side's sampled copy of the register reset, now a register output timed to every load
+CONTROL_STARTS := u_reset_sync_apb_regs.u_second_stage/CLK
+
+eco4_BUILD := build/eco4
+eco4_PARENT := build/eco3/pnr
+eco4_SIGNOFF := signoff/pau_eco4.toml
+eco4_DESIGN := eco/control_design.json
+eco4_VIEWS := views/eco4
+eco4_PICTURE := doc/images/pau_eco4_region.png
+eco4_GRADE :=
+eco4_CELLS := CELLS_START_NETLIST=build/eco4/synth/pau.v
+
+grade_eco4_BUILD := build/grade_eco4
+grade_eco4_PARENT := build/grade_eco3/pnr
+grade_eco4_SIGNOFF := signoff/pau_1ghz_eco4.toml
+grade_eco4_DESIGN := eco/control_1ghz_design.json
+grade_eco4_VIEWS := views/1ghz_eco4
+grade_eco4_PICTURE := doc/images/pau_1ghz_eco4_region.png
+grade_eco4_GRADE := $(grade_eco3_GRADE)
+grade_eco4_CELLS := CELLS_START_NETLIST=build/synth/pau.v CELLS_OWN_NETLIST=build/grade_eco4/synth/pau.v \
+	CELLS_CASE=tests/cases/cells_start_bad
+
+$(foreach config,$(CONTROL_CONFIGS),$(eval $(config)_SRC := $(CONTROL_SRC)) \
+	$(eval $(config)_RTL_FILES = $$(CONTROL_RTL_FILES)) $(eval $(config)_DERIVE := eco/derive_control.py) \
+	$(eval $(config)_ENDPOINTS := $(CONTROL_ENDPOINTS)) $(eval $(config)_STARTS := $(CONTROL_STARTS)) \
+	$(eval $(call rebind_rules,$(config))))
+
+# The derivation runs the reset fixes' script with the settings of this fix
+$(foreach config,$(CONTROL_CONFIGS),$($(config)_BUILD)/edit.txt): eco/derive_reset.py
