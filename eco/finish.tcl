@@ -13,7 +13,12 @@ set eco_setup_margin 10
 # The sign-off read the new path from apb_pwdata[2] to control_hash[2] in shift at FF 5.2 ps below this
 # stage's extraction (+1.0 against +6.2 ps, on the first edited layout), so the stage pads to 10 ps. Only
 # that endpoint of the edited layout lies below 10 ps.
-set eco_hold_margin 10
+# An edit whose layout has many ends of its parent below that margin, which the sign-off passed, repairs only the
+# ends that miss hold and aims them past it (ECO_FINISH_HOLD_MARGIN 0 with ECO_FINISH_HOLD_OPTIONS -hold_beyond).
+set eco_hold_margin [env_or ECO_FINISH_HOLD_MARGIN 10]
+set eco_finish_hold_options [env_or ECO_FINISH_HOLD_OPTIONS {}]
+# Hold every cell that the edit did not add through the hold repair too, so that it only adds buffers
+set eco_finish_keep_cells [env_or ECO_FINISH_KEEP_CELLS 0]
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 source eco/cells.tcl
@@ -133,6 +138,7 @@ proc repair_setup_by_swaps {margin} {
 # Repair only where a scene misses its margin
 set swapped {}
 set repaired {}
+set resized {}
 if {[worst $before max] < $eco_setup_margin} {
     set swapped [repair_setup_by_swaps $eco_setup_margin]
 }
@@ -143,18 +149,18 @@ if {[sta::worst_slack -min] < $eco_hold_margin || [dict get $before limits] > 0}
         set start_orient([$inst getName]) [$inst getOrient]
     }
     global_route -start_incremental
+    set added_cells {}
+    set changes_file [open $eco_dir/reports/eco_changes.txt]
+    foreach line [split [read $changes_file] \n] {
+        if {[lindex $line 0] eq "added"} {
+            lappend added_cells [lindex $line 1]
+        }
+    }
+    close $changes_file
 
     # Keep every cell that the edit did not add, so that the design repair buffers nets and sizes only the
     # new cells
     if {[dict get $before limits] > 0} {
-        set added_cells {}
-        set changes_file [open $eco_dir/reports/eco_changes.txt]
-        foreach line [split [read $changes_file] \n] {
-            if {[lindex $line 0] eq "added"} {
-                lappend added_cells [lindex $line 1]
-            }
-        }
-        close $changes_file
         set held {}
         foreach inst [$block getInsts] {
             if {![$inst isDoNotTouch] && [lsearch -exact $added_cells [$inst getName]] < 0} {
@@ -168,7 +174,19 @@ if {[sta::worst_slack -min] < $eco_hold_margin || [dict get $before limits] > 0}
         }
     }
     if {[sta::worst_slack -min] < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+        set held {}
+        if {$eco_finish_keep_cells} {
+            foreach inst [$block getInsts] {
+                if {![$inst isDoNotTouch] && [lsearch -exact $added_cells [$inst getName]] < 0} {
+                    $inst setDoNotTouch 1
+                    lappend held $inst
+                }
+            }
+        }
+        repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options {*}$eco_finish_hold_options
+        foreach inst $held {
+            $inst setDoNotTouch 0
+        }
     }
 
     # Put the unchanged cells and the fillers back, since the design repair legalizes the whole block
@@ -180,7 +198,8 @@ if {[sta::worst_slack -min] < $eco_hold_margin || [dict get $before limits] > 0}
         }
     }
 
-    # Put each repair buffer in place of fillers where the repair left it
+    # Put each repair buffer, and each cell of the edit that the repair resized, in place of fillers where the
+    # repair left it
     index_fillers
     set freed_fillers {}
     set touched {}
@@ -189,20 +208,30 @@ if {[sta::worst_slack -min] < $eco_hold_margin || [dict get $before limits] > 0}
         if {[[$inst getMaster] isFiller]} {
             continue
         }
-        if {![info exists start_master($name)]} {
+        set new [expr {![info exists start_master($name)]}]
+        set sized [expr {!$new && [[$inst getMaster] getName] ne $start_master($name)}]
+        if {$sized && [lsearch -exact $added_cells $name] < 0} {
+            error "eco: the repair resized $name, which this stage does not place again"
+        }
+        if {$sized} {
+            lappend resized "$name $start_master($name) [[$inst getMaster] getName]"
+        } elseif {$new} {
             lappend repaired $name
+        }
+        if {$new || $sized} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL"} {
                     lappend touched [$iterm getNet]
                 }
             }
-        } elseif {[[$inst getMaster] getName] ne $start_master($name)} {
-            error "eco: the repair resized $name, which this stage does not place again"
         } elseif {[$inst getLocation] ne $start_place($name)} {
             $inst setLocation {*}$start_place($name)
         }
     }
-    foreach name $repaired {
+    foreach entry $resized {
+        puts "eco: the repair resized $entry, placed again with the repair's cells"
+    }
+    foreach name [concat $repaired [lmap entry $resized {lindex $entry 0}]] {
         set inst [inst_named $name]
         set box [$inst getBBox]
         place_in_fillers $inst [list [$box xCenter] [$box yCenter]]
@@ -218,10 +247,13 @@ if {[sta::worst_slack -min] < $eco_hold_margin || [dict get $before limits] > 0}
     detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
         -output_drc $report_dir/finish_drc.rpt
 }
-if {[llength $swapped] > 0 || [llength $repaired] > 0} {
+if {[llength $swapped] > 0 || [llength $repaired] > 0 || [llength $resized] > 0} {
     set changes [open $report_dir/repair_changes.txt w]
     foreach entry $swapped {
         puts $changes "swapped $entry"
+    }
+    foreach entry $resized {
+        puts $changes "resized $entry"
     }
     foreach name [lsort $repaired] {
         puts $changes "added $name [[[inst_named $name] getMaster] getName]"
