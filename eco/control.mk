@@ -61,3 +61,42 @@ $(foreach config,$(CONTROL_CONFIGS),$(eval $(config)_SRC := $(CONTROL_SRC)) \
 
 # The derivation runs the reset fixes' script with the settings of this fix
 $(foreach config,$(CONTROL_CONFIGS),$($(config)_BUILD)/edit.txt): eco/derive_reset.py
+
+# Repair hold only at the ends that miss it, aimed 10 ps past, and hold the parent's cells through the repair
+# The 1.6 layouts keep many ends between 0 and 10 ps in shift at FF, which the sign-off passed; the finish
+# stage's margin of 10 ps would pad all of them, far from the edit.
+CONTROL_FINALS := $(foreach config,$(CONTROL_CONFIGS),$(addprefix $($(config)_BUILD)/pnr/final.,odb def v))
+$(CONTROL_FINALS): export ECO_FINISH_HOLD_MARGIN := 0
+$(CONTROL_FINALS): export ECO_FINISH_HOLD_OPTIONS := -hold_beyond 10
+$(CONTROL_FINALS): export ECO_FINISH_KEEP_CELLS := 1
+
+# List the pclk registers that outlive a reset and read registers that it clears, on the synthesized netlists
+# of 1.6 (which list the CONTROL handshake) and of 1.7 (which must list none)
+CONTROL_LIST_DIR := build/control_list
+CONTROL_LIST_BEFORE := eco3 grade_eco3
+control-list: $(foreach config,$(CONTROL_CONFIGS),$($(config)_BUILD)/synth.stamp) \
+		$(foreach config,$(CONTROL_LIST_BEFORE),$($(config)_BUILD)/synth.stamp)
+	@mkdir -p $(CONTROL_LIST_DIR)
+	@status=0; for config in $(CONTROL_LIST_BEFORE) $(CONTROL_CONFIGS); do \
+	  case " $(CONTROL_CONFIGS) " in *" $$config "*) flag=--fail-on-list ;; *) flag= ;; esac; \
+	  echo "control-list: build/$$config/synth/pau.v $$flag"; \
+	  python3 eco/reset_hold_list.py build/$$config/synth/pau.v --liberty $(SYNTH_LIBERTY) $$flag \
+	    > $(CONTROL_LIST_DIR)/$$config.txt 2> $(CONTROL_LIST_DIR)/$$config.log; result=$$?; \
+	  grep '^outliving registers' $(CONTROL_LIST_DIR)/$$config.txt; \
+	  if [ -z "$$flag" ] && [ $$result -eq 0 ]; then continue; fi; \
+	  if [ $$result -ne 0 ]; then echo "control-list: $$config exits $$result"; tail -n 3 $(CONTROL_LIST_DIR)/$$config.log; status=1; fi; \
+	done; \
+	exit $$status
+
+# Show that the list finds a register that outlives an asynchronously asserted reset, and none behind a
+# sampling synchronizer
+control-list-cases:
+	@mkdir -p $(CONTROL_LIST_DIR)
+	@status=0; for case in outlives:1 sampled:0; do \
+	  name=$${case%%:*}; expected=$${case##*:}; \
+	  python3 eco/reset_hold_list.py tests/cases/reset_hold/$$name.v --liberty $(SYNTH_LIBERTY) --fail-on-list \
+	    > $(CONTROL_LIST_DIR)/case_$$name.txt 2> $(CONTROL_LIST_DIR)/case_$$name.log; result=$$?; \
+	  if [ $$result -eq $$expected ]; then echo "control-list-cases: $$name exits $$result as it must"; \
+	  else echo "control-list-cases: $$name exits $$result, not $$expected"; status=1; fi; \
+	done; \
+	exit $$status
