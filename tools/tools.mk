@@ -29,6 +29,8 @@ export CTS_OPTIONS
 ECO_SETUP_OPTIONS ?= -skip_cell_moves
 ECO_HOLD_OPTIONS ?= $(HOLD_REPAIR_OPTIONS)
 export ECO_SETUP_OPTIONS ECO_HOLD_OPTIONS
+# The release 1.7 finish stage repairs hold only at the ends that miss 0 ps, and aims them 10 ps past it.
+CONTROL_FINISH_HOLD_OPTIONS ?= -hold_beyond 10
 
 # Design sources
 # Take the file list from design.json, leaving out the macro models, since the macros come from their Liberty.
