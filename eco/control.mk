@@ -62,12 +62,13 @@ $(foreach config,$(CONTROL_CONFIGS),$(eval $(config)_SRC := $(CONTROL_SRC)) \
 # The derivation runs the reset fixes' script with the settings of this fix
 $(foreach config,$(CONTROL_CONFIGS),$($(config)_BUILD)/edit.txt): eco/derive_reset.py
 
-# Repair hold only at the ends that miss it, aimed 10 ps past, and hold the parent's cells through the repair
+# Repair hold only at the ends that miss it, aimed 10 ps past (the router's option in tools/tools.mk), and
+# hold the parent's cells through the repair
 # The 1.6 layouts keep many ends between 0 and 10 ps in shift at FF, which the sign-off passed; the finish
 # stage's margin of 10 ps would pad all of them, far from the edit.
 CONTROL_FINALS := $(foreach config,$(CONTROL_CONFIGS),$(addprefix $($(config)_BUILD)/pnr/final.,odb def v))
 $(CONTROL_FINALS): export ECO_FINISH_HOLD_MARGIN := 0
-$(CONTROL_FINALS): export ECO_FINISH_HOLD_OPTIONS := -hold_beyond 10
+$(CONTROL_FINALS): export ECO_FINISH_HOLD_OPTIONS := $(CONTROL_FINISH_HOLD_OPTIONS)
 $(CONTROL_FINALS): export ECO_FINISH_KEEP_CELLS := 1
 
 # List the pclk registers that outlive a reset and read registers that it clears, on the synthesized netlists

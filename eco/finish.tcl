@@ -14,7 +14,7 @@ set eco_setup_margin 10
 # stage's extraction (+1.0 against +6.2 ps, on the first edited layout), so the stage pads to 10 ps. Only
 # that endpoint of the edited layout lies below 10 ps.
 # An edit whose layout has many ends of its parent below that margin, which the sign-off passed, repairs only the
-# ends that miss hold and aims them past it (ECO_FINISH_HOLD_MARGIN 0 with ECO_FINISH_HOLD_OPTIONS -hold_beyond).
+# ends that miss hold and aims them past it (ECO_FINISH_HOLD_MARGIN 0, with the aim in ECO_FINISH_HOLD_OPTIONS).
 set eco_hold_margin [env_or ECO_FINISH_HOLD_MARGIN 10]
 set eco_finish_hold_options [env_or ECO_FINISH_HOLD_OPTIONS {}]
 # Hold every cell that the edit did not add through the hold repair too, so that it only adds buffers
