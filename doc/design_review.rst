@@ -886,3 +886,58 @@ configurations.
        interface does not bound. The project's four-state reset check on
        the RTL fails the mutant.
      - open
+
+Findings of release 1.7
+-----------------------
+
+Release 1.7 mends the CONTROL handshake's decision at a register reset as an
+ECO on both 1.6 layouts (see the plan's Reset fixes). The findings below
+came from reading the 1.6 register side against the rule that every
+decision which outlives a reset must see that reset at one edge, and from
+the listing of ``eco/reset_hold_list.py`` on the synthesized netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 50
+     - In 1.6 the request toggle and the send word outlive a register reset,
+       while the settle count, the pending send, the acknowledge
+       synchronizer, the ready register and CONTROL take it at once from an
+       asynchronously asserted reset. A reset that falls in the capture
+       window of a ``pclk`` edge can clear the pending send at that edge
+       and the settle count one edge later, and the handshake then sends
+       the reset values at the next edge, so requests are steered by them
+       about 20 ns after the assertion instead of at the reset's
+       write-equivalent.
+     - serious
+     - The register side takes the register reset from a second
+       ``pau_reset_sync_pair`` that samples ``apb_rst_n`` on ``pclk``; the
+       asynchronous synchronizer only drops ``apb_pready``.
+     - ``make control-list``: eight ``pclk`` registers outlive
+       ``apb_rst_n`` in the 1.6 netlists, none in 1.7
+   * - 51
+     - The same pattern with the core reset: the pending send is not
+       cleared by the core reset, and reads the request toggle, which the
+       asynchronously asserted ``pclk`` copy of the core reset clears. The
+       split can drop a pending transfer, which the core side asks for
+       again after its reset, so the ports show no difference.
+     - minor
+     - The ``pclk`` copy of the core reset sets the pending send too.
+     - ``make control-list``: one register outlives ``core_rst_n`` in 1.6,
+       none in 1.7
+   * - 52
+     - With the register side on the sampled copy, it goes on for two or
+       three ``pclk`` edges after ``apb_rst_n`` falls, so a CONTROL write
+       that starts at the 1st or 2nd edge after the fall can still start a
+       transfer of its value before the reset values.
+     - minor
+     - The interface says so (Reset of the registers); the steering ends at
+       the written value as before.
+     - open: no directed case starts a write at the 1st or 2nd ``pclk``
+       edge after the fall

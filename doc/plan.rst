@@ -896,8 +896,8 @@ stays at 1.000 ns, so that the throughput goals are measured at the grade's
 rate. The four-state reset check runs the grade at 1.000 ns, where its
 16-cycle case lasts 16.0 ns and its minimum-length cases 17.8 ns.
 
-Reset fixes (release 1.6)
--------------------------
+Reset fixes (releases 1.6 and 1.7)
+----------------------------------
 
 Release 1.6 changes three things around resets, in ``eco/reset_rtl.patch`` on
 the sources of release 1.5, and lays them out as ECOs on both grades' 1.5
@@ -941,6 +941,19 @@ nor cancels one that a write has begun. The register reset's own values
 then go over as before, once the register side has settled. A write that
 finds a transfer still running waits in ``send_pending`` as before, which the
 50 core cycles between writes that the interface asks for rule out.
+
+Release 1.7, in ``eco/control_rtl.patch`` on the sources of release 1.6 and
+laid out as ECOs on both 1.6 layouts (``pau_eco4`` and ``pau_1ghz_eco4``),
+gives the register side the sampled copy of the register reset described
+under `Resets`_. In 1.6 the toggle and the send word outlive the register
+reset, but the registers that decide a transfer take the reset at once, at
+no fixed time against ``pclk``. A reset that falls within the capture window
+of an edge can then clear the pending send and the acknowledge synchronizer
+at that edge and the settle count one edge later, and in that split the
+handshake starts a transfer of the reset values at the next edge. With one
+sampled copy every register that the decision reads takes the reset at the
+same edge. The move of ``pau_reset_sync_pair`` into a file of its own rides
+along.
 
 Floorplan
 ---------
