@@ -47,6 +47,22 @@ pau_1ghz_eco2,setup_slack_ns,0.030113
 pau_1ghz_eco2,synth_cells,42134
 pau_1ghz_eco2,timed_endpoints,88253
 pau_1ghz_eco2,wire_length_um,593190
+pau_1ghz_eco3,bench_random_request_rate,0.5923
+pau_1ghz_eco3,bench_request_rate,1
+pau_1ghz_eco3,bench_response_line_rate,0.5
+pau_1ghz_eco3,cell_area_um2,10159.8
+pau_1ghz_eco3,core_area_um2,25124.8
+pau_1ghz_eco3,die_area_um2,25817.1
+pau_1ghz_eco3,excepted_endpoints,2806
+pau_1ghz_eco3,exceptions,20
+pau_1ghz_eco3,hold_slack_ns,0.007598
+pau_1ghz_eco3,max_delays_ns,1
+pau_1ghz_eco3,period_ns,1
+pau_1ghz_eco3,power_mw,127.897
+pau_1ghz_eco3,setup_slack_ns,0.028189
+pau_1ghz_eco3,synth_cells,44603
+pau_1ghz_eco3,timed_endpoints,88293
+pau_1ghz_eco3,wire_length_um,596195
 pau_eco1,bench_random_request_rate,0.5928
 pau_eco1,bench_request_rate,1
 pau_eco1,bench_response_line_rate,0.5
@@ -95,19 +111,19 @@ pau_eco3,setup_slack_ns,0.02686
 pau_eco3,synth_cells,46664
 pau_eco3,timed_endpoints,87744
 pau_eco3,wire_length_um,569362
-pau_1ghz_eco3,bench_random_request_rate,0.5923
-pau_1ghz_eco3,bench_request_rate,1
-pau_1ghz_eco3,bench_response_line_rate,0.5
-pau_1ghz_eco3,cell_area_um2,10159.8
-pau_1ghz_eco3,core_area_um2,25124.8
-pau_1ghz_eco3,die_area_um2,25817.1
-pau_1ghz_eco3,excepted_endpoints,2806
-pau_1ghz_eco3,exceptions,20
-pau_1ghz_eco3,hold_slack_ns,0.007598
-pau_1ghz_eco3,max_delays_ns,1
-pau_1ghz_eco3,period_ns,1
-pau_1ghz_eco3,power_mw,127.897
-pau_1ghz_eco3,setup_slack_ns,0.028189
-pau_1ghz_eco3,synth_cells,44603
-pau_1ghz_eco3,timed_endpoints,88293
-pau_1ghz_eco3,wire_length_um,596195
+pau_eco4,bench_random_request_rate,0.5928
+pau_eco4,bench_request_rate,1
+pau_eco4,bench_response_line_rate,0.5
+pau_eco4,cell_area_um2,10241.6
+pau_eco4,core_area_um2,25124.8
+pau_eco4,die_area_um2,25817.1
+pau_eco4,excepted_endpoints,2798
+pau_eco4,exceptions,20
+pau_eco4,hold_slack_ns,0.001021
+pau_eco4,max_delays_ns,1
+pau_eco4,period_ns,1.111
+pau_eco4,power_mw,119.458
+pau_eco4,setup_slack_ns,0.026849
+pau_eco4,synth_cells,46316
+pau_eco4,timed_endpoints,87748
+pau_eco4,wire_length_um,570313
