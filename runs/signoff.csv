@@ -63,6 +63,22 @@ pau_1ghz_eco3,setup_slack_ns,0.028189
 pau_1ghz_eco3,synth_cells,44603
 pau_1ghz_eco3,timed_endpoints,88293
 pau_1ghz_eco3,wire_length_um,596195
+pau_1ghz_eco4,bench_random_request_rate,0.5923
+pau_1ghz_eco4,bench_request_rate,1
+pau_1ghz_eco4,bench_response_line_rate,0.5
+pau_1ghz_eco4,cell_area_um2,10159.9
+pau_1ghz_eco4,core_area_um2,25124.8
+pau_1ghz_eco4,die_area_um2,25817.1
+pau_1ghz_eco4,excepted_endpoints,2810
+pau_1ghz_eco4,exceptions,20
+pau_1ghz_eco4,hold_slack_ns,0.002019
+pau_1ghz_eco4,max_delays_ns,1
+pau_1ghz_eco4,period_ns,1
+pau_1ghz_eco4,power_mw,127.898
+pau_1ghz_eco4,setup_slack_ns,0.028189
+pau_1ghz_eco4,synth_cells,46612
+pau_1ghz_eco4,timed_endpoints,88297
+pau_1ghz_eco4,wire_length_um,597348
 pau_eco1,bench_random_request_rate,0.5928
 pau_eco1,bench_request_rate,1
 pau_eco1,bench_response_line_rate,0.5
