@@ -318,10 +318,10 @@ class Design:
             self.dependence[key] = outputs
         return self.dependence[key]
 
-    # Nets reached from a net through the logic
-    def reach(self, start):
-        reached = {start}
-        stack = [start]
+    # Nets reached from one or more nets through the logic
+    def reach(self, *starts):
+        reached = set(starts)
+        stack = list(starts)
         while stack:
             net = stack.pop()
             for cell, pin in self.netlist.loads.get(net, []):
@@ -623,6 +623,20 @@ def write_unit_counts(lines, entries, indent):
     lines.append(indent + "units: " + text)
 
 
+# Read the libraries and the netlist
+def read_design(netlist, liberty, report=progress):
+    if not os.path.isfile(netlist):
+        raise Failure("netlist %s not found" % netlist)
+    for path in liberty:
+        if not os.path.isfile(path):
+            raise Failure("library %s not found" % path)
+    report("reading %d libraries" % len(liberty))
+    functions = read_functions(liberty)
+    registers = read_registers(liberty)
+    report("reading %s" % netlist)
+    return Design(netlist, functions, registers)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="flat synthesized netlist")
@@ -631,16 +645,7 @@ def main():
     started = time.time()
 
     try:
-        if not os.path.isfile(arguments.netlist):
-            raise Failure("netlist %s not found" % arguments.netlist)
-        for path in arguments.liberty:
-            if not os.path.isfile(path):
-                raise Failure("library %s not found" % path)
-        progress("reading %d libraries" % len(arguments.liberty))
-        functions = read_functions(arguments.liberty)
-        registers = read_registers(arguments.liberty)
-        progress("reading %s" % arguments.netlist)
-        design = Design(arguments.netlist, functions, registers)
+        design = read_design(arguments.netlist, arguments.liberty)
         progress("%d logic cells, %d registers, %d macros" % (len(design.logic), len(design.storage), len(design.macros)))
         finder = Finder(design)
         clocks = {}

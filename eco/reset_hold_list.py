@@ -11,8 +11,8 @@ import time
 import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from derive_edit import OUTPUT_PINS, ExhaustiveSources, read_functions  # noqa: E402
-from reset_data_list import (CLOCKS, Design, Failure, Finder, RandomSources, SEED, read_registers,  # noqa: E402
+from derive_edit import OUTPUT_PINS, ExhaustiveSources  # noqa: E402
+from reset_data_list import (CLOCKS, Failure, Finder, RandomSources, SEED, read_design,  # noqa: E402
                              write_unit_counts, write_units)
 
 RESETS = ("apb_rst_n", "core_rst_n", "lnk01_rst_n", "lnk23_rst_n")
@@ -107,21 +107,6 @@ class ResetFinder(Finder):
                 live.append(pin)
         return live
 
-    # Reach forward from a set of nets through the logic
-    def reach_all(self, starts):
-        design = self.design
-        reached = set(starts)
-        stack = list(starts)
-        while stack:
-            net = stack.pop()
-            for cell, pin in design.netlist.loads.get(net, []):
-                if cell in design.logic and pin not in OUTPUT_PINS:
-                    for output in design.depends(cell, pin):
-                        if output not in reached:
-                            reached.add(output)
-                            stack.append(output)
-        return reached
-
     # Walk back from a register to the cleared outputs that it reads, nearest first
     def reads(self, target, outputs):
         design = self.design
@@ -169,16 +154,7 @@ def main():
     started = time.time()
 
     try:
-        if not os.path.isfile(arguments.netlist):
-            raise Failure("netlist %s not found" % arguments.netlist)
-        for path in arguments.liberty:
-            if not os.path.isfile(path):
-                raise Failure("library %s not found" % path)
-        progress("reading %d libraries" % len(arguments.liberty))
-        functions = read_functions(arguments.liberty)
-        registers = read_registers(arguments.liberty)
-        progress("reading %s" % arguments.netlist)
-        design = Design(arguments.netlist, functions, registers)
+        design = read_design(arguments.netlist, arguments.liberty, progress)
         for port in RESETS + (LISTED_CLOCK,):
             if port not in design.netlist.ports or port in design.netlist.driver:
                 raise Failure("input port %s is missing" % port)
@@ -199,7 +175,7 @@ def main():
             per_clock = {}
             for clock in clocks:
                 outputs = finder.outputs_of(cleared, clock)
-                reached = finder.reach_all(outputs)
+                reached = design.reach(*outputs)
                 readers = [t for t in finder.targets if t["name"] not in cleared and
                            any(t["pins"][pin] in reached for pin in finder.live[t["name"]])]
                 listed = [t for t in readers if t["clock"] == clock and not t["macro"] and not t["synchronizer"]]
