@@ -832,6 +832,69 @@ that clocks its neighbours. Balance ``pau_eco3`` to the table of
    Static drop, VDD / VSS                      1.91% / 1.44%           1.78% / 1.54%
    ==========================================  ======================  ======================
 
+Known fault of release 1.6
+--------------------------
+
+Release 1.6 keeps the CONTROL toggle and send word through a register reset,
+but the registers that decide a transfer (the settle count, the pending
+send, the acknowledge synchronizer, the ready register and CONTROL) take
+the reset at once, at no fixed time against ``pclk``. When ``apb_rst_n``
+falls within a few tens of ps before a ``pclk`` edge while no transfer is
+running, some of them can take it at that edge and the settle count only at
+the next, and the handshake then sends the reset values at the second
+``pclk`` edge of the reset. You would see requests steered by the reset
+values (every link enabled, ``hash_sel`` 0) from about 20 ns after the
+assertion, while the interface allows that only from the reset's
+write-equivalent, two ``pclk`` cycles after ``apb_pready`` rises. No
+simulation without delays shows it. Release 1.7 removes it.
+
+Release 1.7: the CONTROL handshake fix
+--------------------------------------
+
+Release 1.7 gives the register side a copy of the register reset that
+asserts at a ``pclk`` edge (``plan.rst``, Resets and Reset fixes). You see
+one change at the ports, stated in ``interface.rst``: the registers take a
+register reset at the 3rd or 4th ``pclk`` edge after ``apb_rst_n`` falls,
+so a CONTROL write that you start at the 1st or 2nd edge after the fall can
+still reach the core side before the reset values. ``apb_pready`` still
+falls at once, and its rise after the reset is unchanged.
+
+It is an ECO on both routed 1.6 layouts, and each has its own sign-off
+configuration:
+
+.. table:: Configurations of release 1.7
+
+   =================  ===================================  ==========  =====================  ==========================
+   Configuration      Parent layout                        Period of   LEF and timing models  GDS, netlist, SPEF and
+                                                           core_clk                           constraints
+   =================  ===================================  ==========  =====================  ==========================
+   ``pau_eco4``       1.6 at 900 MHz (``pau_eco3``)        1.111 ns    ``views/eco4/``        ``build/eco4/views/``
+   ``pau_1ghz_eco4``  1.6 grade (``pau_1ghz_eco3``)        1.000 ns    ``views/1ghz_eco4/``   ``build/grade_eco4/views/``
+   =================  ===================================  ==========  =====================  ==========================
+
+The edit adds two flops on each layout (the sampling synchronizer of the
+register reset, clocked from the ``pclk`` net of the register reset's
+synchronizer), gives the register side's next-state logic the new reset,
+and changes no port, pin or macro. The outline, the pins, the supply straps
+and the LEF abstract are those of the parent, the LEF differing only in its
+title line, and the clock trees keep their buffers. Balance ``pau_eco4`` to the table of `Port budgets`_ and
+``pau_1ghz_eco4`` to the grade's table under `Release 1.3: the 1.0 GHz
+grade`_.
+
+.. table:: Figures of release 1.7 (sign-off record runs, ECO stage and project checks; layouts rebuilt in run r19)
+
+   ==========================================  ======================  ======================
+   Figure                                      ``pau_eco4``            ``pau_1ghz_eco4``
+   ==========================================  ======================  ======================
+   Cells added / removed by the edit           42 / 58                 50 / 69
+   Cells added by the ECO stage's repair       13                      10
+   Worst setup, func at SS (ps)                +26.8                   +28.2
+   Worst hold at FF, func / shift (ps)         +7.0 / +1.0             +8.2 / +2.0
+   ``pclk`` skew, func at SS (ps)              30.7                    24.5
+   Power at TT on the workload (mW)            119.5                   127.9
+   Static drop, VDD / VSS                      1.91% / 1.44%           1.78% / 1.54%
+   ==========================================  ======================  ======================
+
 Rules for the agent and the link controllers
 ---------------------------------------------
 

@@ -952,8 +952,8 @@ of an edge can then clear the pending send and the acknowledge synchronizer
 at that edge and the settle count one edge later, and in that split the
 handshake starts a transfer of the reset values at the next edge. With one
 sampled copy every register that the decision reads takes the reset at the
-same edge. The move of ``pau_reset_sync_pair`` into a file of its own rides
-along.
+same edge. The patch also moves ``pau_reset_sync_pair`` into a file of its
+own.
 
 Floorplan
 ---------

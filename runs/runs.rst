@@ -223,3 +223,18 @@ is in the file named in the first column.
      - 0
      - 59,155 and 56,802 placed
      - 10,240.9 and 10,159.8
+   * - ``r19_control_release``
+     - release 1.7: commit 926b562, the CONTROL handshake fix as ECOs on the
+       routed 1.6 layouts at 900 MHz (``pau_eco4``) and of the grade
+       (``pau_1ghz_eco4``)
+     - final DEF of all nine configurations and GDS of the two of 1.7,
+       built from an empty folder in a clean clone, then ``make signoff``
+       with the release bars on the two of 1.7; the seven parents' DEF files
+       identical to the record
+     - +26.8 (``pau_eco4``), +28.2 (``pau_1ghz_eco4``), sign-off
+     - 0
+     - +7.0, +8.2 (sign-off, func FF)
+     - as the parents (no global route of the whole)
+     - 0
+     - 59,152 and 56,793 placed
+     - 10,241.6 and 10,159.9
