@@ -152,6 +152,24 @@ without reset that read registers the core or a pair reset clears (1,734 on
 ``core_clk`` and 578 on each link clock, the same in 1.6 and 1.7); these
 were not judged.
 
+Directed register-reset cases
+-----------------------------
+
+The directed cases of 1.6 stay in ``reset_apb`` (``eco/reset_tb.patch``)
+and pass on 1.7 in both release sign-offs (seed 9 at 1.111 ns for
+``pau_eco4`` and at 1.003 ns for ``pau_1ghz_eco4``), with every count above
+0. From the bench log of ``pau_eco4``::
+
+  [3337.744 ns, cycle 3004] register reset 3135.000 ns after 0x0903 written 2 times: apb_pready rose
+    3201.300 ns, write-equivalent 3221.300 ns, 48 of 81 requests headed before it, ... 0 errors
+  COVER register_reset_stream 2
+  [4306.536 ns, cycle 3876] register reset 0.100 ns after the access phase of 0x0F01 ended at 4101.300 ns:
+    write-equivalent 4191.300 ns, 18 requests accepted from the 25th core edge after the write and headed
+    before it: ... 0 errors
+  COVER register_reset_after_write 5
+  COVER control_write_latency 8
+  BENCH PASS
+
 The edit
 --------
 
