@@ -40,7 +40,7 @@ Both configurations passed with the release bars and nothing left unrun,
 the record check comparing all 18 recorded figures of each. The seven
 earlier configurations were built but not signed off again
 (``SIGNOFF_PARENTS`` at 0), since their layouts are byte for byte those
-that r17 and r18 signed off. The project's checks passed on both new
+that the earlier release runs signed off (r17 and r18 the last). The project's checks passed on both new
 layouts, and each bad case failed as it must. A CI run (``.ci/run`` with an
 empty HOME, on a clean clone of 926b562) went beside the release run and
 passed 15 of 15 steps in 48 minutes.
