@@ -449,11 +449,12 @@ class Finder:
             for net in target["pins"].values():
                 self.by_net.setdefault(net, []).append(target)
 
-    # Sources of a pair: the port and the outputs of flops that its nets set or clear
+    # Sources of a pair, or of a reset port given by name: the port and the outputs of flops that its nets set or
+    # clear
     def sources(self, pair):
         design = self.design
         netlist = design.netlist
-        port = "lnk%s_rst_n" % pair
+        port = pair if pair.endswith("_rst_n") else "lnk%s_rst_n" % pair
         polarity = design.three_valued(dict(HELD, **{port: 0}), asynchronous=True)
         found = [("port:" + port, port, 0)]
         asynchronous = set()

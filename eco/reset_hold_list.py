@@ -3,7 +3,6 @@
 
 import argparse
 import collections
-import contextlib
 import os
 import re
 import sys
@@ -28,45 +27,10 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-# Rename a reset port net in place for the time of one call
-# Finder.sources builds the port name from a pair number, so the port is given a lnkXX_rst_n name while it traces.
-@contextlib.contextmanager
-def port_named(netlist, port, name):
-    if name in netlist.loads or name in netlist.ports or name in netlist.driver:
-        raise Failure("net %s already exists, so %s cannot be traced under that name" % (name, port))
-    terminals = netlist.loads.pop(port, [])
-    for cell, pin in terminals:
-        netlist.cells[cell][1][pin] = name
-    netlist.loads[name] = terminals
-    netlist.ports.discard(port)
-    netlist.ports.add(name)
-    try:
-        yield
-    finally:
-        for cell, pin in terminals:
-            netlist.cells[cell][1][pin] = port
-        del netlist.loads[name]
-        if terminals:
-            netlist.loads[port] = terminals
-        netlist.ports.discard(name)
-        netlist.ports.add(port)
-
-
 class ResetFinder(Finder):
     def __init__(self, design):
         Finder.__init__(self, design)
         self.live = {target["name"]: self.live_pins(target) for target in self.targets}
-
-    # Trace the sources of any reset port as those of a pair reset
-    def sources(self, port):
-        pair = re.fullmatch(r"lnk(\w+)_rst_n", port)
-        if pair:
-            return Finder.sources(self, pair.group(1))
-        stand_in = "_" + port
-        with port_named(self.design.netlist, port, "lnk%s_rst_n" % stand_in):
-            found = Finder.sources(self, stand_in)
-        return [("port:" + port, port, value) if net == "lnk%s_rst_n" % stand_in else (key, net, value)
-                for key, net, value in found]
 
     # Collect the registers that a reset clears, with the method that decided each
     def cleared(self, port):
