@@ -72,20 +72,27 @@ $(CONTROL_FINALS): export ECO_FINISH_HOLD_OPTIONS := $(CONTROL_FINISH_HOLD_OPTIO
 $(CONTROL_FINALS): export ECO_FINISH_KEEP_CELLS := 1
 
 # List the pclk registers that outlive a reset and read registers that it clears, on the synthesized netlists
-# of 1.6 (which list the CONTROL handshake) and of 1.7 (which must list none)
+# of 1.6, which must hold every line of tests/cases/reset_hold/listed_1.6.txt (the CONTROL handshake), and of
+# 1.7, which must list none
 CONTROL_LIST_DIR := build/control_list
 CONTROL_LIST_BEFORE := eco3 grade_eco3
+CONTROL_LIST_AFTER := $(CONTROL_CONFIGS)
+CONTROL_LIST_EXPECTED := tests/cases/reset_hold/listed_1.6.txt
 control-list: $(foreach config,$(CONTROL_CONFIGS),$($(config)_BUILD)/synth.stamp) \
 		$(foreach config,$(CONTROL_LIST_BEFORE),$($(config)_BUILD)/synth.stamp)
 	@mkdir -p $(CONTROL_LIST_DIR)
-	@status=0; for config in $(CONTROL_LIST_BEFORE) $(CONTROL_CONFIGS); do \
-	  case " $(CONTROL_CONFIGS) " in *" $$config "*) flag=--fail-on-list ;; *) flag= ;; esac; \
+	@status=0; for config in $(CONTROL_LIST_BEFORE) $(CONTROL_LIST_AFTER); do \
+	  case " $(CONTROL_LIST_AFTER) " in *" $$config "*) flag=--fail-on-list ;; *) flag= ;; esac; \
 	  echo "control-list: build/$$config/synth/pau.v $$flag"; \
 	  python3 eco/reset_hold_list.py build/$$config/synth/pau.v --liberty $(SYNTH_LIBERTY) $$flag \
 	    > $(CONTROL_LIST_DIR)/$$config.txt 2> $(CONTROL_LIST_DIR)/$$config.log; result=$$?; \
 	  grep '^outliving registers' $(CONTROL_LIST_DIR)/$$config.txt; \
-	  if [ -z "$$flag" ] && [ $$result -eq 0 ]; then continue; fi; \
 	  if [ $$result -ne 0 ]; then echo "control-list: $$config exits $$result"; tail -n 3 $(CONTROL_LIST_DIR)/$$config.log; status=1; fi; \
+	  if [ -z "$$flag" ]; then \
+	    while IFS= read -r line; do \
+	      grep -Fxq -- "$$line" $(CONTROL_LIST_DIR)/$$config.txt || { echo "control-list: $$config lacks '$$line'"; status=1; }; \
+	    done < $(CONTROL_LIST_EXPECTED); \
+	  fi; \
 	done; \
 	exit $$status
 
