@@ -143,7 +143,13 @@ On 1.7 the register reset reaches only the two synchronizers::
     pclk: 0 listed, from 3 cleared register outputs
       synchronizer stages reached, not listed: u_reset_sync_apb_regs.u_second_stage
 
-``make control-list-cases`` shows the list on its two cases: the one flop of
+After r19 the rule also checks that each 1.6 list holds every line of
+``tests/cases/reset_hold/listed_1.6.txt`` (the two unit lines above and the
+four totals), and the list scripts were changed to share their code; on the
+working build the changed rule passed with the same four lists, and it
+fails with a 1.7 netlist in the place of a 1.6 one (``eco4 lacks '    u_regs
+(8): request_toggle send_enable[0:3] send_hash[0:2]'`` and three more
+lines). ``make control-list-cases`` shows the list on its two cases: the one flop of
 ``tests/cases/reset_hold/outlives.v`` that outlives an asynchronously
 asserted reset is listed and the run exits 1, and ``sampled.v``, the same
 flops behind a sampling synchronizer, lists none. For information the
@@ -230,9 +236,15 @@ parent between 0 and 10 ps there, which the sign-off passed, so the finish
 stage of 1.7 repairs only the ends that miss, aims them 10 ps past, and
 holds every cell that the edit did not add (``ECO_FINISH_HOLD_MARGIN``,
 ``ECO_FINISH_HOLD_OPTIONS``, ``ECO_FINISH_KEEP_CELLS`` in
-``eco/control.mk``). The design repair sized one new inverter of each edit
-to SLVT, which the stage used to refuse; such a cell of the edit now goes
-to fillers with the repair's buffers. The two new flops take the clock net
+``eco/control.mk``). The first finish run of each edit, in the working
+build with the stage's usual margin of 10 ps, stopped with ``eco: the repair
+resized hold11288, which this stage does not place again`` (900 MHz, whose
+hold repair had found 90 ends under 10 ps and added 56 buffers) and
+``... resized control_062846 ...`` (grade). The design repair had sized one
+new inverter of each edit to SLVT, and on the 900 MHz layout the hold repair
+had also sized one of the parent's hold buffers. A cell of the edit that the
+repair resizes now goes to fillers with the repair's buffers, and the
+parent's cells are held through the hold repair. The two new flops take the clock net
 of the register reset's synchronizer and, like every reset synchronizer,
 are in no chain.
 
