@@ -66,10 +66,12 @@ $(foreach config,$(CONTROL_CONFIGS),$($(config)_BUILD)/edit.txt): eco/derive_res
 # hold the parent's cells through the repair
 # The 1.6 layouts keep many ends between 0 and 10 ps in shift at FF, which the sign-off passed; the finish
 # stage's margin of 10 ps would pad all of them, far from the edit.
+# The settings are private to the 1.7 final files: a parent layout that a 1.7 target builds keeps the
+# finish settings of its own release.
 CONTROL_FINALS := $(foreach config,$(CONTROL_CONFIGS),$(addprefix $($(config)_BUILD)/pnr/final.,odb def v))
-$(CONTROL_FINALS): export ECO_FINISH_HOLD_MARGIN := 0
-$(CONTROL_FINALS): export ECO_FINISH_HOLD_OPTIONS := $(CONTROL_FINISH_HOLD_OPTIONS)
-$(CONTROL_FINALS): export ECO_FINISH_KEEP_CELLS := 1
+$(CONTROL_FINALS): private export ECO_FINISH_HOLD_MARGIN := 0
+$(CONTROL_FINALS): private export ECO_FINISH_HOLD_OPTIONS := $(CONTROL_FINISH_HOLD_OPTIONS)
+$(CONTROL_FINALS): private export ECO_FINISH_KEEP_CELLS := 1
 
 # List the pclk registers that outlive a reset and read registers that it clears, on the synthesized netlists
 # of 1.6, which must hold every line of tests/cases/reset_hold/listed_1.6.txt (the CONTROL handshake), and of
