@@ -238,3 +238,17 @@ is in the file named in the first column.
      - 0
      - 59,152 and 56,793 placed
      - 10,241.6 and 10,159.9
+   * - ``r20_release_targets``
+     - release 1.7 rebuilt at commit b3b48d0, whose make rules keep the 1.7
+       finish settings to the 1.7 layouts
+     - final DEF of all nine configurations built from an empty folder in a
+       clean clone by ``make eco4-final``, ``grade-final`` and
+       ``grade_eco4-final``, all identical to the record; then ``make
+       signoff`` with the release bars on the two of 1.7
+     - +26.8 (``pau_eco4``), +28.2 (``pau_1ghz_eco4``), sign-off
+     - 0
+     - +7.0, +8.2 (sign-off, func FF)
+     - as the parents (no global route of the whole)
+     - 0
+     - 59,152 and 56,793 placed
+     - 10,241.6 and 10,159.9
