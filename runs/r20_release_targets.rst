@@ -160,7 +160,8 @@ judged edges, ``clocks: every mode and corner met the targets``,
   check: the bad layout failed as it must, on hold_buffer_area slvt_share start_utilization
 
 CI (``.ci/run`` with an empty HOME) on a clean clone of b3b48d0 passed 15
-of 15 steps in 3,178 s (53 minutes).
+of 15 steps in 3,178 s (53 minutes), and on a clean clone of a17445c, which
+adds this record and the README's account of it, in 3,103 s (52 minutes).
 
 Not checked
 -----------
